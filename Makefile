@@ -270,6 +270,7 @@ ci:
 	step scan-shift-sim $(MAKE) --no-print-directory scan-shift-sim; \
 	step scan-shift-fault $(MAKE) --no-print-directory scan-shift-fault; \
 	step four-state-rtl $(MAKE) --no-print-directory four-state-rtl; \
+	step four-state-netlist $(MAKE) --no-print-directory four-state-netlist; \
 	step four-state-fault $(MAKE) --no-print-directory four-state-fault; \
 	step mbist-fault-sim $(MAKE) --no-print-directory mbist-fault-sim; \
 	step mbist-status-fault $(MAKE) --no-print-directory mbist-status-fault; \

@@ -68,8 +68,7 @@ set_output_delay {*}$test -min 0.0 $test_out
 # SCAN PORTS OUTSIDE SHIFT
 # The chip holds scan_in low outside scan, as the interface requires, and no flop samples it with scan_en low.
 set_case_analysis 0 [get_ports {scan_in[*]}]
-# scan_out only follows flops that are not shifting in this mode, so its setup is not checked here.
-set_false_path -setup -to [get_ports {scan_out[*]}]
+# scan_out is held low by test_mode = 0 in this mode.
 
 # ASYNCHRONOUS RESETS
 # rst_n and trst_n are asserted at any time and released through synchronizers, so each is bounded and not hold-checked.

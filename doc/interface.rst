@@ -141,7 +141,7 @@ Ports
      - 8
      - ``tck``
      - south
-     - scan chains, two per shift group
+     - scan chains, two per shift group, with ``scan_out`` low while ``test_mode`` is 0
 
 Every output comes from a flop through one buffer. The input stream ports reach their first
 flop through one buffer and nothing else.

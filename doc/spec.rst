@@ -581,7 +581,9 @@ the shift constraints set a false path to every D pin of a scan flop, and hold i
 repaired on the scan inputs alone. The scan shift simulation shows each chain passing its
 pattern through every flop with ``scan_en`` high. In functional and MBIST modes the chip holds
 ``scan_in`` low and no flop samples its scan input, so the constraints hold ``scan_in`` at 0
-there and do not check the setup of ``scan_out``.
+there. Each ``scan_out`` leaves through an AND gate with ``test_mode``, so it is low in those
+modes. The last flop of a chain carries data that is unknown until the first samples arrive,
+and the output would otherwise be unknown after reset.
 
 Scan
 ~~~~
@@ -613,7 +615,8 @@ bank, since either bank beside a modulation unit puts its group over the limit.
 The shares are from the stitch of placement run p3 (``make scan-groups``), traced from each
 flop's clock pin back to its group gate. The first assignment, with the banks in groups 1 and 2, gave 38.3% and
 34.3% there. There are 8 chains, two per group,
-``scan_in[i]`` to ``scan_out[i]``, ordered by placement. No chain leaves its group.
+``scan_in[i]`` to ``scan_out[i]``, ordered by placement. No chain leaves its group, and each
+ends on a flop that reset clears and that is no synchronizer stage.
 
 In shift the ring, a one-hot register on ``tck``, opens one group gate per ``tck`` cycle, so
 the groups shift on successive cycles and their edges are 50 ns apart. Hold in shift is fixed

@@ -167,7 +167,7 @@ proc serpentine {flops band_height} {
 }
 
 # A chain ends on the last flop that reset clears and that is no synchronizer stage, so that scan_out is known
-# after reset in functional mode.
+# after reset in the test modes and no crossing ends on a synchronizer's first stage.
 proc cleared_by_reset {inst} {
     set reset [$inst findITerm RESET_B]
     if {$reset eq "NULL" || [$reset getNet] eq "NULL"} {
@@ -209,9 +209,12 @@ for {set group 0} {$group < 4} {incr group} {
 }
 
 # PORT BUFFERS
-# Each scan input enters through a buffer at its pin, and each scan output leaves through a buffer beside the last flop,
-# so that the buffer and not the flop drives the long wire to the south edge.
+# Each scan input enters through a buffer at its pin. Each scan output leaves through an AND gate with test_mode
+# beside the last flop, so that the gate and not the flop drives the long wire to the south edge. The last flops
+# carry data in functional mode, which is unknown until the first samples arrive, and the gate holds scan_out low
+# there (the four-state simulation read scan_out[5] unknown after reset on the final netlist of run b2).
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+set gate_master [[ord::get_db] findMaster sg13g2_and2_2]
 
 proc place_near {inst x y} {
     $inst setLocation $x $y
@@ -251,6 +254,13 @@ foreach name [lsort -unique $tied] {
 
 # STITCH
 set scan_enable [[$block findBTerm scan_en] getNet]
+# The gates take test_mode after its input buffer, where there is one.
+set test_mode [[$block findBTerm test_mode] getNet]
+set port_loads [$test_mode getITerms]
+set port_buffer [[lindex $port_loads 0] getInst]
+if {[llength $port_loads] == 1 && [string match sg13g2_buf_* [[$port_buffer getMaster] getName]]} {
+    set test_mode [[$port_buffer findITerm X] getNet]
+}
 for {set index 0} {$index < 8} {incr index} {
     set flops $chain($index)
 
@@ -285,11 +295,12 @@ for {set index 0} {$index < 8} {incr index} {
     set output_net [odb::dbNet_create $block "scan_out\[$index\]"]
     $output_port connect $output_net
     set last [lindex $flops end]
-    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
-    [$buffer findITerm A] connect $previous
-    [$buffer findITerm X] connect $output_net
+    set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$index"]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $test_mode
+    [$gate findITerm X] connect $output_net
     set box [$last getBBox]
-    place_near $buffer [$box xMin] [$box yMin]
+    place_near $gate [$box xMin] [$box yMin]
 }
 global_connect
 
