@@ -59,7 +59,7 @@ report: place
 	@cat $(BUILD)/reports/summary.txt
 
 # CLOCK TREE, ROUTING AND GDS
-.PHONY: cts hold-shift hold-capture route droute finish gds
+.PHONY: cts hold-shift hold-capture route droute eco-func eco-shift eco finish gds
 
 cts: stitch
 	$(call run_stage,cts,,$(BUILD)/stitch.odb $(SETUP) flow/repair.tcl flow/cts.tcl constraints/func.sdc,$(BUILD)/cts.odb,$(OPENROAD) flow/cts.tcl)
@@ -76,8 +76,19 @@ route: hold-capture
 droute: route
 	$(call run_stage,droute,,$(BUILD)/groute.odb $(SETUP) flow/droute.tcl constraints/func.sdc,$(BUILD)/route.odb,$(OPENROAD) flow/droute.tcl)
 
-finish: droute
-	$(call run_stage,finish,,$(BUILD)/route.odb $(SETUP) flow/finish.tcl constraints/func.sdc,$(BUILD)/final.odb,$(OPENROAD) flow/finish.tcl)
+# ECO on the routed design, one pass a mode: functional slew, capacitance, setup and hold, then hold in shift and
+# in capture. Each pass extracts as sign-off does and routes its changes again.
+eco-func: droute
+	$(call run_stage,eco_func,,$(BUILD)/route.odb $(SETUP) flow/repair.tcl flow/eco.tcl constraints/func.sdc,$(BUILD)/eco_func.odb,ECO_MODE=func $(OPENROAD) flow/eco.tcl)
+
+eco-shift: eco-func
+	$(call run_stage,eco_shift,,$(BUILD)/eco_func.odb $(SETUP) flow/repair.tcl flow/eco.tcl constraints/shift.sdc,$(BUILD)/eco_shift.odb,ECO_MODE=shift $(OPENROAD) flow/eco.tcl)
+
+eco: eco-shift
+	$(call run_stage,eco,,$(BUILD)/eco_shift.odb $(SETUP) flow/repair.tcl flow/eco.tcl constraints/capture.sdc,$(BUILD)/eco.odb,ECO_MODE=capture $(OPENROAD) flow/eco.tcl)
+
+finish: eco
+	$(call run_stage,finish,,$(BUILD)/eco.odb $(SETUP) flow/repair.tcl flow/finish.tcl constraints/func.sdc,$(BUILD)/final.odb,$(OPENROAD) flow/finish.tcl)
 
 gds: finish
 	$(call run_stage,gds,,$(BUILD)/final.def flow/gds.sh,$(BUILD)/final.gds,flow/gds.sh $(BUILD))
@@ -216,7 +227,7 @@ four-state-final: finish
 
 # Layout targets that sign-off does not measure: utilization, hold buffer share, register skew and insertion
 check-layout: finish
-	@if CHECK_SPEF=$(BUILD)/final.spef $(OPENROAD) scripts/check_layout.tcl > $(BUILD)/logs/check_layout.log 2>&1; then \
+	@if CHECK_SPEF=$(BUILD)/final $(OPENROAD) scripts/check_layout.tcl > $(BUILD)/logs/check_layout.log 2>&1; then \
 		grep -E "^utilization|^hold buffers|^registers|^(clk|hclk|tck) " $(BUILD)/logs/check_layout.log; echo "check-layout passed"; \
 	else \
 		grep -E "^utilization|^hold buffers|^(clk|hclk|tck) |FAIL" $(BUILD)/logs/check_layout.log; tail -3 $(BUILD)/logs/check_layout.log; exit 1; \

@@ -1,20 +1,10 @@
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/repair.tcl
 set ::clock_tree_built 1
-load_checkpoint route
+load_checkpoint eco
 source $platform/setRC.tcl
 
-# NAMES
-# insert_buffer numbers a new cell and its net alike, and Yosys refuses a netlist in which a net and a cell share
-# a name, so such nets take a suffix.
-set block [ord::get_db_block]
-set renamed 0
-foreach net [$block getNets] {
-    if {[$block findInst [$net getName]] ne "NULL"} {
-        $net rename [$net getName]_net
-        incr renamed
-    }
-}
-puts "$renamed nets renamed apart from their cells"
+rename_nets_apart
 
 # FINAL DATABASE
 # The database and the DEF are written before extraction, which drops the router's patches.
@@ -26,11 +16,7 @@ write_verilog $build/final.v
 write_sdc -no_timestamp $build/final.sdc
 
 # EXTRACTION AND TIMING
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final.spef
-read_spef -corner slow $build/final.spef
-read_spef -corner fast $build/final.spef
+extract_corners final
 set summary [open $build/reports/final_summary.txt w]
 foreach corner {slow fast} {
     puts $summary [format "%s setup wns %.3f tns %.3f hold wns %.3f tns %.3f" $corner \

@@ -88,17 +88,38 @@ The second run, with the shift workload: power 61.4 mW, static drop 0.79%, both 
 Run s2 on b2
 ------------
 
-The whole sign-off on the GDS of b2, with the functional workload. At the time of this record
-every check but DRC and LVS had ended:
+The whole sign-off on the GDS of b2, with the functional workload:
 
 - pass: lock, design, size, structure, bench, coverage, mutants, placement, macros, grid,
-  routing, antenna, parasitics, corners, crossings, equiv, gatesim, power, IR, exceptions,
-  constrained and sdc
+  routing, antenna, parasitics, corners, crossings, equiv, gatesim, power, IR (0.92% on VDD,
+  0.91% on VSS), exceptions, constrained, sdc and LVS (14 of 14, SRAMs as black boxes)
 - open, in the pending list: slack (func setup -1.488 ns at slow, from
   ``u_syn_mod.u_lanes.element_q[11]_reg`` to ``product_q[0][22]_reg``, 101 endpoints; hold
   -0.086 ns at slow, 20 endpoints), electrical (5 slew and 8 capacitance pins over at slow,
   worst 2.906 ns at a group gate's enable and 384 fF), clocks (28 of 32 items) and rtl
-- not ended: DRC and LVS
+- DRC: the run was stopped by the end of the session before the decks ended, and DRC was run
+  again on its own (``--only drc``, run s3)
 
-Sign-off's own extraction reads setup 0.43 ns worse than the flow's on the same database.
-The second run with the shift workload on b2 had not ended either.
+The second run with the shift workload (``--only power,ir``): 62.16 mW, static drop 0.80% on
+each rail, both pass.
+
+Sign-off's own extraction read setup 0.43 ns worse than the flow's on the same database. The
+flow now extracts as sign-off does (the kit's OpenRCX rules, its via resistances, the
+capacitance scaled by 1.12 and 0.88), and reads -1.488 ns and -0.089 ns on the routed
+database of b2, the same figures as sign-off.
+
+The project's checks on the final netlist of b2:
+
+- ``scan-shift-final``: pass. Every chain's length and order as stitched (1075, 1075, 1114,
+  1113, 986, 985, 1230 and 1229 flops), one group clocked on each ``tck`` cycle, 50 ns apart.
+- ``four-state-final``: fail. ``scan_out[5]`` was unknown in every sample after reset::
+
+      FOUR STATE FAIL at 258.354 ns, clk edge: ... scan_out 00x00000
+      FOUR STATE FAIL 1000 unknown samples
+
+  The stitched netlist of b2 fails the same way. Chain 5 ends on
+  ``u_regroup.eq_data_q[3]_reg``, which reset clears, but which loads unknown equalizer data on
+  the first clock after reset in functional mode. Each ``scan_out`` now leaves through an AND
+  gate with ``test_mode`` in place of the buffer, so it is low outside the test modes. The
+  stitched netlist of run b4 passes (``FOUR STATE PASS``), and CI runs the four-state
+  simulation on the stitched netlist from now on.

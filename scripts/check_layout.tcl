@@ -10,11 +10,14 @@ read_sdc $constraints/func.sdc
 
 # PARASITICS
 if {[info exists ::env(CHECK_SPEF)]} {
-    if {![file exists $::env(CHECK_SPEF)]} {
-        puts "FAIL: $::env(CHECK_SPEF) does not exist"
-        exit 1
+    foreach corner {slow fast} {
+        set spef $::env(CHECK_SPEF)_$corner.spef
+        if {![file exists $spef]} {
+            puts "FAIL: $spef does not exist"
+            exit 1
+        }
+        read_spef -corner $corner $spef
     }
-    read_spef $::env(CHECK_SPEF)
 } else {
     source $platform/setRC.tcl
     estimate_parasitics -placement
