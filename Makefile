@@ -76,8 +76,8 @@ route: hold-capture
 droute: route
 	$(call run_stage,droute,,$(BUILD)/groute.odb $(SETUP) flow/droute.tcl constraints/func.sdc,$(BUILD)/route.odb,$(OPENROAD) flow/droute.tcl)
 
-# ECO on the routed design, one pass a mode: functional slew, capacitance, setup and hold, then hold in shift and
-# in capture. Each pass extracts as sign-off does and routes its changes again.
+# ECO on the routed design, one pass a mode: functional slew, capacitance, setup and hold on the extracted
+# design, then hold in shift and in capture. The last pass routes every signal net again.
 eco-func: droute
 	$(call run_stage,eco_func,,$(BUILD)/route.odb $(SETUP) flow/repair.tcl flow/eco.tcl constraints/func.sdc,$(BUILD)/eco_func.odb,ECO_MODE=func $(OPENROAD) flow/eco.tcl)
 

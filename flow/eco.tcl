@@ -8,11 +8,17 @@ set_dont_use $dont_use
 read_sdc $constraints/$mode.sdc
 source $platform/setRC.tcl
 
-# PARASITICS OF THE ROUTED DESIGN
-rename_nets_apart
-extract_corners $input
-slack_line "$mode on $input, extracted"
-report_check_types -max_slew -max_capacitance -violators > $build/reports/${output}_electrical_before.txt
+# PARASITICS
+# The functional pass starts from the routed database and extracts it as sign-off does. The test-mode passes
+# start from a database whose changed nets are not routed yet, so they estimate from the placement.
+if {$mode eq "func"} {
+    rename_nets_apart
+    extract_corners $input
+    report_check_types -max_slew -max_capacitance -violators > $build/reports/${output}_electrical_before.txt
+} else {
+    estimate_parasitics -placement
+}
+slack_line "$mode on $input"
 write_snapshot $build/${input}_snapshot.txt
 lassign [read_snapshot $build/${input}_snapshot.txt] snapshot_insts snapshot_nets
 
@@ -32,23 +38,21 @@ if {$mode eq "func"} {
 }
 
 # REPAIR
-# The global router follows every cell that the repair adds, resizes or moves, and routes those nets again. Setup
-# is repaired on the global route's estimate, which read 0.05 ns better than the extraction on run b2 and, unlike
-# the extracted parasitics, covers the nets that the repair makes. Hold is then repaired on the extracted
-# parasitics again, since the estimate read hold up to 0.12 ns better than extraction there. In shift only the scan
-# inputs are timed, so the shift pass adds buffers on the scan-in branches alone.
-global_route -start_incremental
+# Setup is repaired on the global route's estimate, which covers the nets that the repair makes. Hold is then
+# repaired on the extracted parasitics again, since the estimate read hold up to 0.12 ns better than extraction
+# on run b2. In shift only the scan inputs are timed, so the shift pass adds buffers on the scan-in branches alone.
 remove_fillers
-estimate_parasitics -global_routing
 if {$mode eq "func"} {
+    global_route -start_incremental
+    estimate_parasitics -global_routing
     slack_line "global route estimate"
     repair_design -slew_margin 10 -cap_margin 10
     slack_line "after repair_design"
     repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_utilization 75
     slack_line "after setup repair"
+    read_extracted $input
+    slack_line "extracted, before hold repair"
 }
-read_extracted $input
-slack_line "extracted, before hold repair"
 
 # insert_buffer stops on the global route's estimate (EST-0104), so the leaf buffers go in on the extracted one.
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -67,76 +71,45 @@ slack_line "after hold repair"
 legalize_changes $snapshot_insts
 check_placement -verbose
 
-# WIRES OF THE CHANGED NETS
-# Every net that gained or lost a pin, or touches a cell that was added, resized or moved, loses its wires, and the
-# detailed router draws it again from the new global route. So does every net on a macro pin or a block port: the
-# router reads back its own off-grid accesses there as non-orthogonal wires and stops (DRT-1010, run b3).
-set block [ord::get_db_block]
-set changed {}
-foreach inst [macro_instances] {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set changed [$net getName] $net
-        }
-    }
+
+# ROUTE AGAIN
+# The detailed router cannot take up a routed database read back from disk: it stops on its own off-grid accesses
+# at macro pins (DRT-1010), and once those nets were cleared it read 373,448 violations in its first pass (run b4).
+# So only the last pass routes, and it routes every signal net again from a new global route.
+if {$mode ne "capture"} {
+    write_db $build/$output.odb
+    exit
 }
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set changed [$net getName] $net
-    }
-}
-puts "[dict size $changed] nets on macro pins and ports"
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $snapshot_insts $name] &&
-        [dict get $snapshot_insts $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set changed [$net getName] $net
-        }
-    }
-}
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $changed [$net getName]]} continue
-    set pins {}
-    foreach iterm [$net getITerms] {
-        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-    foreach bterm [$net getBTerms] {
-        lappend pins [$bterm getName]
-    }
-    set name [$net getName]
-    if {![dict exists $snapshot_nets $name] || [dict get $snapshot_nets $name] ne [lsort $pins]} {
-        dict set changed $name $net
-    }
-}
-foreach net [dict values $changed] {
-    if {[$net getWire] ne "NULL"} {
+foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
 }
-puts "[dict size $changed] nets routed again"
-global_route -end_incremental -congestion_report_file $build/reports/congestion_$output.rpt
-
-# DETAILED ROUTE AND ANTENNAS
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set route_args [list -output_drc $build/reports/${output}_drc.rpt -droute_end_iter 64 -verbose 1]
-detailed_route {*}$route_args
-set rounds 0
-while {[check_antennas] && $rounds < 3} {
-    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
-    detailed_route {*}$route_args
-    incr rounds
-}
-check_antennas -report_file $build/reports/antenna_$output.rpt
-
-# FILL
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+pin_access
+global_route -congestion_report_file $build/reports/congestion_eco.rpt -verbose
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
+estimate_parasitics -global_routing
+slack_line "global route of the ECO"
+
+# DETAILED ROUTE AND ANTENNAS
+set route_args [list -output_drc $build/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
+write_db $build/$output.odb
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+    filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    detailed_route {*}$route_args
+    incr rounds
+}
+check_antennas -report_file $build/reports/antenna_eco.rpt
 write_db $build/$output.odb

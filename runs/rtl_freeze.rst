@@ -14,6 +14,10 @@ RTL changes of the first full pass
 No other RTL change was called for by the runs, the review table or a failing test. The bench
 change of commit b6d947e is in the testbench only.
 
+After the freeze the scan stitch changed, not the RTL: each ``scan_out`` leaves through an AND
+gate with ``test_mode`` (commit 62dcc70). Reason: the four-state simulation of the final
+netlist of run b2 read ``scan_out[5]`` unknown after reset (run s2 record).
+
 Area for the outline
 --------------------
 

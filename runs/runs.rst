@@ -160,6 +160,36 @@ standard-cell area without the macros.
      - 1,263,481
      - not read
      - c4c94a8 flow on p8's placement
+   * - s3
+     - DRC of b2
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - pass
+     - as b2
+     - as b2
+     - 5487661
+   * - b3
+     - stopped in the ECO's detailed route
+     - not quoted
+     - not quoted
+     - not quoted
+     - not read
+     - not run
+     - not read
+     - not read
+     - ECO scripts on b2's routed database
+   * - b4
+     - GDS after the ECO, detailed route clean
+     - -2.290 routed, -2.154 after the ECO (extracted as at sign-off)
+     - -33.1
+     - -0.115 fast, -0.003 slow
+     - 0
+     - 0
+     - 1,264,755
+     - not read
+     - 0b6b67c flow and the ECO of the record, on p8's placement
 
 Records:
 
@@ -177,7 +207,8 @@ Records:
 - t1 and b1: the first clock trees and test-mode hold repair, ``b1_trial_backend.rst``
 - b2, s1 and s2: the first full pass and the whole sign-off runs, ``s1_signoff.rst``
 - i1: the IR estimate's resistances, ``i1_ir_resistances.rst``
+- s3, b3 and b4: DRC of b2 and the ECO after routing, ``b4_eco.rst``
 - RTL freeze, ``rtl_freeze.rst``
 
 The layout pictures are drawn by ``flow/layout_image.py``: ``place.png`` is the placement of run p3 and
-``route.png`` the routed layout of run b2.
+``route.png`` the routed layout of run b4.
