@@ -86,7 +86,11 @@ on both sides of the ``cos_syn`` macro, which stands upright at x = 1338.7 to 14
 y = 291 to 708 um: ``_102098_`` at x = 1302.7 um drives ``product_q[0][22]_reg`` at x = 1483.2
 um over 140 fF, and ``rebuffer15444`` at x = 1271.0 um drives loads at x = 1500 um over 383
 fF. The lanes' logic lies on both sides of the macro, so a chain of its nets crosses it, and
-no repair on the routed database removes that. The cure lies in the floorplan.
+no repair on the routed database removes that. The cure lies in the floorplan. Run p4 fenced
+the lanes on the island's pin side and took the trial global route from -2.765 to -1.921 ns,
+but was not adopted because the rotator's operand select then led the placement estimate.
+That path was removed by the RTL change of p7, so the lanes' fence is the next placement to
+try.
 
 Checks of the project on b4:
 

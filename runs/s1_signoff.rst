@@ -100,7 +100,21 @@ The whole sign-off on the GDS of b2, with the functional workload:
 - DRC: the run was stopped by the end of the session before the decks ended, and DRC was run
   again on its own (``--only drc``, run s3)
 
-The second run with the shift workload (``--only power,ir``): 62.16 mW, static drop 0.80% on
+Worst paths by mode in s2 (sign-off's reports, slow unless named):
+
+=======  =====  ==========  =====================================================================
+Mode     Check  Slack (ns)  Path
+=======  =====  ==========  =====================================================================
+func     setup  -1.488      ``u_syn_mod.u_lanes.element_q[11]_reg`` to ``product_q[0][22]_reg``
+func     hold   -0.086      ``u_eq.u_eq_state.write_data_q[13]_reg`` to the macro's ``B_DIN[13]``
+func     hold   -0.089      fast: ``eq_data[14]_reg`` to ``u_regroup.eq_data_q[14]_reg``
+shift    hold   -0.059      fast: ``u_cfg.cross_wdata[26]_reg`` to ``u_cfg.response_error_reg/SCD``
+capture  hold   -0.089      fast: ``eq_data[14]_reg`` to ``u_regroup.eq_data_q[14]_reg``
+mbist    setup  -1.488      as in func
+mbist    hold   -0.086      as in func
+=======  =====  ==========  =====================================================================
+
+Shift and capture meet setup. The second run with the shift workload (``--only power,ir``): 62.16 mW, static drop 0.80% on
 each rail, both pass.
 
 Sign-off's own extraction read setup 0.43 ns worse than the flow's on the same database. The
