@@ -90,9 +90,3 @@ scheme = "other"
 from = ["trst_n"]
 reason = "trst_n resets the TAP and the shift-phase ring directly and is released with tms high, so the TAP stays in Test-Logic-Reset over the first tck edges after release"
 
-[[crossing]]
-scheme = "other"
-from = ["*"]
-to = ["scan_out"]
-modes = ["func", "mbist"]
-reason = "scan chain ends, which follow the placement; outside shift no chain moves, and scan_out is a test port"
