@@ -38,9 +38,9 @@ if {$mode eq "func"} {
 }
 
 # REPAIR
-# Setup is repaired on the global route's estimate, which covers the nets that the repair makes. Hold is then
-# repaired on the extracted parasitics again, since the estimate read hold up to 0.12 ns better than extraction
-# on run b2. In shift only the scan inputs are timed, so the shift pass adds buffers on the scan-in branches alone.
+# Setup is repaired on the global route's estimate, which covers the nets that the repair makes. It read setup
+# 0.05 ns better than the extraction on run b2 and 0.35 ns better on b4. Hold is then repaired on the extracted
+# parasitics again, since the estimate read hold up to 0.12 ns better than extraction on run b2. In shift only the scan inputs are timed, so the shift pass adds buffers on the scan-in branches alone.
 remove_fillers
 if {$mode eq "func"} {
     global_route -start_incremental
