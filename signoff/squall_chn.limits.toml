@@ -67,3 +67,13 @@ load_ff = 20
 [[goal]]
 figure = "bench_cycles_per_sample"
 max = 8.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 3840000
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.58
+max = 1.62
