@@ -6,11 +6,13 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # CLOCK TREES
 # clk, hclk and tck each get a tree through the clock muxes, the shift group gates and the synthesis clock gates.
-# The kit's Liberty allows a fanout of 8, clock nets too, so leaves are clustered by 8 at most, and the root
-# buffers stand 100 um apart. The trees carry no non-default rule (repair after the tree stops with ODB-0445 on one).
+# The kit's Liberty allows a fanout of 8, clock nets too, so leaves are clustered by 8 at most. The root buffers
+# stand 200 um apart: at 100 um, a buffer every level and every 100 um gave 3.3 to 4.2 ns of insertion at slow
+# (run b4), most of it in buffer delay, while 200 um of Metal3 adds only a few ps of wire delay to a buf_16. The trees
+# carry no non-default rule (repair after the tree stops with ODB-0445 on one).
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-    -distance_between_buffers 100 -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    -distance_between_buffers 200 -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
     -repair_clock_nets -apply_ndr none
 
 # TEST INPUT OF THE HCLK MUX

@@ -109,20 +109,30 @@ lassign [macro_size [macro_instances *u_eq_coef*]] coef_width coef_height
 set coef_x [expr {$cos_x + $cos_width + $gap}]
 place_sram *u_eq_coef* $coef_x [expr {$core_height - $coef_height}] R0
 
-# South edge east of the pin zone, regroup buffers then the synthesis pair
-set pin_zone_end 440.0
+# South edge east of the pin zone: regroup buffers, cos_syn, then the synthesis pair. cos_syn lies flush with the
+# edge, pins north, so that the synthesis lanes stand in one region between its pin edge and the regroup read, with
+# no macro inside the datapath (runs b2 and b4 split the lanes around cos_syn as an island, and nets of up to 383 fF
+# across it bound setup).
+set pin_zone_end 424.0
 lassign [macro_size [macro_instances *u_rg_buf1*]] buffer_width buffer_height
+lassign [macro_size [macro_instances *u_cos_syn*]] syn_cos_width syn_cos_height
 set buffer1_x [expr {$pin_zone_end + $gap}]
 set buffer0_x [expr {$buffer1_x + $buffer_width + $gap}]
+set syn_cos_x [expr {ceil(($buffer0_x + $buffer_width + $gap) / $site_width) * $site_width}]
 set syn_x [expr {$core_width - $edge - $work_width}]
-if {$buffer0_x + $buffer_width + $gap > $syn_x} {
+if {$syn_cos_x + $syn_cos_width + $gap > $syn_x} {
     error [format "south row needs %.1f um and the core is %.1f um wide" \
-        [expr {$buffer0_x + $buffer_width + $gap + $work_width + $edge}] $core_width]
+        [expr {$syn_cos_x + $syn_cos_width + $gap + $work_width + $edge}] $core_width]
 }
 place_sram *u_rg_buf1* $buffer1_x 0 MX
 place_sram *u_rg_buf0* $buffer0_x 0 MX
+place_sram *u_cos_syn* $syn_cos_x 0 MX
+
+# The synthesis engine has no spill area, since the lanes take the channel's mouth. Its channel is wider instead, so
+# that the engine's 126,000 um2 of cells (run p8) fill about 55% of it.
+set syn_channel 330.0
 place_sram *u_syn_work* $syn_x 0 MX
-place_sram *u_syn_state* $syn_x [expr {$work_height + $channel}] R0
+place_sram *u_syn_state* $syn_x [expr {$work_height + $syn_channel}] R0
 
 # TURNED MACROS
 # A turned macro's supply bars lie flat, so only a TopMetal1 pair of the grid feeds it. Pairs are centred every 1/15
@@ -144,15 +154,6 @@ place_sram *u_eq_state* [expr {$state_centre - $state_height / 2}] [expr {$core_
 lassign [macro_size [macro_instances *u_route*]] route_width route_height
 place_sram *u_route* [expr {$buffer0_x - $route_width / 2}] [expr {$buffer_height + 180.0}] R0
 
-# cos_syn stands west of the synthesis engine's spill area, so that the engine's fence and the strap pair east of
-# the island keep every row between them fed. Its pins face west, toward the synthesis lanes that read it, since
-# with its pins east the lanes' multipliers straddled the island.
-set spill 250.0
-lassign [macro_size [macro_instances *u_cos_syn*]] syn_cos_width syn_cos_height
-set wanted_centre [expr {$syn_x - $spill - $gap - $syn_cos_height / 2}]
-set island_centre [expr {$strap_pitch / 2 + floor(($wanted_centre - $strap_pitch / 2) / $strap_pitch) * $strap_pitch}]
-place_sram *u_cos_syn* [expr {$island_centre - $syn_cos_height / 2}] [expr {$buffer_height + $gap + 40.0}] MXR90
-
 foreach inst [macro_instances] {
     $inst setPlacementStatus FIRM
 }
@@ -162,7 +163,8 @@ cut_rows -halo_width_x $halo -halo_width_y $halo
 
 # PINS
 # Input stream at the west end of the analysis channel, output stream at the east end of the synthesis channel,
-# everything else in the south zone at x 60 to 440 um.
+# everything else in the south zone west of the regroup buffers. clk enters in the gap between rg_buf0 and cos_syn,
+# close to the middle of the die, which is where its tree is shortest.
 proc place_edge_pins {names side center pitch layer} {
     global die_width die_height
     set grid [expr {$side eq "south" ? 0.48 : 0.42}]
@@ -194,14 +196,19 @@ set ana_channel_center [expr {$margin_y + $core_height - $work_height - $channel
 place_edge_pins $stream_in west $ana_channel_center $stream_pitch Metal3
 
 set stream_out [concat [bus m_axis_tdata 16] [bus m_axis_tid 3] m_axis_tvalid m_axis_tready]
-set syn_channel_center [expr {$margin_y + $work_height + $channel / 2}]
+set syn_channel_center [expr {$margin_y + $work_height + $syn_channel / 2}]
 place_edge_pins $stream_out east $syn_channel_center $stream_pitch Metal3
 
-set south [concat rst_n clk hclk hresetn tck trst_n tms tdi tdo test_mode scan_en [bus scan_in 8] [bus scan_out 8] \
+set south [concat rst_n hclk hresetn tck trst_n tms tdi tdo test_mode scan_en [bus scan_in 8] [bus scan_out 8] \
     hsel [bus htrans 2] hwrite [bus hsize 3] [bus hburst 3] [bus hprot 4] hready [bus haddr 16] [bus hwdata 32] \
     hreadyout hresp [bus hrdata 32]]
-set south_pitch [expr {floor((440.0 - 60.0) / [llength $south] / $site_width) * $site_width}]
-place_edge_pins $south south [expr {$margin_x + 250.0}] $south_pitch Metal2
+set south_first 60.0
+set south_last [expr {$pin_zone_end - $gap}]
+set south_pitch [expr {floor(($south_last - $south_first) / [llength $south] / $site_width) * $site_width}]
+place_edge_pins $south south [expr {$margin_x + ($south_first + $south_last) / 2}] $south_pitch Metal2
+
+set clk_x [expr {$margin_x + ($buffer0_x + $buffer_width + $syn_cos_x) / 2}]
+place_edge_pins clk south $clk_x 0 Metal4
 
 # Every port must have a place.
 foreach bterm [$block getBTerms] {

@@ -82,8 +82,16 @@ fence analysis_engine {u_ana_lattice.* u_axis_in.*} [$core xMin] [$ana_state yMa
     [expr {[$ana_work xMax] + $spill}] [$ana_work yMin]
 set syn_work [macro_box *u_syn_work*]
 set syn_state [macro_box *u_syn_state*]
-fence synthesis_engine {u_syn_lattice.* u_axis_out.*} [expr {[$syn_state xMin] - $spill}] [$syn_work yMax] \
-    [$core xMax] [$syn_state yMin]
+fence synthesis_engine {u_syn_lattice.* u_axis_out.*} [$syn_state xMin] [$syn_work yMax] [$core xMax] [$syn_state yMin]
+
+# The synthesis lanes stand on cos_syn's pin edge, at the mouth of the synthesis channel, west of which the regroup
+# read holds their vector sets. Their fan-in, the element select included, took 72,000 um2 in run p4, so the box is
+# as wide as the macro and tall enough for about 60% density.
+set cos_syn [macro_box *u_cos_syn*]
+set halo [expr {round(20.0 * $dbu)}]
+set lanes_height [expr {round(300.0 * $dbu)}]
+fence synthesis_lanes {u_syn_mod.u_lanes.*} [$cos_syn xMin] [expr {[$cos_syn yMax] + $halo}] \
+    [$cos_syn xMax] [expr {[$cos_syn yMax] + $halo + $lanes_height}]
 
 # GLOBAL PLACEMENT
 set density $::env(PLACE_DENSITY)
@@ -101,6 +109,22 @@ foreach region [$block getRegions] {
     }
     odb::dbRegion_destroy $region
 }
+
+# CLOCK ROOT
+# The clock mux is the root of the clk tree. tck, its other input, enters in the south-west pin zone, so the mux is
+# moved next to the clk pin, where the tree builder starts.
+set clk_pin [lindex [[$block findBTerm clk] getBPins] 0]
+set clk_x [expr {([[$clk_pin getBBox] xMin] + [[$clk_pin getBBox] xMax]) / 2}]
+set clk_mux {}
+foreach inst [$block getInsts] {
+    if {[string match *u_clk_mux* [$inst getName]] && [string match sg13g2_mux2_* [[$inst getMaster] getName]]} {
+        lappend clk_mux $inst
+    }
+}
+if {[llength $clk_mux] != 1} {
+    error "found [llength $clk_mux] clk mux cells"
+}
+[lindex $clk_mux 0] setLocation $clk_x [expr {[$cos_syn yMax] + $halo + round(4.0 * $dbu)}]
 
 # PORT BUFFERS AND ELECTRICAL REPAIR
 # The resizer skips nets held by case analysis. test_mode and scan_en switch in the test modes, so they are

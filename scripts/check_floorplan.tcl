@@ -23,7 +23,7 @@ set expected_orientation {
     *u_rg_buf1*   MX
     *u_rg_buf0*   MX
     *u_route*     R0
-    *u_cos_syn*   MXR90
+    *u_cos_syn*   MX
     *u_syn_state* R0
     *u_syn_work*  MX
 }
