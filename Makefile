@@ -213,7 +213,7 @@ handoff: gds
 	@ls $(BUILD)/handoff
 
 # FINAL NETLIST CHECKS
-.PHONY: scan-shift-final four-state-final check-layout check-layout-fault signoff
+.PHONY: scan-shift-final four-state-final mbist-fault-final mbist-fault-final-fault check-layout check-layout-fault signoff
 
 scan-shift-final: finish
 	@mkdir -p $(BUILD)/logs
@@ -224,6 +224,26 @@ four-state-final: finish
 	@mkdir -p $(BUILD)/logs
 	@scripts/four_state_sim.sh netlist $(BUILD)/final.v $(BUILD)/four_state_final > $(BUILD)/logs/four_state_final.log 2>&1; \
 	status=$$?; grep -E "FOUR STATE|checks|^build" $(BUILD)/logs/four_state_final.log; exit $$status
+
+# MBIST on the final netlist reports each stuck bit with its macro and address, as on the RTL
+mbist-fault-final: finish
+	@mkdir -p $(BUILD)/logs
+	@scripts/mbist_fault_netlist.sh $(BUILD)/final.v $(BUILD)/mbist_fault_final > $(BUILD)/logs/mbist_fault_final.log 2>&1; \
+	status=$$?; grep -E "^build|MBIST_STAT|: failed|^MBIST FAULT" $(BUILD)/logs/mbist_fault_final.log; exit $$status
+
+# The test must fail on the final netlist when the stuck bit sits in syn_work (macro 10) while the bench expects
+# route (macro 7), and when the bench expects a fault that the model does not place.
+mbist-fault-final-fault: finish
+	@mkdir -p $(BUILD)/fault $(BUILD)/logs
+	@if scripts/mbist_fault_netlist.sh $(BUILD)/final.v $(BUILD)/fault/mbist_final 7,90,3,1,7FF,10 7,90,3,1,7FF,none \
+		> $(BUILD)/logs/mbist_final_fault.log 2>&1; then \
+		echo "mbist-fault-final passed a fault in the wrong macro and a missing fault"; exit 1; \
+	fi
+	@grep "^control: MBIST FAULT PASS" $(BUILD)/logs/mbist_final_fault.log && \
+		grep "_placed_in_macro10: MBIST FAULT FAIL failing macro 10, expected 7" $(BUILD)/logs/mbist_final_fault.log && \
+		grep "_no_fault: MBIST FAULT FAIL failing address 0, expected 90" $(BUILD)/logs/mbist_final_fault.log || \
+		{ echo "mbist-fault-final failed, but not on the macro and address fields"; tail -5 $(BUILD)/logs/mbist_final_fault.log; exit 1; }
+	@echo "mbist-fault-final-fault passed"
 
 # Layout targets that sign-off does not measure: utilization, hold buffer share, register skew and insertion
 check-layout: finish
