@@ -287,6 +287,16 @@ signoff: gds
 	done; \
 	echo "signoff: $$failed steps failed"; test $$failed -eq 0
 
+# IR MAPS
+# Pictures of the static drop of each rail and workload, and a table of the worst drops, from the sign-off output
+# folders into runs/
+.PHONY: ir-maps
+IR_FUNCTIONAL ?= build/signoff/squall_chn
+IR_SHIFT ?= build/signoff/squall_chn_shift
+
+ir-maps:
+	$(PYTHON_EXE) scripts/ir_map.py functional=$(IR_FUNCTIONAL) shift=$(IR_SHIFT) --out runs
+
 ci:
 	@passed=0; failed=0; \
 	step() { name=$$1; shift; start=$$(date +%s); \
