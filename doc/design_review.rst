@@ -3,8 +3,10 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it, working concrete
 cases through it. A second review of the plan followed. Each finding below has its failing case,
-its severity, the fix or the reason for none, and the test or run that covers it. Bench runs are
-named by their plusargs (``test=swap``). A finding whose cover has not run yet says so.
+its severity, the fix or the reason for none, and the test or run that covers it with its
+result. Bench runs are named by their plusargs (``test=swap``), and their results are from the
+whole sign-off run s2, which ran every bench run on the RTL and on both netlists. A finding
+whose cover has not run says so.
 
 .. list-table::
    :header-rows: 1
@@ -21,104 +23,126 @@ named by their plusargs (``test=swap``). A finding whose cover has not run yet s
        the current per edge.
      - serious
      - Group gates are ``sg13g2_lgcp_1`` with no scan enable, opened by the shift-phase ring.
-     - Scan shift simulation on the stitched netlist in CI (one group per ``tck`` cycle), and
-       the shift-workload IR run: 0.79% (run s1). The simulation on the routed netlist
-       (``make scan-shift-final``) has not run yet.
+     - Scan shift simulation: every ``tck`` cycle clocked exactly one group, 50 ns after the
+       one before, on the stitched netlist in CI (run ci1) and on the final netlists of runs b2
+       and b4, pass. Shift-workload IR: 0.80% per rail at 62.16 mW against 1.6%
+       (run s2), pass.
    * - R2
      - Two lanes at full occupancy read the single-port cosine tables every cycle, so an AHB
        write either hangs or steals a lane cycle that is never recovered.
      - serious
      - Each word serves two beams on successive cycles, so the tables are read on alternate
        cycles and AHB takes the others.
-     - ``test=swap``: cosine banks loaded during traffic, worst AHB wait against the bound,
-       no lost sample, 8 cycles per sample.
+     - ``test=swap``: both cosine banks loaded during traffic with a worst AHB wait of 9
+       ``hclk`` cycles against 12, the input taken every 8 cycles and no output mismatch
+       (run s2), pass.
    * - R3
      - A swap reaches the route table, ``cos_syn`` and the synthesis lattice up to D + 1 frames
        later, so software writing the old bank in between corrupts frames in flight.
      - serious
      - Swap-pending bit, cleared only when the synthesis lattice has left the old bank. A swap,
        a banked-table write or a D write while pending ends with ERROR.
-     - ``test=swap`` at D = 7 with a second request and a table write while pending.
+     - ``test=swap`` at D = 7: a second request, banked-table writes and a D write while
+       pending all ended with ERROR, and the output matched the model frame by frame (run s2),
+       pass.
    * - R4
      - Switching every synthesis stage at frame F applies new inverse rotations to data rotated
        with old ones, so output blocks are wrong after each lattice swap.
      - serious
      - The synthesis lattice takes each stage's bank from the history of the block that the
        analysis rotated (see S1).
-     - Reference model swap figure; ``test=swap`` output checked frame by frame.
+     - Reference model, Lattice swap: 15 LSB at most with per-stage banks, against 65,185 LSB
+       when all stages switch at block F. ``test=swap`` with lattice bank 1 swapped in: worst
+       reconstruction error 11 LSB (run s2), pass.
    * - R5
      - With ``hresetn`` through a release synchronizer, a write in the first cycle after reset
        sees OKAY while the slave is still in reset and is lost.
      - serious
      - ``hresetn`` is used directly in the ``hclk`` domain, timed as an AHB input with recovery
        and removal.
-     - ``test=resets``: write and read in the first cycle after ``hresetn``, alone and with the
-       other resets.
+     - ``test=reset_core`` and ``test=reset_sweep``: a write or a read in the first ``hclk``
+       cycle after ``hresetn`` alone, 31 times over a sweep of release points, each OKAY and
+       performed (run s2), pass. An access in the first cycle after ``hresetn`` released together with
+       the other resets is not run.
    * - R6
      - A core that stalls on ``m_axis_tready`` can never work off the backlog, so latency grows
        for good after each gap.
      - serious
      - The core never stalls on the output. The output FIFO absorbs short gaps and a sample
        that finds it full is dropped and counted.
-     - ``test=backpressure``: loss count and the latency after short and long gaps.
+     - ``test=backpressure``: no loss in gaps of up to 32 cycles, 96 samples dropped and
+       counted in a gap of 800 cycles, the input taken every 8 cycles throughout and the
+       output matching the model after each gap (run s2), pass.
    * - R7
      - A 140 um lattice channel leaves about 74,000 um2 for about 46,000 um2 of logic before
        control, clock buffers and repair.
      - serious
      - Channels of about 220 um, with the engine spilling out of the open end.
-     - Trial placement utilization and congestion map (runs).
+     - Trial placement (run p1): the engines came out at about 124,000 um2, and the 220 um
+       channels failed. With 280 um channels and a fence per engine (run p2 on), global route
+       overflow was 0 in runs p2 to p8, and runs b2 and b4 routed with no violation. No
+       congestion map was committed.
    * - R8
      - The six-cycle rule holds only if every product of a rotation starts in the same cycle;
        shared multipliers put the write at cycle 7.
      - serious
      - Plain rotation on four multipliers per engine, and an assertion on the read to
        write-back distance.
-     - Assertion in both lattice engines, active in every bench run.
+     - The read to write-back assertions of both lattice engines, active in every bench run
+       of run s2, none fired, pass. The engines' own routed timing was not read apart from the
+       whole.
    * - m1
      - A full-scale pair rotated by 45 degrees reaches 46,340 in 16 bits.
      - minor
      - Two guard bits at the commutator, rounding and saturation fixed in the specification,
        saturation counter.
-     - ``test=workload`` with zero saturations; reconstruction error from the reference model.
+     - ``test=workload``: no saturation and ``SAT_COUNT`` 0 (run s2), pass. Reference model,
+       Reconstruction: 16 LSB at most on random full-scale input, at the bound.
    * - m2
      - A lost sample with storage by tag but index by slot leaves one beam a sample off its
        frame until reset.
      - minor
      - The input drops samples until the tag matches the expected beam.
-     - ``test=tags``: a missing and a repeated tag.
+     - ``test=tags``: a wrong first tag, a missing tag (7 samples dropped), a repeated tag and
+       foreign tags, with ``TAG_COUNT`` and the output checked (run s2), pass.
    * - m3
      - Leaving test mode without a reset resumes from the capture state and skips the memory
        clear.
      - minor
      - Leaving test mode needs all three resets, and the tables are reloaded.
-     - ``test=shift``, which ends with the resets and a short functional check.
+     - ``test=shift``: random shift, capture, the three resets and 1,700 outputs checked
+       against the model (run s2), pass.
    * - m4
      - Lattice coefficients on ``hclk`` would be cleared by ``hresetn`` alone.
      - minor
      - They live on ``clk`` in ``chn_latcoef`` without reset.
-     - ``test=resets``: ``hresetn`` alone in mid-traffic.
+     - ``test=reset_core``: ``hresetn`` alone in mid-traffic, output checked against the
+       model with the lattice coefficients in use (run s2), pass.
    * - m5
      - MBIST during traffic loses table writes silently.
      - minor
      - MBIST-busy status bit, and ERROR on a table access while it is set.
-     - ``test=mbist``, with a table write while busy.
+     - ``test=mbist``: table reads and writes while busy ended with ERROR and
+       ``STATUS.MBIST_BUSY`` was set (run s2), pass.
    * - m6
      - A port with nothing before its flop fails the port-buffer rule.
      - minor
      - One buffer per port and nothing else.
-     - Electrical check of the sign-off timing run: run s1 found slew and capacitance misses,
-       which stand in the pending list.
+     - Electrical check of run s2: open on 5 slew and 8 capacitance pins at slow, which
+       stand in the pending list. The stopped run kept no report, so the port-buffer item's
+       own result was not read.
    * - m7
      - 2100 x 1310 um gives 52%, not 53%, and the south row needs about 2090 um.
      - minor
      - Core about 2077 x 1298 um, south pin zone at x 60 to 440 um, the south row checked
        when the outline is fixed.
-     - Floorplan check script in CI.
+     - Floorplan check: pass on run p2 and in CI (runs f1 and ci1). The outline was fixed at
+       RTL freeze at a core of 2449.4 x 1530.9 um from the placed area of run p8.
    * - m8
      - M = 32 needs cosine tables of four times the depth with 64-bit words.
      - minor
      - Stated in the specification's sizing.
-     - None needed.
+     - Not run. The finding is a sizing statement with nothing to test.
    * - S1
      - With two-block lattice delays and a one-block delay on one leg, synthesis stage s of
        block u inverts analysis stage s of block u - 1 - 2(3 - s), so stages reach back 7
@@ -127,14 +151,16 @@ named by their plusargs (``test=swap``). A finding whose cover has not run yet s
      - serious
      - The bank history holds 16 blocks, each stage takes the bank of its own source block, and
        swap-pending clears at block F + D + 8.
-     - Reference model swap figure, ``test=swap``.
+     - Reference model, Lattice swap (as R4), and ``test=swap``, which checks ``BANK`` and
+       the pending window against the expected blocks (run s2), pass.
    * - S2
      - The normalized two-multiplier lattice owes each leg a different scale across a swap, and
        one scale after the last stage cannot correct both.
      - serious
      - Plain rotations with cosine and sine stored per rotation (64 values per bank) on four
        multipliers.
-     - Reference model swap figure, ``test=swap``.
+     - Reference model, Lattice swap: 15 LSB at most across a swap. ``test=swap`` (run s2),
+       pass.
    * - S3
      - After ``rst_n`` alone the bank selects and pending swap were lost while the ``hclk`` side
        still believed the old state, so software could write the live bank or wait for ever on
@@ -143,22 +169,26 @@ named by their plusargs (``test=swap``). A finding whose cover has not run yet s
      - Bank and D have a copy on the ``hclk`` side, reloaded by the ``clk`` side after its reset.
        Swap-pending is cleared by ``rst_n``, since the memory clear removes every block in
        flight. All bank decisions are made on the ``clk`` side.
-     - ``test=resets``: ``rst_n`` alone with bank 1 active and a swap pending.
+     - ``test=reset_core``, two seeds: ``rst_n`` alone with bank 1 active and a swap pending,
+       after which ``BANK`` read 1 and ``CTRL`` kept D (run s2), pass.
    * - S4
      - With ``scan_en`` held by case analysis in every mode, its switch at the end of shift is
        never timed, and an early ``scan_en`` can give groups 1 to 3 an extra edge.
      - serious
      - Capture mode leaves ``scan_en`` free, so its paths to every scan enable and to the group
        gates are timed and repaired.
-     - Capture-mode timing of the sign-off run (run s1): hold misses of up to -0.16 ns stand
-       in the pending list.
+     - Capture-mode timing of run s2: the paths from ``scan_en`` to 8,875 scan enables and
+       gate enables meet hold by +0.61 ns at fast and setup by +17.9 ns at slow, pass. Other
+       capture hold misses, down to -0.089 ns at fast, stand in the pending list.
    * - S5
      - A two-flop release synchronizer on ``trst_n`` makes the TAP miss the first two ``tms``
        values, so a tester that goes to Shift-IR right after release loads no instruction.
      - serious
      - ``trst_n`` resets the TAP state register directly, and ``tms`` must be high across its
        release.
-     - ``test=resets``: release with ``tms`` high, then 0, 1, 1, 0, 0 reaches Shift-IR.
+     - ``test=reset_core``: release with ``tms`` high, then 0, 1, 1, 0, 0 reached Shift-IR
+       and captured 0001, and ``test=reset_sweep`` swept ``trst_n`` over an MBIST start
+       (run s2), pass.
    * - S6
      - Pairing x_t[p] with x_(t-1)[15-p] ahead of stage 0 reconstructs, but every filter then
        sees only every other block boundary, so half of its taps are zero and no set of angles
@@ -167,10 +197,12 @@ named by their plusargs (``test=swap``). A finding whose cover has not run yet s
      - The legs are paired about the centre of the block, x_t[8+p] with x_t[7-p], and the
        one-block delay moves after the last analysis stage and before the first synthesis
        stage. The reference model then reaches about 43 dB.
-     - Reference model stopband figure.
+     - Reference model, Stopband: 43.3 dB with the centre pairing against 4.5 dB with the
+       draft's.
    * - S7
      - With every beam at full scale, a regrouped beam exceeds full scale by the equalizer's
        lift and the leakage of the other beams, so the peak workload saturates at the output.
      - minor
      - The peak workload's tones are set at 0.68 of full scale, each output beam carrying one.
-     - ``test=workload`` with zero saturations.
+     - ``test=workload`` at 0.68 of full scale: no saturation (run s2), pass. Reference
+       model, Saturation: 6 saturated outputs at 0.85 of full scale, none at 0.68.

@@ -73,11 +73,37 @@ The placement stage also buffers every wire over 250 um, which adds about 5,100 
 (63,997 placed cells in run p8). The synthesized netlist, which sign-off holds to its size
 limit, has 88,151 cells with the mapper's buffers.
 
-With ``NUM_SUBBANDS`` = 8 the lattice engines, coefficients, equalizer and macro interfaces
-stay as they are, and the modulation units lose one lane and half of each vector set. We
-estimate about 48,000 placed cells there. That count was not measured, because the RTL is
-written for 16 subbands only. Both values are far from 31,000, and we keep 16, the plan's
-value.
+With ``NUM_SUBBANDS`` = 8 the 128-tap prototype needs K = 128 / (2 x 8) = 8 lattice stages on 4
+pairs. Each block of 8 samples still takes (M/2) K = 32 rotations in each lattice, but that is
+4 rotations per sample where 16 subbands need 2. A frame is then 64 slots, and each lattice
+does 8 beams x 32 = 256 rotations in it, 4 per slot. An engine issues one rotation every 2
+cycles, which is 4 per slot, so it is busy in all 512 cycles of the frame, against 512 of 1024
+at 16 subbands. One engine per lattice still keeps the rate, and stage s+1 of a pair reads its
+word 8 cycles after stage s, which the six-cycle rule allows. The engines therefore keep their
+size and lose every idle slot. The other changes at 8 subbands:
+
+- The modulation units drop to one lane (M/8), which does 8 x 8 x 8 = 512 multiply-accumulates
+  in the 512 cycles of a frame, and their vector sets halve.
+- The lattice coefficients stay at 32 rotations per bank, and the equalizer does the same
+  work per cycle.
+- Each state memory is full, with 8 beams x 4 pairs x 8 words = 256 words.
+- Synthesis stage 0 reaches back 2K - 1 = 15 blocks, so the bank history must cover D + 16
+  blocks (23 at D = 7) and needs 32 entries, and swap-pending lasts D + 16 blocks.
+
+Half of the two modulation units (18,584 cells synthesized alone), scaled by the ratio of
+placed cells to the units' sum (58,791 to 48,757), is about 11,200 placed cells. The doubled
+rotations add no engine, and the longer bank history adds a few tens of cells. We estimate
+about 48,000 placed cells before wire buffering, against 59,000 at 16 subbands. That count was
+not measured, because the RTL is written for 16 subbands only.
+
+We keep 16 subbands, the plan's value, for these reasons:
+
+- 8 subbands would save about 19% of the cells, all of it in the modulation units, and the
+  block would still be far over the plan's 31,000 cells.
+- The lattice engines would run with no idle slot.
+- Every sample would pass 8 rounded rotations in each lattice instead of 4, while at 16
+  subbands the reconstruction error already reaches its bound of 16 LSB (Reference model,
+  Reconstruction).
 
 The core is sized from the placed cell area, the macro area (0.879 mm2) and the target
 utilization of 53% at an aspect ratio of 1.6. The trial floorplan allows 35% of growth for the

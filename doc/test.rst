@@ -1,0 +1,257 @@
+Squall-CHN test notes
+=====================
+
+Squall-CHN has full scan on ``tck`` and a memory BIST for its 11 SRAM macros under an IEEE
+1149.1 TAP. Every flop except the TAP and the shift-phase ring is a scan flop. The scan flops
+fall into four shift groups, each behind its own clock gate, and in shift a one-hot ring on
+``tck`` opens one group per ``tck`` cycle. Each group therefore shifts on its own edge, 50 ns
+after the group before it, which keeps the current of a shift edge to about a quarter of the
+flops. Each group holds two of the eight chains.
+
+The behaviour at the ports is specified in the Squall-CHN interface (Test access port, Scan),
+and the structure behind it in the Squall-CHN specification (Test). The chain figures below
+are from the stitch of run b4.
+
+Test ports
+----------
+
+=================  ===  ======================================================================
+Port               Dir  Use
+=================  ===  ======================================================================
+``test_mode``      in   1 selects ``tck`` for every scan flop and bypasses the reset
+                        synchronizers. Static while a test runs.
+``scan_en``        in   1 shifts, 0 captures. Timed on ``tck`` in both scan modes.
+``scan_in[7:0]``   in   chain inputs, one per chain. Held low outside test mode.
+``scan_out[7:0]``  out  chain outputs, one per chain. Low while ``test_mode`` is 0.
+``tck``            in   test clock, 20 MHz at most
+``trst_n``         in   TAP reset, also resets the shift-phase ring. High throughout scan.
+``tms``, ``tdi``   in   TAP inputs
+``tdo``            out  TAP output, changes on the falling edge of ``tck``
+=================  ===  ======================================================================
+
+Every port is timed on ``tck`` in the shift and capture modes, with 20 ns for the tester on
+inputs and on outputs, counted from the mean arrival of ``tck`` at the block's registers. The
+tester therefore drives inputs from the rising edge of ``tck`` so that they settle within
+20 ns, and strobes outputs in the last 20 ns before the next rising edge.
+
+Entering and leaving test mode
+------------------------------
+
+``test_mode`` switches the ``clk`` and ``hclk`` roots to ``tck`` at two clock multiplexers,
+which are plain muxes and may glitch. We enter test mode as follows:
+
+1. Hold ``tck`` low and ``scan_en`` low, and raise ``test_mode``. Any flop that a glitch
+   disturbs is loaded by the first shift anyway.
+2. Pulse ``trst_n`` low for at least one ``tck`` cycle with ``tms`` high. This resets the TAP
+   and sets the shift-phase ring to group 0.
+3. Keep ``rst_n`` and ``hresetn`` high. In test mode ``rst_n`` reaches the core flops without
+   its synchronizer and ``hresetn`` reaches the ``hclk`` flops directly, so either one low
+   clears flops in the chains.
+4. Keep ``tms`` high, so that the TAP stays in Test-Logic-Reset while ``tck`` runs the scan.
+
+``clk`` and ``hclk`` are not used in test mode and may run or stop.
+
+To leave test mode, we assert ``rst_n``, ``hresetn`` and ``trst_n``, lower ``scan_en`` and
+``test_mode`` while the three are held, and release each after its minimum length (Squall-CHN
+specification, Resets). All three are needed, since the scan leaves every flop in an arbitrary
+state and ``rst_n`` must run the memory clear. Software then reloads the tables, because the
+capture cycles may have written the macros. Every bench run starts this way from a random
+state. The bench run ``test=shift`` lowers ``test_mode`` first and then applies the three
+resets, which also works (run s2, pass).
+
+Shift
+-----
+
+With ``test_mode`` and ``scan_en`` at 1, each rising edge of ``tck`` clocks exactly one group,
+in the order 0, 1, 2, 3, 0 and so on. Each chain therefore moves by one bit every four ``tck``
+cycles, on the edge of its own group:
+
+- ``scan_in[2g]`` and ``scan_in[2g+1]`` are sampled at the edges of group g, so each holds its
+  bit for four ``tck`` cycles.
+- ``scan_out[2g]`` and ``scan_out[2g+1]`` change after each edge of group g and hold until its
+  next one.
+
+The ring holds its position whenever ``scan_en`` or ``test_mode`` is low. After ``trst_n`` the
+first shift edge clocks group 0. A shift phase that is a multiple of four ``tck`` cycles ends
+with the ring back at group 0, so every shift phase then starts with group 0 as well.
+
+Loading or unloading every chain takes four ``tck`` cycles per bit of the longest chain. In run
+b4 that is 4 x 1,230 = 4,920 ``tck`` cycles, 246 us at 20 MHz. The tester pads the shorter
+chains at their start.
+
+Chains
+~~~~~~
+
+There are 8 chains, two per group. Each group is ordered by placement and cut into two halves.
+Each chain ends on a flop that reset clears and that is no synchronizer stage. From the chain
+report of run b4:
+
+=====  =====  ======
+Chain  Group  Length
+=====  =====  ======
+0      0      1,075
+1      0      1,075
+2      1      1,114
+3      1      1,113
+4      2      986
+5      2      985
+6      3      1,230
+7      3      1,229
+=====  =====  ======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Units
+     - Share of 8,807 scan flops
+   * - 0
+     - ``chn_axis_in``, ``chn_ana_lattice``, lattice coefficient bank 0 and the coefficient read
+       ports
+     - 2,150 (24.4%)
+   * - 1
+     - ``chn_ana_mod``, ``chn_eq``
+     - 2,227 (25.3%)
+   * - 2
+     - ``chn_regroup``, ``chn_syn_mod``
+     - 1,971 (22.4%)
+   * - 3
+     - ``chn_syn_lattice``, ``chn_axis_out``, ``chn_cfg`` with the ``hclk`` flops,
+       ``chn_mbist``, lattice coefficient bank 1, reset synchronizers
+     - 2,459 (27.9%)
+
+The limit is 30% of the scan flops per group. The ``hclk`` flops shift with group 3, because
+in test mode the ``hclk`` mux passes group clock 3. The TAP, ``tdo`` and the shift-phase ring
+are not scanned.
+
+Peak current per shift edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+**Placeholder.** The peak supply current of one shift edge, and how it compares with an edge
+that clocks all four groups at once, are measured in the run record Peak current in shift.
+The figure will be entered here from that record, with its run.
+
+Capture
+-------
+
+Capture is one ``tck`` pulse with ``scan_en`` at 0. With ``scan_en`` low every group gate is
+open, so the pulse clocks all four groups and the ``hclk`` flops together. The sequence is:
+
+1. After the last shift edge, lower ``scan_en`` while ``tck`` is low.
+2. Give one ``tck`` pulse.
+3. Raise ``scan_en`` while ``tck`` is low, and shift again.
+
+The ring does not move in capture. The capture runs at the ``tck`` period, so it tests for
+static faults and not at speed. In capture the former ``clk`` and ``hclk`` flops share
+``tck``, so the crossings between them are timed paths there.
+
+The macros are not in the chains. The registers of their wrappers are scanned, but nothing
+tests the path through a macro in capture, and the capture pulse may write to a macro.
+
+Scan outputs outside test mode
+------------------------------
+
+Each ``scan_out`` leaves through an AND gate with ``test_mode``, placed beside the last flop of
+its chain, so every ``scan_out`` is low while ``test_mode`` is 0. The last flop of a chain
+carries functional data, which is unknown until the first samples arrive, and without the
+gate the output would be unknown after reset. In functional and MBIST modes the chip must hold
+``scan_in`` low.
+
+Memory BIST through the TAP
+---------------------------
+
+The TAP has a 4-bit instruction register, which captures 0001. After ``trst_n``, or five
+``tck`` cycles with ``tms`` high, the instruction is IDCODE.
+
+===========  ====  ====  ==================================================================
+Instruction  Code  Bits  Data register
+===========  ====  ====  ==================================================================
+IDCODE       0001  32    0x15C4E001, capture only
+MBIST_CTRL   1000  12    bits 10:0 macro mask, bit 11 start. Capture-DR reads
+                         ``{busy, mask}``.
+MBIST_STAT   1001  26    run status and results, capture only (table below)
+BYPASS       1111  1     bypass. Every other code selects BYPASS too.
+===========  ====  ====  ==================================================================
+
+Data registers shift least significant bit first. MBIST runs March C- on clk at 120 MHz through
+the macros' BIST ports, on every selected macro in parallel, followed by a read of zeros on
+port B of each two-port macro. The address runs from 0 to 511, and a 256-word macro takes part
+only below 256. The procedure:
+
+1. Functional mode: ``test_mode`` and ``scan_en`` at 0, ``clk`` at 120 MHz, ``tck`` running,
+   ``rst_n`` released. Traffic should be stopped, since its output is not valid until the core
+   is reset after the run. An AHB table access ends with ERROR while MBIST runs.
+2. Select MBIST_CTRL and shift in the mask (bit i selects macro i) with bit 11 at 1. Update-DR
+   starts the run. The bits shifted out show the busy flag, which must be 0. A start while a
+   run is busy is ignored.
+3. Wait for the run. Each address takes 11 operations (one in the first and the last two
+   elements, two in each of the four others), so a run takes 11 x 512 + 10 = 5,642 ``clk``
+   cycles, 47 us, plus the start crossing.
+4. Select MBIST_STAT and shift out 26 bits until done is 1.
+5. Assert ``rst_n`` and reload the tables, since the run overwrote every selected macro.
+
+A ``trst_n`` during the start loses the start unless the request has already reached the
+``clk`` domain, in which case the run ends normally with the mask that was loaded.
+
+MBIST_STAT fields:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 0
+     - done
+     - the run has ended and the fields below are valid
+   * - 1
+     - busy
+     - a run has been requested or is running
+   * - 12:2
+     - pass
+     - bit 2 + i is 1 when macro i was selected and no compare failed
+   * - 16:13
+     - first failing macro
+     - lowest index among the macros that failed in the first failing compare, 0 when none
+       failed
+   * - 25:17
+     - first failing address
+     - address of the first failing compare, 0 when none failed
+
+Bits 25:2 read 0 while done is 0. Done is cleared when a run starts. The macro indices:
+
+=====  ===========  =====  ===========  =====  ===========
+Index  Macro        Index  Macro        Index  Macro
+=====  ===========  =====  ===========  =====  ===========
+0      ana_work     4      eq_state     8      cos_syn
+1      ana_state    5      rg_buf0      9      syn_state
+2      cos_ana      6      rg_buf1      10     syn_work
+3      eq_coef      7      route
+=====  ===========  =====  ===========  =====  ===========
+
+MBIST writes all-zero and all-one words through port A only. Port B of a two-port macro, which
+carries every functional write, is only read, and the bit-mask inputs are held at all ones. A
+fault on the port B write path or in the bit masks is therefore not found by MBIST.
+
+What has been run
+-----------------
+
+======================================================  =========================  ============
+Check                                                   Result                     Run
+======================================================  =========================  ============
+scan shift simulation, every chain on its final         pass, lengths and order    b4
+netlist, one group per ``tck`` cycle 50 ns apart        as in the chain report
+four-state simulation after the three resets, final     pass, ``scan_out`` low     b4
+netlist
+bench ``test=shift``: random shift, capture, leaving    pass                       s2
+test mode, short functional check
+bench ``test=mbist``: all 11 macros, a partial mask, a  pass on the RTL and in     s2
+second start while busy, table access while busy        the gate-level runs
+shift and capture hold at the fast corner               -0.059 ns and -0.089 ns,   s2
+                                                        in the pending list
+======================================================  =========================  ============
+
+The shift and capture timing of run b4 has not been through the sign-off command. No ATPG has
+been run, so we have no pattern set and no fault coverage figure. The faulty-SRAM test
+(``make mbist-fault-sim``), which checks the failing macro and address, runs in CI, but no run
+record holds its result yet.
