@@ -297,6 +297,15 @@ IR_SHIFT ?= build/signoff/squall_chn_shift
 ir-maps:
 	$(PYTHON_EXE) scripts/ir_map.py functional=$(IR_FUNCTIONAL) shift=$(IR_SHIFT) --out runs
 
+# SHIFT PEAK
+# Supply charge per shift edge of each scan group, and of all four clocked together, from a sign-off power run
+# whose activity window holds the shift cycles alone
+.PHONY: shift-peak
+SHIFT_PEAK_RUN ?= build/signoff/squall_chn_shift
+
+shift-peak:
+	$(PYTHON_EXE) scripts/shift_peak.py $(SHIFT_PEAK_RUN) --out runs/shift_peak.txt
+
 ci:
 	@passed=0; failed=0; \
 	step() { name=$$1; shift; start=$$(date +%s); \
