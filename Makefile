@@ -201,16 +201,71 @@ mbist-status-fault:
 	@echo "mbist-status-fault passed"
 
 # HAND-OFF VIEWS
-# GDS, netlist, SPEF and constraints of the final database, its LEF abstract and a timing model for each corner
-.PHONY: handoff
+# GDS, netlists, SPEF and mode constraints of the final database, its LEF abstract and a timing model for each
+# corner, in $(BUILD)/handoff. They are taken from the final database as it stands, so make gds comes first.
+.PHONY: handoff check-model check-model-fault
+HANDOFF = $(BUILD)/handoff
+HANDOFF_INPUTS = $(BUILD)/final.odb $(BUILD)/final.v $(BUILD)/final.gds $(BUILD)/final_slow.spef $(BUILD)/final_fast.spef
+STA ?= sta -no_splash -exit
 
-handoff: gds
-	@mkdir -p $(BUILD)/logs
-	@for corner in slow fast; do \
-		HANDOFF_CORNER=$$corner $(OPENROAD) flow/handoff.tcl > $(BUILD)/logs/handoff_$$corner.log 2>&1 || \
-			{ tail -5 $(BUILD)/logs/handoff_$$corner.log; echo "handoff: $$corner failed"; exit 1; }; \
+# The models are written without the driving cell and the port load of the functional constraints, and checked
+# with the port load.
+$(BUILD)/model_func.sdc: constraints/func.sdc
+	@mkdir -p $(@D)
+	@grep -v -E '^(set_driving_cell|set_load) ' $< > $@
+	@if grep -n -E '^\s*(set_driving_cell|set_load|set_input_transition)\b' $@; then echo "$@ still sets a drive or load"; rm $@; exit 1; fi
+
+$(BUILD)/check_func.sdc: constraints/func.sdc
+	@mkdir -p $(@D)
+	@grep -v -E '^set_driving_cell ' $< > $@
+	@if grep -n -E '^\s*(set_driving_cell|set_input_transition)\b' $@; then echo "$@ still sets a drive"; rm $@; exit 1; fi
+
+handoff: $(BUILD)/model_func.sdc
+	@for file in $(HANDOFF_INPUTS); do test -f $$file || { echo "handoff: $$file is missing, make gds first"; exit 1; }; done
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF) $(BUILD)/logs
+	@for view in abstract slow fast; do \
+		HANDOFF_VIEW=$$view $(OPENROAD) flow/handoff.tcl > $(BUILD)/logs/handoff_$$view.log 2>&1 || \
+			{ tail -5 $(BUILD)/logs/handoff_$$view.log; echo "handoff: $$view failed"; exit 1; }; \
+		grep -E "^(abstract|logic netlist|timing model):" $(BUILD)/logs/handoff_$$view.log; \
 	done
-	@ls $(BUILD)/handoff
+	@cp $(BUILD)/final.gds $(BUILD)/final.v $(BUILD)/final_slow.spef $(BUILD)/final_fast.spef $(HANDOFF)/
+	@for mode in $(MODES); do cp constraints/$$mode.sdc $(HANDOFF)/squall_chn_$$mode.sdc; done
+	@$(OPENROAD) scripts/check_abstract.tcl > $(BUILD)/logs/check_abstract.log 2>&1; \
+		status=$$?; grep -E "^(macro|pins|obstruction|squall_chn_|abstract check|FAIL)" $(BUILD)/logs/check_abstract.log; exit $$status
+	@cd $(HANDOFF) && sha256sum * > SHA256SUMS && ls -l
+
+# Each model against the netlist with its SPEF, one corner a session: slack of the port paths of every interface.
+check-model: $(BUILD)/check_func.sdc
+	@for corner in slow fast; do \
+		test -f $(HANDOFF)/squall_chn_$$corner.lib || { echo "check-model: no $$corner model, make handoff first"; exit 1; }; \
+	done
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	@failed=0; \
+	for corner in slow fast; do \
+		CHECK_CORNER=$$corner CHECK_MODEL=$(HANDOFF)/squall_chn_$$corner.lib CHECK_SDC=$(BUILD)/check_func.sdc \
+			CHECK_REPORT=$(BUILD)/reports/timing_model_$$corner.txt $(STA) scripts/check_timing_model.tcl \
+			> $(BUILD)/logs/check_model_$$corner.log 2>&1 || failed=$$((failed + 1)); \
+		grep -E "^(FAIL|$$corner)" $(BUILD)/logs/check_model_$$corner.log || tail -5 $(BUILD)/logs/check_model_$$corner.log; \
+	done; \
+	test $$failed -eq 0 && echo "check-model passed"
+
+# The check must fail on a slow model written with the driving cell of the functional constraints, and on the
+# clock-to-output arcs, which take the driving cell's delay into the clock port.
+check-model-fault: $(BUILD)/check_func.sdc
+	@for file in $(HANDOFF_INPUTS); do test -f $$file || { echo "check-model-fault: $$file is missing, make gds first"; exit 1; }; done
+	@mkdir -p $(BUILD)/fault $(BUILD)/logs
+	@grep -v -E '^set_load ' constraints/func.sdc > $(BUILD)/fault/model_func_driven.sdc
+	@grep -q '^set_driving_cell ' $(BUILD)/fault/model_func_driven.sdc || { echo "check-model-fault: constraints/func.sdc sets no driving cell"; exit 1; }
+	@HANDOFF_VIEW=slow HANDOFF_SDC=$(BUILD)/fault/model_func_driven.sdc HANDOFF_MODEL=$(BUILD)/fault/squall_chn_slow_driven.lib \
+		$(OPENROAD) flow/handoff.tcl > $(BUILD)/logs/model_fault.log 2>&1 || { tail -5 $(BUILD)/logs/model_fault.log; exit 1; }
+	@if CHECK_CORNER=slow CHECK_MODEL=$(BUILD)/fault/squall_chn_slow_driven.lib CHECK_SDC=$(BUILD)/check_func.sdc \
+		CHECK_REPORT=$(BUILD)/fault/timing_model_slow.txt $(STA) scripts/check_timing_model.tcl > $(BUILD)/logs/check_model_fault.log 2>&1; then \
+		echo "check-model passed a model written with the driving cell"; exit 1; \
+	fi
+	@grep "^slow " $(BUILD)/logs/check_model_fault.log
+	@grep -m3 -E "^FAIL: slow m_axis_t[a-z]+(\[[0-9]+\])? setup slack differs" $(BUILD)/logs/check_model_fault.log || \
+		{ echo "check-model failed, but not on the clock-to-output arcs"; tail -5 $(BUILD)/logs/check_model_fault.log; exit 1; }
+	@echo "check-model-fault passed"
 
 # FINAL NETLIST CHECKS
 .PHONY: scan-shift-final four-state-final mbist-fault-final mbist-fault-final-fault check-layout check-layout-fault signoff
