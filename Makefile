@@ -268,7 +268,7 @@ check-model-fault: $(BUILD)/check_func.sdc
 	@echo "check-model-fault passed"
 
 # FINAL NETLIST CHECKS
-.PHONY: scan-shift-final four-state-final mbist-fault-final mbist-fault-final-fault check-layout check-layout-fault signoff
+.PHONY: scan-shift-final four-state-final mbist-fault-final mbist-fault-final-fault check-layout check-layout-fault check-macro-paths signoff
 
 scan-shift-final: finish
 	@mkdir -p $(BUILD)/logs
@@ -327,11 +327,17 @@ check-layout-fault: finish
 		{ echo "check-layout failed, but not on utilization"; tail -5 $(BUILD)/logs/check_layout_utilization.log; exit 1; }
 	@echo "check-layout-fault passed"
 
+# No net of the 100 worst setup paths at slow runs past a macro between two of its cells (extracted final design).
+check-macro-paths: finish
+	@mkdir -p $(BUILD)/logs
+	@CHECK_SPEF=$(BUILD)/final_slow.spef $(OPENROAD) scripts/check_macro_paths.tcl > $(BUILD)/logs/check_macro_paths.log 2>&1; \
+	status=$$?; grep -E "paths,|^FAIL|passed" $(BUILD)/logs/check_macro_paths.log; exit $$status
+
 # SIGN-OFF
 # The whole sign-off run on the GDS with the functional workload, the power and IR checks again with the shift
 # workload, and the project's own checks on the final database and netlist. Every step runs, and any failure fails.
-SIGNOFF_OWN_CHECKS = check-layout check-layout-fault scan-groups scan-shift-final four-state-final \
-	mbist-fault-sim mbist-status-fault
+SIGNOFF_OWN_CHECKS = check-layout check-layout-fault check-macro-paths scan-groups scan-shift-final four-state-final \
+	mbist-fault-sim mbist-status-fault mbist-fault-final mbist-fault-final-fault
 
 signoff: gds
 	@failed=0; \
