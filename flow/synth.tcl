@@ -25,9 +25,39 @@ read_slang -D SYNTHESIS --ignore-assertions --top $top {*}$includes {*}$defines 
 hierarchy -check -top $top
 
 # GENERIC SYNTHESIS
+# The steps of Yosys's synth script, changed so that every flop of the RTL stays a flop of its own under its RTL
+# name, which the register-by-register comparison with the RTL needs (run r1). Opt and wreduce never merge flops
+# that have no initial value (-keepdc), memories are mapped word by word (-nowiden), and state machines keep their
+# encoding, since the fsm pass is left out.
+yosys proc
+flatten
+opt_expr
+opt_clean
+opt -nodffe -nosdff -keepdc
+opt -keepdc
+wreduce -keepdc
+peepopt
+opt_clean
+
 # Booth multipliers and Kogge-Stone carry chains keep the multiply and accumulate stages inside one clk period.
-synth -flatten -top $top -booth -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-opt -purge
+booth
+alumacc
+share
+opt -keepdc
+memory -nomap -nowiden
+opt_clean
+opt -fast -full -keepdc
+memory_map
+opt -full -keepdc
+techmap -map +/techmap.v -map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+opt -fast -keepdc
+abc
+opt -fast -keepdc
+opt -purge -keepdc
+
+# Flops with a constant input go, as in plain synth.
+opt_dff
+opt_clean
 
 # Flops take the names of the registers they hold.
 yosys rename -wire -suffix _reg {t:$_*DFF*}
