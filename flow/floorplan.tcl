@@ -28,19 +28,20 @@ foreach inst [$block getInsts] {
 # and hold repair come on top.
 set utilization $::env(CORE_UTILIZATION)
 set growth $::env(CELL_AREA_GROWTH)
-set aspect 1.6
 set core_area [expr {($cell_area * $growth + $macro_area) / $utilization}]
-set core_height [expr {sqrt($core_area / $aspect)}]
-set core_width [expr {$core_height * $aspect}]
-puts [format "cells %.0f um2, macros %.0f um2, core %.1f x %.1f um" $cell_area $macro_area $core_width $core_height]
 
-# The margin holds the supply taps and the pins, on the site and row grid.
+# The outline is the one sized at RTL freeze (run p8), 2449.44 x 1530.90 um of core in a die of 2469.60 x
+# 1553.58 um, which the limits hold to 3,840,000 um2 and an aspect of 1.58 to 1.62. Synthesis that keeps every
+# RTL flop adds 2% of cell area, so the planned utilization is reported against that outline instead of
+# growing it.
 set site_width 0.48
 set row_height 3.78
 set margin_x [expr {21 * $site_width}]
 set margin_y [expr {3 * $row_height}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set core_width 2449.44
+set core_height 1530.90
+puts [format "cells %.0f um2, macros %.0f um2, core %.1f x %.1f um, planned utilization %.1f%%" $cell_area \
+    $macro_area $core_width $core_height [expr {100.0 * $utilization * $core_area / ($core_width * $core_height)}]]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 initialize_floorplan -site CoreSite \
