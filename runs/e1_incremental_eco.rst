@@ -44,38 +44,64 @@ Fix
 Results
 -------
 
-The functional pass, first round (log lines)::
+The functional pass (log lines)::
 
     func on route: slow setup wns -2.290 tns -47.136, fast hold wns -0.127 tns -1.611
     after setup repair: slow setup wns -1.148 tns -4.021, fast hold wns -0.014 tns -0.014
     915 nets changed, 0 wires cleared, 0 of them misread by the router
-    [INFO DRT-0199]   Number of violations = 2505.     (first pass)
-    [INFO DRT-0199]   Number of violations = 0.        (twelfth pass)
-    [INFO ANT-0002] Found 0 net violations.
+    [INFO DRT-0199]   Number of violations = 2505.     (first round, first pass)
+    [INFO DRT-0199]   Number of violations = 0.        (first round, twelfth pass)
     routed after setup repair, extracted: slow setup wns -1.178 tns -16.849, fast hold wns -0.099 tns -1.074
+    after hold repair: slow setup wns -1.178 tns -16.849, fast hold wns 0.032 tns 0.000
+    176 nets changed, 0 wires cleared, 0 of them misread by the router
+    [INFO DRT-0199]   Number of violations = 811.      (second round, first pass)
+    [INFO DRT-0199]   Number of violations = 0.        (second round, fourth pass)
+    func routed, extracted: slow setup wns -1.155 tns -16.707, fast hold wns -0.024 tns -0.024
 
-The repair added 272 buffers, upsized 223 cells and added 12 leaf buffers, as on b4. The 915 nets that it changed
-had lost their wires already when the stage came to clear them, so the repair or the incremental global route
-removes them (which command does was not traced). Setup after routing and extraction is 30 ps short of the
-estimate that the repair worked on, where the full reroute of b4 lost 1.0 ns.
+The repair added 280 buffers, removed 3, upsized 223 cells and added 12 leaf buffers, as on b4, and the hold
+repair added 1 buffer. The nets that each
+repair changed had lost their wires already when the stage came to clear them, so the repair, the legalizer or
+the incremental global route removes them (which of them does was not traced). Setup after routing and extraction
+is 30 ps short of the estimate that the repair worked on, where the full reroute of b4 lost 1.0 ns. Both rounds
+ended with 0 routing violations and 0 antenna violations.
 
 =====================================  ==================  ==================
-Figure                                 b4 (full reroute)   e1 (incremental)
+Functional figure                      b4 (full reroute)   e1 (incremental)
 =====================================  ==================  ==================
 extracted before the ECO, setup        -2.290 ns           -2.290 ns
 after setup repair (estimate)          -1.148 ns           -1.148 ns
 routed and extracted, setup            -2.154 ns           -1.178 ns
-routed and extracted, hold (fast)      -0.115 ns           -0.099 ns
+after hold repair and second route     not made            -1.155 ns
+routed and extracted, hold (fast)      -0.115 ns           -0.024 ns
 routing violations, antenna nets       0, 0                0, 0
 =====================================  ==================  ==================
 
-The b4 column is after all three passes and the e1 column after the first round of the functional pass, before its
-hold repair. With four threads the round took 30 minutes for routing (pin access 11 minutes, track assignment 1,
-detailed routing 18, of which the first three passes over the whole die took 16). The first pass of a route from
-scratch read 19,354 violations on b4. The peak resident memory of the stage's processes together was 7.2 GB.
+The b4 column is after all three passes and the e1 column after the functional pass. One hold endpoint is left
+at fast, ``eq_data[15]_reg`` to ``u_regroup.eq_data_q[15]_reg/D`` (-0.024 ns, a direct connection under 0.32 ns
+of clock skew). The hold repair read it as met with the 0.03 ns margin, on extracted parasitics whose nets on
+legalized cells were from before the move, and the second route took 56 ps of it back.
+
+Runtime and memory with four threads:
+
+==========================================  ==========
+Step                                        Time
+==========================================  ==========
+functional pass in all                      82 min
+pin access of a detailed route              11 to 12 min
+detailed route, first round                 18 min
+detailed route, second round                12 min
+extraction in its own process               2 min
+==========================================  ==========
+
+The first three passes of an incremental route cover the whole die (about 5 to 7 minutes each with four threads),
+however few nets changed, and pin access runs again over all instances in every route, in the same session too.
+The peak resident memory of the stage's processes together was 7.4 GB (sampled every 10 s; ``/usr/bin/time``
+gave 7.43 GB for the functional pass).
 
 Not checked
 -----------
 
-When this record was committed, the hold repair and second route of the functional pass and the shift and
-capture passes were still running on e1. Sign-off was not run on the result.
+- The shift and capture passes had not ended when this record was last committed.
+- The hold endpoint above is not repaired. A further hold round in the functional pass, or a hold margin that
+  covers what the route takes back, was not tried.
+- Sign-off was not run on the result, and the finishing stage was not run on it.
