@@ -208,6 +208,13 @@ Records:
 - b2, s1 and s2: the first full pass and the whole sign-off runs, ``s1_signoff.rst``
 - i1: the IR estimate's resistances, ``i1_ir_resistances.rst``
 - s3, b3 and b4: DRC of b2 and the ECO after routing, ``b4_eco.rst``
+- e1: incremental routing in the ECO stage, on b4's routed database, ``e1_incremental_eco.rst``
+- r1: the RTL comparison and flops merged in synthesis, ``r1_rtl_check.rst``
+- h1: hand-off timing models against the netlist, on b4, ``h1_timing_model.rst``
+- i2: IR maps of run s2, ``i2_ir_maps.rst``
+- w1: supply charge per shift edge, from a power run windowed on shift, on b2, ``w1_shift_peak.rst``
+- t2: the faulty-SRAM MBIST test on the final netlist of b4, ``t2_mbist_final.rst``
+- b5: the synthesis side laid out along its data flow, clk entering mid-south, ``b5_floorplan.rst``
 - RTL freeze, ``rtl_freeze.rst``
 
 The layout pictures are drawn by ``flow/layout_image.py``: ``place.png`` is the placement of run p3 and
