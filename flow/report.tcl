@@ -51,6 +51,10 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $reports/congestion.rpt -verbose
+
+# The placement is judged on this estimate, with layer values fitted to the sign-off extraction (record e2), since
+# the placement estimate cannot see the detours around the macros that carried most of run b4's miss.
+source [file dirname [info script]]/estimate_rc.tcl
 estimate_parasitics -global_routing
 report_checks -path_delay max -corner slow -group_path_count 20 -fields {slew cap input_pins fanout} -digits 3 \
     > $reports/setup_slow_global_route.txt
