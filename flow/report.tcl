@@ -48,7 +48,7 @@ puts $summary [format "cells %d area %.0f um2, macros %.0f um2, core %.1f x %.1f
 # router will want them.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal3 0.4
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $reports/congestion.rpt -verbose
 

@@ -9,10 +9,12 @@ estimate_parasitics -placement
 slack_line "func after the test-mode hold repair"
 
 # GLOBAL ROUTE
-# Metal2 is kept clear for pin access, since a crowded Metal2 slows detailed routing most in this kit.
+# Metal2 is kept clear for pin access, since a crowded Metal2 slows detailed routing most in this kit. Metal3 keeps
+# 60% of its tracks, since at 50% the vector sets' nets into the synthesis lanes' fence overflowed its west edge
+# by 12 (run b6).
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal3 0.4
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 pin_access
 global_route -congestion_report_file $build/reports/congestion_route.rpt -verbose
