@@ -209,6 +209,7 @@ Records:
 - i1: the IR estimate's resistances, ``i1_ir_resistances.rst``
 - s3, b3 and b4: DRC of b2 and the ECO after routing, ``b4_eco.rst``
 - e1: incremental routing in the ECO stage, on b4's routed database, ``e1_incremental_eco.rst``
+- e2: placement and global-route estimates against extraction, on b4, ``e2_estimate_calibration.rst``
 - r1: the RTL comparison and flops merged in synthesis, ``r1_rtl_check.rst``
 - h1: hand-off timing models against the netlist, on b4, ``h1_timing_model.rst``
 - i2: IR maps of run s2, ``i2_ir_maps.rst``
