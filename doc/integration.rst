@@ -9,23 +9,27 @@ rail on TopMetal1, three on the north edge and three on the south, where the chi
 lands. The block uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for its grid, and
 leaves TopMetal2 to the chip.
 
-The layout figures below are from run b4, the latest routed database. Run b4 is not signed
-off, and the next run changes the floorplan. Every figure names its run and will
-be replaced by the final run's. Coordinates are die micrometres from the south-west corner of
-the block in R0, x east and y north.
+The layout figures below are from run b5, the current floorplan. Its routed and extracted
+final database is still being built, so its clock figures are those after the clock tree with
+placement parasitics, and the IR figures and the hand-off views are of earlier runs. Nothing
+here is signed off. Every figure names its run and will be replaced by the final run's.
+Coordinates are die micrometres from the south-west corner of the block in R0, x east and y
+north.
 
 Outline
 -------
 
-The core is sized from the placed cell area (run p8), the macro area and 53% utilization at an
-aspect ratio of 1.6, and was fixed at RTL freeze. The die adds 21 sites (10.08 um) on the west
-and east and 3 rows (11.34 um) on the north and south for the pins and the supply taps.
+The core was sized at RTL freeze from the placed cell area of run p8, the macro area and 53%
+utilization at an aspect ratio of 1.6. The floorplan now holds that outline as a fixed size,
+because synthesis that keeps every RTL flop adds 2% of cell area and would have grown the die
+past the area limit. The die adds 21 sites (10.08 um) on the west and east and 3 rows
+(11.34 um) on the north and south for the pins and the supply taps.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Run b4
+     - Run b5
      - Limit
    * - die
      - 2469.60 x 1553.58 um
@@ -47,32 +51,36 @@ Pins
 ----
 
 Signal pins sit on the die edge, 0.3 um wide and 1.0 um deep, on the layer whose preferred
-direction runs into the block. In run b4:
+direction runs into the block. The places below are pin centres, read from the placed
+database of run b5:
 
 =====  =========  ====================================================  =========================
 Side   Layer      Ports                                                 Place
 =====  =========  ====================================================  =========================
 west   Metal3     ``s_axis_tdata[15:0]``, ``s_axis_tid[2:0]``,          y 1223.46 to 1307.46 um,
                   ``s_axis_tvalid``, ``s_axis_tready``                  4.2 um pitch
-east   Metal3     ``m_axis_tdata[15:0]``, ``m_axis_tid[2:0]``,          y 246.12 to 330.12 um,
+east   Metal3     ``m_axis_tdata[15:0]``, ``m_axis_tid[2:0]``,          y 271.32 to 355.32 um,
                   ``m_axis_tvalid``, ``m_axis_tready``                  4.2 um pitch
-south  Metal2     clocks, resets, TAP, scan and AHB-Lite (124 pins)     x 83.04 to 437.28 um,
-                                                                        2.88 um pitch
+south  Metal2     ``hclk``, ``tck``, resets, TAP, scan and AHB-Lite     x 95.52 to 388.32 um,
+                  (123 pins)                                            2.40 um pitch
+south  Metal4     ``clk``                                               x 1289.28 um
 north  TopMetal1  supply taps only
 =====  =========  ====================================================  =========================
 
-Each stream's pins face the middle of its lattice channel, bit 0 at the south end. On the south
-edge the order from the west is ``rst_n``, ``clk``, ``hclk``, ``hresetn``, ``tck``,
-``trst_n``, ``tms``, ``tdi``, ``tdo``, ``test_mode``, ``scan_en``, ``scan_in[7:0]``,
-``scan_out[7:0]``, then the AHB-Lite ports. The next run takes ``clk`` out of that row (see
-Clocks), which changes the pitch of the others.
+Each stream's pins face the middle of its lattice channel, bit 0 at the south end. The
+synthesis channel is 330 um wide in run b5, so the output stream sits 25.2 um further north
+than in run b4. On the south edge the order from the west is ``rst_n``, ``hclk``,
+``hresetn``, ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``, ``test_mode``, ``scan_en``,
+``scan_in[7:0]``, ``scan_out[7:0]``, then the AHB-Lite ports. The zone is narrower than in
+run b4, because the regroup buffers moved 16 um west to make room for ``cos_syn`` on the south
+edge. ``clk`` enters alone in the 20 um gap between ``rg_buf0`` and ``cos_syn`` (see Clocks).
 
 Supply taps
 -----------
 
 Each rail has six taps on TopMetal1, each 6 um wide and 10 um deep, at the north edge (y
 1543.58 to 1553.58 um) and the south edge (y 0 to 10 um). Each tap is the end of one of the
-grid's TopMetal1 straps. In run b4 the tap centres are:
+grid's TopMetal1 straps. In run b5 the tap centres are the same as in run b4:
 
 .. list-table::
    :header-rows: 1
@@ -100,29 +108,31 @@ test modes.
 
    * - Clock
      - Period
-     - Entry point (run b4)
+     - Entry point (run b5)
      - Reaches
    * - ``clk``
      - 8.333 ns
-     - south edge, x 85.92 um, Metal2
+     - south edge, x 1289.28 um, Metal4
      - data path, MBIST
    * - ``hclk``
      - 16.667 ns
-     - south edge, x 88.80 um, Metal2
+     - south edge, x 97.92 um, Metal2
      - AHB-Lite slave
    * - ``tck``
      - 50 ns
-     - south edge, x 94.56 um, Metal2
+     - south edge, x 102.72 um, Metal2
      - TAP, shift-phase ring, scan flops in test mode
 
-The ``clk`` entry is a figure of the final run. The next run moves it to the middle of the
-south edge, on Metal4 between ``rg_buf0`` and ``cos_syn``, where its tree is shortest. The
-entry above is run b4's.
+``clk`` enters near the middle of the south edge, where its tree is shortest, and the clock
+mux that selects ``tck`` in test mode is placed beside the pin. In run b4 ``clk`` entered in
+the south-west pin zone, and its tree crossed the die to the far corner.
 
 Insertion delay is the latest clock arrival at a register, over the registers of one clock in
-functional mode, read on the final database of run b4 with its extracted parasitics
-(``make check-layout``). The mean arrival is the block's clock latency, from which the port
-budgets count.
+functional mode. The mean arrival is the block's clock latency, from which the port budgets
+count. The figures below are from run b5 after the clock tree and the test-mode hold repair,
+with placement parasitics (``scripts/check_layout.tcl`` on the database after the capture hold
+repair). They are not from the routed and extracted final database, which is still being
+built, and ``make check-layout`` will give the figures of record there.
 
 .. list-table::
    :header-rows: 1
@@ -132,34 +142,41 @@ budgets count.
      - Slow, mean
      - Fast, latest
      - Fast, mean
-     - Limit
+     - Insertion limit
      - Skew at slow
+     - Skew limit
    * - ``clk``
-     - 4.298 ns
-     - 3.858 ns
-     - 1.913 ns
-     - 1.647 ns
+     - 3.449 ns
+     - 3.109 ns
+     - 1.788 ns
+     - 1.513 ns
      - 4.5 ns
-     - 0.897 ns
+     - 0.598 ns
+     - 0.60 ns
    * - ``hclk``
-     - 0.886 ns
-     - 0.870 ns
-     - 0.372 ns
-     - 0.362 ns
+     - 0.932 ns
+     - 0.905 ns
+     - 0.461 ns
+     - 0.436 ns
      - 4.5 ns
-     - 0.022 ns
+     - 0.048 ns
+     - 1.0 ns
    * - ``tck``
-     - 4.393 ns
-     - 4.144 ns
-     - 1.855 ns
-     - 1.780 ns
+     - 3.164 ns
+     - 2.915 ns
+     - 1.493 ns
+     - 1.369 ns
      - 5.0 ns
-     - 0.262 ns
+     - 0.294 ns
+     - 2.0 ns
 
-The ``clk`` skew is over its limit of 0.60 ns in run b4 and stands in the pending list. The
-``tck`` figures are the TAP and the shift-phase ring, whose branch is delayed to match the
-core's arrival. The arrival of ``tck`` at the scan flops in the test modes is not measured by
-``make check-layout``.
+The ``clk`` figures cover 8,707 registers. At the same stage run b4 read ``clk`` at 4.159 ns
+mean and 4.580 ns latest at slow with 0.698 ns of skew, and on its extracted final database
+3.858 ns mean, 4.298 ns latest and 0.897 ns of skew, over the limit. The ``clk`` skew of run
+b5 is 2 ps inside its limit, and in run b4 extraction added 0.2 ns to it, so it stays in the
+pending list until the final database of b5 has been read. The ``tck`` figures are the TAP and
+the shift-phase ring, whose branch is delayed to match the core's arrival. The arrival of
+``tck`` at the scan flops in the test modes is not measured by the check.
 
 Resets
 ------
@@ -271,25 +288,57 @@ own eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, with ``test_mod
 - Both instances answer IDCODE with 0x15C4E001, so a chip that chains the two TAPs sees two
   devices with the same code.
 - In shift, each ``tck`` edge clocks one of the four groups of an instance. Two instances on
-  one ``tck`` shift on the same edges, so their shift currents add.
+  one ``tck`` shift on the same edges, so their shift currents add. The worst edge of one
+  instance drew 402.6 pC on the layout of run b2 (run w1, Squall-CHN test notes, Supply
+  charge per shift edge), so two instances draw about 805 pC on it.
 
 IR drop
 -------
 
-The block's share of the supply drop is 2% per rail at 1.25 times the power of each of two
-workloads, the functional peak and random-pattern shift. At each workload's own power that is
-1.6%, the figure that sign-off holds the block to. The block's drop is taken from its taps with
-ideal supplies there, so the chip's own drop down to the taps adds to it and must fit in what
-the chip's budget leaves.
+The static supply drop may be 2% per rail (24 mV of 1.2 V) at 1.25 times the power of each of
+two workloads, the functional peak and random-pattern shift. The block's drop is taken from its
+taps with ideal supplies there, and the chip's own drop down to the taps adds to it, so the 2%
+is shared between the two. Sign-off holds the block to the whole 2%, which is 1.6% at each
+workload's own power, and the chip's grid must fit in what the block leaves.
 
-**Placeholder.** The figures of the final database come from the run record IR maps:
+The figures are of run s2, the sign-off on the layout of run b2, and of run w1, which ran the
+same power and IR checks on that layout over the 400 shift cycles alone. They are static drops
+at average power, taken from the run record IR maps of run s2, which holds one map per rail and
+workload. The final run's maps come from ``make ir-maps`` after ``make signoff``.
 
-=======================  ===========  ===========  ===========
-Workload                 Power        VDD drop     VSS drop
-=======================  ===========  ===========  ===========
-functional peak          (IR maps)    (IR maps)    (IR maps)
-random-pattern shift     (IR maps)    (IR maps)    (IR maps)
-=======================  ===========  ===========  ===========
+.. list-table::
+   :header-rows: 1
+
+   * - Workload (run)
+     - Power
+     - Drop, VDD and VSS
+     - Block at 1.25x power, VDD and VSS
+     - Left to the chip, VDD and VSS
+   * - functional peak (s2)
+     - 71.9 mW
+     - 11.01 and 10.96 mV
+     - 1.147% and 1.142%
+     - 0.853% and 0.858%
+   * - shift bench, whole run (s2)
+     - 62.2 mW
+     - 9.61 and 9.62 mV
+     - 1.002% and 1.002%
+     - 0.998% and 0.998%
+   * - shift cycles alone (w1)
+     - 7.215 mW
+     - 1.02 and 1.06 mV
+     - 0.106% and 0.110%
+     - 1.894% and 1.890%
+
+The functional peak sets the chip's share: at 1.25 times the block's functional power, the
+chip's drop down to the taps must stay within 0.853% (10.2 mV) on VDD and 0.858% (10.3 mV) on
+VSS. The chip's grid carries the current of both instances, and its drop must be computed
+with both. The shift workload of s2 was the whole ``test=shift`` bench run, in which the shift
+cycles take 5.3% of the time, so its row shows mostly functional traffic. ``make signoff`` now
+takes the shift workload over the shift cycles alone, as run w1 did. The worst nodes of both
+workloads of s2 lie in the cell rows between two macros at x 1,470 to 1,720 um, between the
+middle and east tap columns. The floorplan of run b5 moved macros on the south side, so these
+places may shift in the final run. Dynamic drop at the shift edges was not analysed.
 
 Left to the chip
 ----------------
@@ -297,8 +346,9 @@ Left to the chip
 - Metal fill and density. The block holds filler cells but no metal fill, and the density
   rules have not been checked on it (run s3). The chip's fill and density checks must cover
   the block's area.
-- TopMetal2. The block holds no shape on it (run b4), so the chip may route over the whole
-  block on TopMetal2, and its supply lands on the taps from there.
+- TopMetal2. The block held no shape on it in run b4, and ``make handoff`` fails if the final
+  database holds one, so the chip may route over the whole block on TopMetal2, and its supply
+  lands on the taps from there.
 - Decoupling. The block holds no decoupling cells.
 
 Orientation
@@ -307,8 +357,9 @@ Orientation
 Each instance may be placed in R0, MX, MY or R180 (N, FS, FN and S in DEF terms). A rotation by
 90 degrees is not allowed:
 
-- The pins are on the layer whose preferred direction runs into their edge (Metal2 on the
-  south edge, Metal3 on the west and east), and a rotation would turn them across it.
+- The pins are on the layer whose preferred direction runs into their edge (Metal2 and
+  Metal4 on the south edge, Metal3 on the west and east), and a rotation would turn them
+  across it.
 - The block's TopMetal1 straps and taps would then run east-west, parallel to the chip's
   TopMetal2, which could no longer land on them.
 
@@ -321,9 +372,11 @@ is on that grid.
 Views
 -----
 
-``make handoff`` writes the views of the final database into ``build/squall_chn/handoff``. The
-corners are slow (1.08 V, 125 C) and fast (1.32 V, -40 C for the cells, -55 C for the SRAMs,
-the kit's fast SRAM corner).
+``make handoff`` writes the views of the final database into ``build/squall_chn/handoff`` and
+reads the abstract back with the kit's technology LEF. The corners are slow (1.08 V, 125 C) and
+fast (1.32 V, -40 C for the cells, -55 C for the SRAMs, the kit's fast SRAM corner). The views
+have been written from the final database of run b4 as a trial (run h1). Those of run b5 wait
+for its final database.
 
 =============================  ===========================  =====================================
 View                           File                         Use
@@ -331,17 +384,35 @@ View                           File                         Use
 GDS                            ``final.gds``                chip assembly, DRC and LVS
 netlist with physical cells    ``final.v``                  chip LVS, with fillers, ties and
                                                             antenna diodes
-netlist without physical       not written yet              simulation, equivalence and STA
-cells
+netlist without physical       ``final_logic.v``            simulation, equivalence and STA.
+cells                                                       Fill, decap, tap and antenna diode
+                                                            cells are left out.
 SPEF, one per corner           ``final_slow.spef``,         chip STA with the netlist
                                ``final_fast.spef``
-SDC, one per mode              ``squall_chn_func.sdc``      chip STA of the block in context.
-                               only                         shift, capture and mbist are in
-                                                            ``constraints/`` and not copied yet.
+SDC, one per mode              ``squall_chn_func.sdc``,     chip STA of the block in context
+                               ``squall_chn_shift.sdc``,
+                               ``squall_chn_capture.sdc``,
+                               ``squall_chn_mbist.sdc``
 LEF abstract                   ``squall_chn.lef``           floorplan, placement and routing
 Liberty, one per corner        ``squall_chn_slow.lib``,     chip synthesis and STA with the block
                                ``squall_chn_fast.lib``      as one cell, functional mode
+checksums                      ``SHA256SUMS``               the files above
 =============================  ===========================  =====================================
 
-The Liberty models carry the functional mode only. The netlist without physical cells and the
-SDC of the three test modes are still to be added to ``make handoff``.
+The timing models were timed against the netlist with its SPEF on run b4 (``make
+check-model``, run h1). The chip must allow for the following:
+
+- The models are accurate only with a sharp edge at the clock ports, because their checks and
+  clock arcs do not follow the slew there. With ``sg13g2_buf_4`` driving ``clk``, setup at the
+  outputs read 66 ps optimistic and hold at the inputs 50 ps optimistic at slow. The chip must
+  drive ``clk``, ``hclk`` and ``tck`` with a sharp edge, or keep that margin.
+- Hold on a path from a block output reads up to 16.7 ps optimistic at slow and 5.2 ps at fast,
+  because the model holds one clock-to-output value per edge, the late one.
+- The models cover functional mode only, with no derate and no clock uncertainty. The chip's
+  derates apply to their clock-to-output arcs but not to their setup and hold values. The test
+  modes are timed with the netlist, the SPEF and the mode SDCs.
+- Paths inside the block are not in the models, so a miss there does not show in them.
+- The mode SDCs source ``/opt/signoff/sdc.tcl`` for the port budgets, so they read only where
+  that file is installed.
+
+The logic netlist of run b4 was linked in STA but not simulated or proven equivalent.

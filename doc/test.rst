@@ -10,7 +10,7 @@ flops. Each group holds two of the eight chains.
 
 The behaviour at the ports is specified in the Squall-CHN interface (Test access port, Scan),
 and the structure behind it in the Squall-CHN specification (Test). The chain figures below
-are from the stitch of run b4.
+are from the stitch of run b5, the current floorplan, and are the same as those of run b4.
 
 Test ports
 ----------
@@ -76,7 +76,7 @@ first shift edge clocks group 0. A shift phase that is a multiple of four ``tck`
 with the ring back at group 0, so every shift phase then starts with group 0 as well.
 
 Loading or unloading every chain takes four ``tck`` cycles per bit of the longest chain. In run
-b4 that is 4 x 1,230 = 4,920 ``tck`` cycles, 246 us at 20 MHz. The tester pads the shorter
+b5 that is 4 x 1,230 = 4,920 ``tck`` cycles, 246 us at 20 MHz. The tester pads the shorter
 chains at their start.
 
 Chains
@@ -84,7 +84,7 @@ Chains
 
 There are 8 chains, two per group. Each group is ordered by placement and cut into two halves.
 Each chain ends on a flop that reset clears and that is no synchronizer stage. From the chain
-report of run b4:
+report of run b5:
 
 =====  =====  ======
 Chain  Group  Length
@@ -124,12 +124,40 @@ The limit is 30% of the scan flops per group. The ``hclk`` flops shift with grou
 in test mode the ``hclk`` mux passes group clock 3. The TAP, ``tdo`` and the shift-phase ring
 are not scanned.
 
-Peak current per shift edge
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Supply charge per shift edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-**Placeholder.** The peak supply current of one shift edge, and how it compares with an edge
-that clocks all four groups at once, are measured in the run record Peak current in shift.
-The figure will be entered here from that record, with its run.
+The staggered groups are there to limit the supply current of a shift edge. We took the
+charge of one edge of each group from a sign-off power run on the layout of run b2, with its
+activity counted over the 400 shift cycles of the shift bench alone (run w1, typical corner,
+``make shift-peak``). The energy of each group's clock tree, registers and the logic they
+feed is divided by its edges, and a staggered edge adds the share of the ``tck`` root, the TAP
+and the ring:
+
+==================================  =========  ===============
+Edge                                Registers  Charge per edge
+==================================  =========  ===============
+group 0                             2,152      391.5 pC
+group 1                             2,230      220.1 pC
+group 2                             1,975      191.3 pC
+group 3                             2,461      341.7 pC
+``tck`` root, TAP and ring          79         11.0 pC
+staggered, worst (group 0)                     402.6 pC
+all four groups on one edge                    1,155.7 pC
+==================================  =========  ===============
+
+The register counts include the SRAM macros of each group. All four groups on one edge would
+draw 2.87 times the charge of the worst staggered edge, rather than 4, because the groups are
+not equal. The trees of groups 0 and 3 each carry the 32 clock gates of a lattice coefficient
+bank, and group 0's registers feed the most logic. Drawn within 1 ns, the worst staggered edge
+would be about 400 mA and all four together about 1.16 A, against 6.0 mA mean over the shift
+(7.215 mW).
+
+The activity comes from a simulation without delays, so glitches are left out, and the charge
+is per clock pulse, both edges together. The time over which an edge draws its charge was not
+simulated, so these currents are per nanosecond of spread and not a peak. The figures are of
+run b2's layout. ``make signoff`` now runs the shift workload over the same window, so ``make
+shift-peak`` on its output will give those of the final run.
 
 Capture
 -------
@@ -247,11 +275,22 @@ bench ``test=shift``: random shift, capture, leaving    pass                    
 test mode, short functional check
 bench ``test=mbist``: all 11 macros, a partial mask, a  pass on the RTL and in     s2
 second start while busy, table access while busy        the gate-level runs
+faulty-SRAM MBIST test, a stuck bit in seven macros     pass, 9 of 9 cases on the  t2
+and at seven addresses, a masked fault and no fault     RTL and on the final
+                                                        netlist of b4
+supply charge per shift edge, windowed power run        402.6 pC staggered,        w1
+                                                        1,155.7 pC on one edge
 shift and capture hold at the fast corner               -0.059 ns and -0.089 ns,   s2
                                                         in the pending list
 ======================================================  =========================  ============
 
-The shift and capture timing of run b4 has not been through the sign-off command. No ATPG has
-been run, so we have no pattern set and no fault coverage figure. The faulty-SRAM test
-(``make mbist-fault-sim``), which checks the failing macro and address, runs in CI, but no run
-record holds its result yet.
+The shift and capture timing of run b4 has not been through the sign-off command, and run b5
+has no final database yet. The scan shift and four-state simulations have not been run on a
+netlist of b5. No ATPG has been run, so we have no pattern set and no fault coverage figure.
+
+The faulty-SRAM test checks that MBIST names the failing macro and address. It runs on the RTL
+(``make mbist-fault-sim``, in CI) and on the final netlist (``make mbist-fault-final``, in
+``make signoff``), with the same testbench and SRAM models that carry a stuck bit. On the
+netlist the cells come from their Liberty functions without delays, so the run shows function
+and not timing, which sign-off judges in MBIST mode. Only single stuck-at bits are injected,
+and coupling and address decoder faults are not modelled.
