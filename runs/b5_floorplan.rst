@@ -56,3 +56,29 @@ The clock figures are from ``scripts/check_layout.tcl`` on each run's database a
 with placement parasitics. The trial global route's worst path in b5 is in the lanes' accumulator
 (``u_syn_mod.u_lanes.low_odd_reg`` to ``accumulator_low_q[0][38]_reg``), where the bank select fans out
 through four buffers before the 20-bit add, which the repair after global route sizes up.
+
+Cell delay of the multiplier paths
+----------------------------------
+
+With the detours gone, the worst paths are cell delay almost alone. The 20 worst functional endpoints of b5's
+routed database, extracted as at sign-off (slow, with OCV), and the worst paths into the three products, split into
+the delay of the cells (output pins) and of the wires (input pins) from the launching clock pin on:
+
+==============================================================  =======  ==========  ==========
+Path                                                            Slack    Cells       Wires
+==============================================================  =======  ==========  ==========
+``syn_coef_index[2]`` to ``syn_coef[8]`` (coefficient select)    -0.516   7.747 ns    0.126 ns
+``u_syn_lattice.operand_stage_three`` to ``cos_a_low[23]``       -0.374   7.629 ns    0.078 ns
+``u_ana_lattice.operand_stage_zero`` to ``cos_d_low[23]``        -0.349   7.732 ns    0.107 ns
+``m_axis_tready`` (port) to ``m_axis_tdata[9]``                  -0.251   3.892 ns    0.058 ns
+``u_syn_mod.u_lanes.element_q[11]`` to ``product_q[0][63]``      +0.086   7.537 ns    0.050 ns
+``u_ana_mod.u_lanes.coef_q[0][25]`` to ``product_q[0][46]``      +0.282   7.299 ns    0.044 ns
+``u_eq.operand_data[1]`` to ``u_eq.product_q[29]``               +0.349   7.249 ns    0.046 ns
+==============================================================  =======  ==========  ==========
+
+Of the 20 worst, 16 are multiplier or coefficient-select paths of 7.36 to 7.95 ns of cells, and four are the output
+stream's ``m_axis_tready`` into the head register. The period less the uncertainty is 8.083 ns, and 85% of it is
+6.87 ns, so by that rule the synthesis lanes' product (93%), the equalizer's product (90%) and the rotators'
+products (94 to 98%) all call for a second register stage. The rotators' products are the worst, and a stage there
+changes the lattice schedule. That RTL change was not made in this run. The table was made with
+``report_checks -group_path_count 20 -fields input_pins`` on ``route.odb`` with ``route_slow.spef``.

@@ -8,77 +8,80 @@ eight beams. Configuration is AHB-Lite with shadow banks that switch at frame bo
 block is one flat level, `squall_chn`, in IHP SG13G2 at 120 MHz, with 11 SRAM macros, full scan
 on staggered shift clocks and memory BIST under a TAP.
 
-![Routed layout of run b4](runs/route.png)
+![Placed layout of run b5](runs/place.png)
 
-The block is **not signed off**. It has been taken through a first full pass: clock trees,
-routing, GDS, an ECO stage after routing, and a whole run of the sign-off command in every
-mode with both workloads on the routed GDS of run b2 (runs s2 and s3). That run is not clean,
-and every miss stands in `signoff/pending` with its figure. The RTL is frozen. The block is
-one flat level, so the sign-off command's timing is the flat timing.
+The block is **not signed off**. The first full pass (runs b2 to b4, sign-off runs s2 and s3 on b2) missed
+functional setup by 1.5 to 2.2 ns, because the synthesis lanes were split around the `cos_syn` macro. Run b5
+lays the synthesis side out along its data flow, with `cos_syn` on the south edge and the lanes on its pin
+edge, moves the `clk` entry to the middle of the south edge, and repairs setup after routing by sizing on the
+extraction. Its worst setup after routing is now -0.294 ns, on multiplier paths that are cell delay alone. Run
+b5 had not reached its GDS when this README was written, so no sign-off run has read it yet, and every miss
+stands in `signoff/pending` with its figure. The RTL is frozen; synthesis changed after b5 (see below).
 
 ## Targets and results
 
-Each figure names the run in `runs/` that made it and that run's commit.
+Each figure names the run in `runs/` that made it and that run's commit. Run b5 ran the flow of 19623d3 to
+detailed routing and the ECO of 68eed2b (sizing on the extraction) after it, on the synthesis of 997c1e5.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk, placed setup at slow | within 5% of 8.333 ns (-0.42 ns), OCV 5%, 0.25 ns uncertainty | -0.169 ns | p8 (055c8e4) |
-| clk, func setup after routing, extracted | 0 ns | -1.488 ns at sign-off | s2 on b2 (c4c94a8) |
-| clk, func setup after the ECO, extracted as at sign-off | 0 ns | -2.154 ns (-2.290 ns before it), in the flow | b4 (0b6b67c, ECO as in the commit of its record) |
-| hold after routing, extracted | 0 ns, 50 ps uncertainty | -0.086 ns at sign-off (slow), -0.089 ns (fast) | s2 |
-| hold after the ECO, extracted | 0 ns | -0.115 ns (fast), -0.003 ns (slow), in the flow | b4 |
-| detailed routing | no violation | 0, antennas 0 | b2, b4 |
-| whole sign-off run | SIGNOFF PASS | not clean; open items below | s2 and s3 on b2 |
-| static IR, functional workload | 1.6% per rail | 0.92% VDD, 0.91% VSS | s2 |
-| static IR, shift workload | 1.6% per rail | 0.80% at 62.16 mW | s2 |
-| DRC, LVS | clean | both pass (SRAMs as black boxes; density not checked) | s3, s2 |
+| clk, func setup after routing, extracted as at sign-off | 0 ns, OCV 5%, 0.25 ns uncertainty | -0.294 ns after the ECO's sizing (-0.516 ns before it), in the flow | b5 |
+| same, previous floorplan | 0 ns | -1.488 ns at sign-off (s2 on b2); -2.154 ns after b4's ECO | s2, b4 |
+| hold after routing, extracted | 0 ns, 50 ps uncertainty | +0.031 ns at fast after the ECO's hold repair, before its second route (b5); -0.086 ns at sign-off (s2 on b2) | b5, s2 |
+| trial global route of the placement | judged, not a target | -0.905 ns (b5) against -2.098 ns (p8) | b5, p8 |
+| detailed routing | no violation | 0, antennas 0 | b4, b5 |
+| whole sign-off run | SIGNOFF PASS | not run on b5; not clean on b2 (open items below) | s2 and s3 on b2 |
+| static IR at 1.25 times the power | 2% per rail | functional 1.147% VDD, 1.142% VSS; shift workload as run then 1.002% | s2 on b2 (record i2) |
+| static IR, shift alone | 2% per rail | 1.06 mV of 1.2 V at 7.215 mW, over the 400 shift cycles | windowed power run on b2 (record w1) |
+| DRC, LVS | clean | both pass on b2 (SRAMs as black boxes, density not checked) | s3, s2 |
 | hold buffers | under 8% of cell area | 1.92% (b2), 1.74% (b4) | b2, b4 |
-| clk register skew, insertion at slow | 0.60 ns, 4.5 ns | 0.852 ns (over), 4.185 ns (b2); 0.897 ns (over) (b4) | b2, b4 |
-| cells | 31,000 planned, corrected to 59,000 before wire buffering | 63,997 placed, 88,151 synthesized | p8 |
-| utilization | 53% at 1.6:1 | 52.6% placed, 57.1% routed (b2), 57.2% (b4), core 2449.4 x 1530.9 um | p8, b2, b4 |
+| clk register skew at slow | 0.60 ns | 0.598 ns after the tree, placement parasitics (b5); 0.897 ns routed (b4) | b5, b4 |
+| clk insertion at slow | 4.5 ns (project), aim under 3 ns | latest 3.449 ns, mean 3.109 ns after the tree (b5); 4.580 / 4.159 ns at the same stage of b4 | b5, b4 |
+| rtl comparison with the RTL | pass | passes on a netlist of the current synthesis at floorplan; failed on b2's layout | r1, s2 |
+| no datapath net past a macro | 100 worst paths | fails on b4 with 26 hops; not yet run on b5's final database | b4 |
+| cells | 31,000 planned, corrected to 59,000 before wire buffering | 64,103 placed (b5) | b5 |
+| die | at most 3,840,000 um2, aspect 1.58 to 1.62 | 2469.60 x 1553.58 um, 3,836,721 um2, 1.590 | b5 |
+| utilization | 53% at 1.6:1 | 52.6% placed | b5 |
 | throughput | 8 cycles per sample | 8 | s2 |
 | bench, coverage, mutants | all runs, 90%, 85% and 70% | pass | s2 |
 | gate-level bench (MBIST included) | every run on both netlists | pass | s2 |
+| faulty-SRAM MBIST on the final netlist | failing macro and address reported | pass, same status words as the RTL | t2 on b4 |
 | scan shift on the final netlist | every chain, one group a tck cycle | pass | b2, b4 |
-| four-state after reset, final netlist | no unknown control output | fail on b2 (scan_out[5]); pass on b4 | b2, b4 |
+| four-state after reset, final netlist | no unknown control output | pass | b4 |
+| peak charge per shift edge | staggered groups | 403 pC worst staggered edge against 1,156 pC with all four groups on one edge | w1 on b2 |
+| hand-off timing models | within a few ps of the netlist | within 1.1 ps but hold at outputs (up to 16.7 ps optimistic) | h1 on b4 |
 | reconstruction error | within 16 LSB | 16 LSB max, 74.3 dB SNR | model report |
-| scan groups | at most 30% each | 24.4, 25.3, 22.4, 27.9% | ci1, b4 |
+| scan groups | at most 30% each | 24.4, 25.3, 22.4, 27.9% | b5 |
 
-The model figures come from `python3 model/report.py` (see `doc/model.rst`). Run b4 has not
-been through the sign-off command yet, so its figures are the flow's own, with the flow's
-extraction set up as sign-off's (it read the same slack as sign-off on b2). The runs' figures
-come from the commits named, and this README from the commit that carries it.
+The model figures come from `python3 model/report.py` (see `doc/model.rst`). The flow extracts as sign-off
+does and read the same slack as sign-off on b2. This README comes from the commit that carries it.
 
 ## Closed and open
 
 Closed:
-- Specification, interface and review table (`doc/`), reference model, RTL and the testbench,
-  with coverage and mutants in CI.
-- Placed timing within 5% of the period (run p8), after removing rebuffer chains, decoding the
-  lattice operand select a cycle early, and buffering long wires.
-- Scan: eight chains in four groups, shift and four-state simulations (RTL and stitched
-  netlist in CI, final netlist in `make signoff`), hold in shift repaired on the scan inputs
-  alone, each check with its fault. Each scan output is held low outside the test modes.
-- Clock trees for clk, hclk and tck, test-mode hold repair, global and detailed routing,
-  antenna repair, fill, an ECO stage after routing and GDS, driven by make (runs b2, b4).
-- A whole sign-off run on a routed GDS in every mode with both workloads (runs s2 and s3 on
-  b2): DRC, LVS, IR at both workloads, gatesim with the MBIST run, crossings, equivalence,
-  routing and antennas pass there.
-- Faulty-SRAM MBIST test, layout target check (utilization, hold buffers, skew, insertion),
-  hand-off target.
-- RTL freeze at 56b5b97, with the placed cell and macro area (`runs/rtl_freeze.rst`).
+- Specification, interface, review table, test notes and integration notes (`doc/`), reference model, RTL
+  and the testbench, with coverage and mutants in CI.
+- The synthesis side's floorplan: `cos_syn` on the south edge and the lanes fenced on its pin edge. The
+  trial global route went from -2.098 to -0.905 ns and the routed, extracted setup from -2.290 ns (b4) to
+  -0.516 ns (b5), and the nets that ran around the macro are gone (record b5).
+- The `clk` entry in the middle of the south edge, with tree buffers 200 um apart: 1 ns less insertion.
+- An ECO stage that routes only the changed nets in the session of its repair (record e1), with setup
+  repaired by sizing on the extraction.
+- The `rtl` check's failure found at its cause, flops merged and renamed by synthesis; synthesis now keeps
+  every RTL flop (record r1).
+- Scan (eight chains in four groups, shift and four-state simulations, each check with its fault), the
+  faulty-SRAM MBIST test on RTL and on the final netlist, the peak charge per shift edge (record w1), IR maps
+  (record i2), hand-off views with timing models and their check (record h1).
 
 Open (each stands in `signoff/pending`):
-- Functional setup after routing. The synthesis lanes are placed on both sides of the
-  `cos_syn` macro, and their nets across it carry up to 380 fF, which binds setup (runs s2,
-  b4). The ECO's repair took b4 from -2.290 to -1.461 ns, but its full reroute gave it back
-  (-2.154 ns). The cure lies in the floorplan, which has not been changed.
-- Hold after the ECO's full reroute, slew and capacitance misses, clock-pin slew at typical,
-  and the clk register skew against 0.60 ns.
-- The `rtl` check flags registers that synthesis merged (bit 1 of the output word equals bit 0).
-- Run b4 (scan outputs gated, ECO) has not been through the sign-off command, and `make
-  signoff` has not been run from a clean checkout in one piece; runs b2 and b4 ran the
-  committed stage scripts in order from the placement of run p8.
+- Functional setup after routing, -0.294 ns on b5. The 20 worst paths are multipliers, coefficient selects and
+  the output stream's `m_axis_tready`; the multiplier paths take 7.4 to 7.9 ns of cells against 8.08 ns, so the
+  products need a second register stage in the RTL (record b5). That change has not been made.
+- Run b5's ECO, GDS and sign-off run; run b6 (the synthesis that keeps every flop) was routed globally but its
+  setup is 0.5 ns worse there than b5's and it was not finished.
+- Slew, capacitance and clock-pin slew at sign-off, the clk register skew after routing, the `rtl` check on a
+  layout of the new synthesis, and the macro-path check on a final database, none measured yet on b5 or b6.
+- `make signoff` has not been run from a clean checkout in one piece. The kit's extra DRC rules ran only on b2.
 - The density rules were not checked by the sign-off command's DRC, and no own check stands in.
 
 ## Layout of the repository
