@@ -218,5 +218,6 @@ Records:
 - b5: the synthesis side laid out along its data flow, clk entering mid-south, ``b5_floorplan.rst``
 - RTL freeze, ``rtl_freeze.rst``
 
-The layout pictures are drawn by ``flow/layout_image.py``: ``place.png`` is the placement of run p3 and
-``route.png`` the routed layout of run b4.
+The layout pictures are drawn by ``flow/layout_image.py``, each unit's cells in its own colour and the macros
+named: ``place.png`` is the placement of run b5 and ``route.png`` the routed layout of run b4, drawn before the
+unit colours.
