@@ -190,6 +190,26 @@ standard-cell area without the macros.
      - 1,264,755
      - not read
      - 0b6b67c flow and the ECO of the record, on p8's placement
+   * - b5
+     - ECO (functional pass), GDS not yet reached
+     - -0.905 trial global route; -0.516 routed, -0.294 after the ECO's sizing (extracted as at sign-off)
+     - -2.0 after the sizing
+     - +0.031 fast after the ECO's hold repair
+     - 0
+     - 0
+     - 1,094,428 placed
+     - 64,103 placed
+     - 19623d3 flow to detailed routing, 68eed2b ECO, synthesis of 997c1e5
+   * - b6
+     - global route
+     - -1.346 before repair, -1.021 after it (global route estimate)
+     - -19.1
+     - +0.002 fast
+     - 0 with Metal3 at 0.4 (12 at 0.5)
+     - not run
+     - not read
+     - not read
+     - f4be617 (synthesis keeping every flop, outline pinned), 3889ca4 route settings
 
 Records:
 
