@@ -239,5 +239,4 @@ Records:
 - RTL freeze, ``rtl_freeze.rst``
 
 The layout pictures are drawn by ``flow/layout_image.py``, each unit's cells in its own colour and the macros
-named: ``place.png`` is the placement of run b5 and ``route.png`` the routed layout of run b4, drawn before the
-unit colours.
+named: ``place.png`` is the placement of run b5 and ``route.png`` its routed layout after the ECO.

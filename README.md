@@ -8,7 +8,7 @@ eight beams. Configuration is AHB-Lite with shadow banks that switch at frame bo
 block is one flat level, `squall_chn`, in IHP SG13G2 at 120 MHz, with 11 SRAM macros, full scan
 on staggered shift clocks and memory BIST under a TAP.
 
-![Placed layout of run b5, each unit in its own colour](runs/place.png)
+![Routed layout of run b5, each unit in its own colour](runs/route.png)
 
 The block is **not signed off**. The first full pass (runs b2 to b4, sign-off runs s2 and s3 on b2) missed
 functional setup by 1.5 to 2.2 ns, because the synthesis lanes were split around the `cos_syn` macro. Run b5
