@@ -82,3 +82,47 @@ stream's ``m_axis_tready`` into the head register. The period less the uncertain
 products (94 to 98%) all call for a second register stage. The rotators' products are the worst, and a stage there
 changes the lattice schedule. That RTL change was not made in this run. The table was made with
 ``report_checks -group_path_count 20 -fields input_pins`` on ``route.odb`` with ``route_slow.spef``.
+
+ECO on the routed database
+--------------------------
+
+The ECO of record e1 repairs setup with buffering on the global route's estimate. On b5 it read -0.150 ns after
+the repair and -0.990 ns once the changed nets were routed and extracted, worse than the -0.516 ns it started from.
+The worst path then ran through new rebuffer cells (``rebuffer15926``, a ``buf_1``) and a chain of ``xnor2_1``
+cells at 0.33 to 0.38 ns of slew, on nets that the estimate did not see. That pass was stopped. The ECO now
+repairs slew and capacitance on the estimate, then setup by sizing alone on the extraction, so that only the
+resized cells' pins change. A first try that sized ahead of ``repair_design`` stopped with ``RSZ-0074`` (a pin off
+its global route) and was run again in this order. The functional pass's log lines::
+
+    func on route: slow setup wns -0.516 tns -7.866, fast hold wns -0.057 tns -0.274
+    after sizing on the extraction: slow setup wns -0.433 tns -1.823, fast hold wns -0.057 tns -0.274
+    286 nets changed, 0 wires cleared, 0 of them misread by the router
+    routed after setup repair, extracted: slow setup wns -0.294 tns -2.013, fast hold wns -0.057 tns -0.259
+    after hold repair: slow setup wns -0.294 tns -2.013, fast hold wns 0.031 tns 0.000
+
+The shift and capture passes repaired hold on the scan inputs and routed their changes (shift -0.025 ns to +0.018
+ns at fast, capture already +0.018 ns). The final database, extracted as at sign-off by the flow:
+
+===========================================  ==========================  ==========================
+Figure                                        b4 (after its ECO)          b5 (after its ECO)
+===========================================  ==========================  ==========================
+func setup at slow                            -2.154 ns, TNS -33.1 ns     -0.293 ns, TNS -2.0 ns
+func hold at slow / fast                      -0.003 / -0.115 ns          +0.037 / +0.018 ns
+shift and capture hold at fast                not read                    +0.018 ns
+routing violations, antenna nets              0, 0                        0, 0
+utilization                                   57.2%                       56.3%
+hold buffers                                  1.74% of cell area          1.33% (1,003 cells)
+clk insertion at slow, mean / latest          3.858 / 4.298 ns            3.229 / 3.623 ns
+clk register skew at slow / fast              0.897 / 0.445 ns            0.746 / 0.410 ns
+slew / capacitance pins over the limits       not read                    9 / 7 (capture, flow's own report)
+===========================================  ==========================  ==========================
+
+Own checks on the final database and netlist: ``make check-layout`` fails on the clk skew at slow (0.746 ns
+against 0.60 ns, from ``clear_busy_reg`` to ``u_syn_lattice.state_next[6][9]_reg``); utilization and hold
+buffers pass. ``make check-macro-paths`` fails on four hops of one path at +0.249 ns, the broadcast
+``slot_go_reg`` to ``u_ana_lattice.issue_beam[1]_reg``, whose buffer tree runs past ``route``, ``syn_state`` and
+``ana_state``; no net of the synthesis lanes or of any failing path passes a macro any more. The scan shift and
+four-state simulations of the final netlist pass.
+
+Still open: the products' second register stage, the clk skew after routing (the tree gains 0.15 ns of skew
+between the placement estimate and extraction), and the remaining slew and capacitance pins.
