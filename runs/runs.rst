@@ -191,13 +191,13 @@ standard-cell area without the macros.
      - not read
      - 0b6b67c flow and the ECO of the record, on p8's placement
    * - b5
-     - ECO (functional pass), GDS not yet reached
-     - -0.905 trial global route; -0.516 routed, -0.294 after the ECO's sizing (extracted as at sign-off)
-     - -2.0 after the sizing
-     - +0.031 fast after the ECO's hold repair
+     - GDS after the ECO
+     - -0.905 trial global route; -0.516 routed, -0.293 after the ECO (extracted as at sign-off)
+     - -2.0
+     - +0.018 fast, +0.037 slow
      - 0
-     - 0
-     - 1,094,428 placed
+     - 0 (router), sign-off run s4 not finished
+     - 1,094,428 placed, 1,231,337 routed
      - 64,103 placed
      - 19623d3 flow to detailed routing, 68eed2b ECO, synthesis of 997c1e5
    * - b6

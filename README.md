@@ -14,9 +14,9 @@ The block is **not signed off**. The first full pass (runs b2 to b4, sign-off ru
 functional setup by 1.5 to 2.2 ns, because the synthesis lanes were split around the `cos_syn` macro. Run b5
 lays the synthesis side out along its data flow, with `cos_syn` on the south edge and the lanes on its pin
 edge, moves the `clk` entry to the middle of the south edge, and repairs setup after routing by sizing on the
-extraction. Its worst setup after routing is now -0.294 ns, on multiplier paths that are cell delay alone. Run
-b5 had not reached its GDS when this README was written, so no sign-off run has read it yet, and every miss
-stands in `signoff/pending` with its figure. The RTL is frozen; synthesis changed after b5 (see below).
+extraction. Its worst setup on the final database is now -0.293 ns, on multiplier paths that are cell delay
+alone, and hold is met in the flow. The sign-off run on b5's GDS (s4) was still running when this README was
+written, and every miss stands in `signoff/pending` with its figure. The RTL is frozen; synthesis changed after b5 (see below).
 
 ## Targets and results
 
@@ -25,29 +25,29 @@ detailed routing and the ECO of 68eed2b (sizing on the extraction) after it, on 
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk, func setup after routing, extracted as at sign-off | 0 ns, OCV 5%, 0.25 ns uncertainty | -0.294 ns after the ECO's sizing (-0.516 ns before it), in the flow | b5 |
+| clk, func setup after routing, extracted as at sign-off | 0 ns, OCV 5%, 0.25 ns uncertainty | -0.293 ns on the final database (-0.516 ns before the ECO), in the flow | b5 |
 | same, previous floorplan | 0 ns | -1.488 ns at sign-off (s2 on b2); -2.154 ns after b4's ECO | s2, b4 |
-| hold after routing, extracted | 0 ns, 50 ps uncertainty | +0.031 ns at fast after the ECO's hold repair, before its second route (b5); -0.086 ns at sign-off (s2 on b2) | b5, s2 |
+| hold after routing, extracted | 0 ns, 50 ps uncertainty | +0.037 ns slow, +0.018 ns fast, func, shift and capture, in the flow (b5); -0.086 ns at sign-off (s2 on b2) | b5, s2 |
 | trial global route of the placement | judged, not a target | -0.905 ns (b5) against -2.098 ns (p8) | b5, p8 |
-| detailed routing | no violation | 0, antennas 0 | b4, b5 |
+| detailed routing | no violation | 0, antennas 0, after the ECO too | b5 |
 | whole sign-off run | SIGNOFF PASS | not run on b5; not clean on b2 (open items below) | s2 and s3 on b2 |
 | static IR at 1.25 times the power | 2% per rail | functional 1.147% VDD, 1.142% VSS; shift workload as run then 1.002% | s2 on b2 (record i2) |
 | static IR, shift alone | 2% per rail | 1.06 mV of 1.2 V at 7.215 mW, over the 400 shift cycles | windowed power run on b2 (record w1) |
 | DRC, LVS | clean | both pass on b2 (SRAMs as black boxes, density not checked) | s3, s2 |
-| hold buffers | under 8% of cell area | 1.92% (b2), 1.74% (b4) | b2, b4 |
-| clk register skew at slow | 0.60 ns | 0.598 ns after the tree, placement parasitics (b5); 0.897 ns routed (b4) | b5, b4 |
-| clk insertion at slow | 4.5 ns (project), aim under 3 ns | latest 3.449 ns, mean 3.109 ns after the tree (b5); 4.580 / 4.159 ns at the same stage of b4 | b5, b4 |
+| hold buffers | under 8% of cell area | 1.33% | b5 |
+| clk register skew at slow | 0.60 ns | 0.746 ns routed and extracted (0.598 ns after the tree); 0.897 ns on b4 | b5, b4 |
+| clk insertion at slow | 4.5 ns (project), aim under 3 ns | latest 3.623 ns, mean 3.229 ns routed; 4.298 / 3.858 ns on b4 | b5, b4 |
 | rtl comparison with the RTL | pass | passes on a netlist of the current synthesis at floorplan; failed on b2's layout | r1, s2 |
-| no datapath net past a macro | 100 worst paths | fails on b4 with 26 hops; not yet run on b5's final database | b4 |
+| no datapath net past a macro | 100 worst paths | fails on b5 with four hops of one broadcast path at +0.249 ns (slot_go); 26 hops on b4 | b5, b4 |
 | cells | 31,000 planned, corrected to 59,000 before wire buffering | 64,103 placed (b5) | b5 |
 | die | at most 3,840,000 um2, aspect 1.58 to 1.62 | 2469.60 x 1553.58 um, 3,836,721 um2, 1.590 | b5 |
-| utilization | 53% at 1.6:1 | 52.6% placed | b5 |
+| utilization | 53% at 1.6:1 | 52.6% placed, 56.3% routed | b5 |
 | throughput | 8 cycles per sample | 8 | s2 |
 | bench, coverage, mutants | all runs, 90%, 85% and 70% | pass | s2 |
 | gate-level bench (MBIST included) | every run on both netlists | pass | s2 |
 | faulty-SRAM MBIST on the final netlist | failing macro and address reported | pass, same status words as the RTL | t2 on b4 |
-| scan shift on the final netlist | every chain, one group a tck cycle | pass | b2, b4 |
-| four-state after reset, final netlist | no unknown control output | pass | b4 |
+| scan shift on the final netlist | every chain, one group a tck cycle | pass | b5 |
+| four-state after reset, final netlist | no unknown control output | pass | b5 |
 | peak charge per shift edge | staggered groups | 403 pC worst staggered edge against 1,156 pC with all four groups on one edge | w1 on b2 |
 | hand-off timing models | within a few ps of the netlist | within 1.1 ps but hold at outputs (up to 16.7 ps optimistic) | h1 on b4 |
 | reconstruction error | within 16 LSB | 16 LSB max, 74.3 dB SNR | model report |
@@ -74,13 +74,14 @@ Closed:
   (record i2), hand-off views with timing models and their check (record h1).
 
 Open (each stands in `signoff/pending`):
-- Functional setup after routing, -0.294 ns on b5. The 20 worst paths are multipliers, coefficient selects and
+- Functional setup after routing, -0.293 ns on b5. The 20 worst paths are multipliers, coefficient selects and
   the output stream's `m_axis_tready`; the multiplier paths take 7.4 to 7.9 ns of cells against 8.08 ns, so the
   products need a second register stage in the RTL (record b5). That change has not been made.
-- Run b5's ECO, GDS and sign-off run; run b6 (the synthesis that keeps every flop) was routed globally but its
+- The sign-off run on b5 (s4); run b6 (the synthesis that keeps every flop) was routed globally but its
   setup is 0.5 ns worse there than b5's and it was not finished.
-- Slew, capacitance and clock-pin slew at sign-off, the clk register skew after routing, the `rtl` check on a
-  layout of the new synthesis, and the macro-path check on a final database, none measured yet on b5 or b6.
+- The clk register skew after routing (0.746 ns on b5), slew and capacitance (9 and 7 pins in the flow's own
+  report on b5), clock-pin slew at sign-off, the `rtl` check on a layout of the new synthesis, and the
+  macro-path check (one broadcast path on b5).
 - `make signoff` has not been run from a clean checkout in one piece. The kit's extra DRC rules ran only on b2.
 - The density rules were not checked by the sign-off command's DRC, and no own check stands in.
 
