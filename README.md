@@ -15,8 +15,9 @@ functional setup by 1.5 to 2.2 ns, because the synthesis lanes were split around
 lays the synthesis side out along its data flow, with `cos_syn` on the south edge and the lanes on its pin
 edge, moves the `clk` entry to the middle of the south edge, and repairs setup after routing by sizing on the
 extraction. Its worst setup on the final database is now -0.293 ns, on multiplier paths that are cell delay
-alone, and hold is met in the flow. The sign-off run on b5's GDS (s4) was still running when this README was
-written, and every miss stands in `signoff/pending` with its figure. The RTL is frozen; synthesis changed after b5 (see below).
+alone, and hold is met. The sign-off run on b5's GDS (s4) read the same setup and passed every hold item, but
+it was still running (DRC, LVS, clocks, rtl and others) when this README was written. Its gate-level shift
+bench failed on b5's netlist. Every miss stands in `signoff/pending` with its figure. The RTL is frozen; synthesis changed after b5 (see below).
 
 ## Targets and results
 
@@ -25,14 +26,16 @@ detailed routing and the ECO of 68eed2b (sizing on the extraction) after it, on 
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk, func setup after routing, extracted as at sign-off | 0 ns, OCV 5%, 0.25 ns uncertainty | -0.293 ns on the final database (-0.516 ns before the ECO), in the flow | b5 |
+| clk, func and mbist setup after routing | 0 ns, OCV 5%, 0.25 ns uncertainty | -0.293 ns at sign-off, 13 endpoints, TNS -2.026 ns (-0.516 ns before the ECO) | s4 on b5 |
 | same, previous floorplan | 0 ns | -1.488 ns at sign-off (s2 on b2); -2.154 ns after b4's ECO | s2, b4 |
-| hold after routing, extracted | 0 ns, 50 ps uncertainty | +0.037 ns slow, +0.018 ns fast, func, shift and capture, in the flow (b5); -0.086 ns at sign-off (s2 on b2) | b5, s2 |
+| hold, every mode and corner | 0 ns, 50 ps uncertainty | every hold item passes at sign-off; +0.018 ns fast in the flow | s4 on b5 |
 | trial global route of the placement | judged, not a target | -0.905 ns (b5) against -2.098 ns (p8) | b5, p8 |
 | detailed routing | no violation | 0, antennas 0, after the ECO too | b5 |
-| whole sign-off run | SIGNOFF PASS | not run on b5; not clean on b2 (open items below) | s2 and s3 on b2 |
+| whole sign-off run | SIGNOFF PASS | s4 on b5 unfinished at this commit: lock, design, size, structure, bench, coverage, equiv, crossings, antenna, grid, placement, parasitics, power, corners pass; slack and electrical open; gatesim fails (shift bench) | s4 on b5 |
+| slew and capacitance | Liberty limits | 9 slew pins (worst 2.962 ns against 2.507 ns) and 6 capacitance pins (427 fF against 300 fF) at slow | s4 on b5 |
+| gate-level bench | every run on both netlists | 19 of 20: the shift bench fails on the final netlist (output slot 0 carries tag 3 after the shift) | s4 on b5 |
 | static IR at 1.25 times the power | 2% per rail | functional 1.147% VDD, 1.142% VSS; shift workload as run then 1.002% | s2 on b2 (record i2) |
-| static IR, shift alone | 2% per rail | 1.06 mV of 1.2 V at 7.215 mW, over the 400 shift cycles | windowed power run on b2 (record w1) |
+| static IR, shift alone | 2% per rail | pass at 6.49 mW over the 400 shift cycles | shift sign-off on b5 (power, ir) |
 | DRC, LVS | clean | both pass on b2 (SRAMs as black boxes, density not checked) | s3, s2 |
 | hold buffers | under 8% of cell area | 1.33% | b5 |
 | clk register skew at slow | 0.60 ns | 0.746 ns routed and extracted (0.598 ns after the tree); 0.897 ns on b4 | b5, b4 |
@@ -44,7 +47,6 @@ detailed routing and the ECO of 68eed2b (sizing on the extraction) after it, on 
 | utilization | 53% at 1.6:1 | 52.6% placed, 56.3% routed | b5 |
 | throughput | 8 cycles per sample | 8 | s2 |
 | bench, coverage, mutants | all runs, 90%, 85% and 70% | pass | s2 |
-| gate-level bench (MBIST included) | every run on both netlists | pass | s2 |
 | faulty-SRAM MBIST on the final netlist | failing macro and address reported | pass, same status words as the RTL | t2 on b4 |
 | scan shift on the final netlist | every chain, one group a tck cycle | pass | b5 |
 | four-state after reset, final netlist | no unknown control output | pass | b5 |
@@ -77,7 +79,9 @@ Open (each stands in `signoff/pending`):
 - Functional setup after routing, -0.293 ns on b5. The 20 worst paths are multipliers, coefficient selects and
   the output stream's `m_axis_tready`; the multiplier paths take 7.4 to 7.9 ns of cells against 8.08 ns, so the
   products need a second register stage in the RTL (record b5). That change has not been made.
-- The sign-off run on b5 (s4); run b6 (the synthesis that keeps every flop) was routed globally but its
+- The rest of the sign-off run on b5 (s4: DRC, LVS, clocks, rtl, routing and others), and the gate-level
+  shift bench that fails on b5's final netlist (a register that keeps a scanned value after test mode is the
+  likely cause, not yet found); run b6 (the synthesis that keeps every flop) was routed globally but its
   setup is 0.5 ns worse there than b5's and it was not finished.
 - The clk register skew after routing (0.746 ns on b5), slew and capacitance (9 and 7 pins in the flow's own
   report on b5), clock-pin slew at sign-off, the `rtl` check on a layout of the new synthesis, and the
