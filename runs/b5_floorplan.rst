@@ -126,3 +126,28 @@ four-state simulations of the final netlist pass.
 
 Still open: the products' second register stage, the clk skew after routing (the tree gains 0.15 ns of skew
 between the placement estimate and extraction), and the remaining slew and capacitance pins.
+
+Sign-off run s4 on b5
+---------------------
+
+``signoff run`` on b5's GDS and database (closure run, the kit's extra DRC rules left out), and the power and IR
+items again with the shift workload over the shift window. At this commit the run had not finished; the items
+that had ended::
+
+    PASS  lock, design, size, structure, bench, coverage, equiv, crossings, antenna, grid, placement,
+          parasitics, power, corners
+    OPEN  slack        82 of 84 items passed
+        fail setup/func/slow_1p08V_125C: -0.29281 ns (at least 0), u_ana_lattice.operand_stage_zero_reg/Q to
+             u_ana_lattice.u_rotator.cos_d_low[23]_reg/D; 13 of 19131 endpoints miss, by 2.026 ns in all
+        fail setup/mbist/slow_1p08V_125C: the same
+    OPEN  electrical   20 of 37 items passed
+        fail slew/func/slow_1p08V_125C: 9 pins over; worst u_clkrst.u_group_gate1.u_cell/GATE 2.962 ns (at most 2.507)
+        fail capacitance/func/slow_1p08V_125C: 6 pins over; worst u_syn_lattice.queue_entry[1][12]_reg/Q 427.4 fF
+    FAIL  gatesim      19 of 20 items passed
+        fail final/test=shift: fails from seed1, seed2, seed3, ones: output slot 0 carries tag 3
+    shift workload: PASS power (6.49 mW), PASS ir
+
+Sign-off's setup equals the flow's (-0.293 ns), and every hold item passes in every mode and corner. The shift
+bench passed on b2's final netlist (run s2) and fails on b5's, right after the shift window. Equivalence passes in
+functional mode, so the likely cause is a register without reset whose scanned value survives test mode and reaches
+the output stream's tag; the new chain order of b5 puts a different value there. It was not traced.

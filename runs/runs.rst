@@ -235,7 +235,8 @@ Records:
 - i2: IR maps of run s2, ``i2_ir_maps.rst``
 - w1: supply charge per shift edge, from a power run windowed on shift, on b2, ``w1_shift_peak.rst``
 - t2: the faulty-SRAM MBIST test on the final netlist of b4, ``t2_mbist_final.rst``
-- b5: the synthesis side laid out along its data flow, clk entering mid-south, ``b5_floorplan.rst``
+- b5 and s4: the synthesis side laid out along its data flow, clk entering mid-south, and the sign-off run on
+  b5, ``b5_floorplan.rst``
 - RTL freeze, ``rtl_freeze.rst``
 
 The layout pictures are drawn by ``flow/layout_image.py``, each unit's cells in its own colour and the macros
