@@ -313,7 +313,7 @@ word 16 cycles after stage s read it, so no bypass is needed.
 
 The six-cycle rule. From the cycle in which a rotation's state read is issued to the cycle in
 which its write-back is issued is at most 6 cycles: address register, array access, read data
-register, product register, sum register, write register. Every product of a rotation starts
+register, operand register, product register, saturated sum register. Every product of a rotation starts
 in the same cycle. An assertion in each engine checks this distance on every rotation.
 
 Port A of each working memory reads and port B writes. In the analysis, commutator writes use

@@ -128,7 +128,7 @@ module chn_ana_lattice (
 
   // ROTATION PIPELINE
   // Cycle k after the issue is stage k of the pipe. Read data arrives in cycle 3, the rotator
-  // registers products, sums and results, and the write-back is issued in cycle 6.
+  // registers operands, products and saturated sums, and the write-back is issued in cycle 6.
   logic [3:1] valid_pipe;
   logic [7:0] state_addr_pipe [1:6];
   logic       half_pipe [1:6];

@@ -1,4 +1,4 @@
-// Plain plane rotation with four multipliers, round half up and saturation, three cycles deep.
+// Plain plane rotation with registered operands, four multipliers, round half up and saturation, three cycles deep.
 module chn_rotator #(
   parameter bit INVERSE = 1'b0
 ) (
@@ -17,6 +17,31 @@ module chn_rotator #(
 
   localparam logic signed [32:0] HALF = 33'sd16384;
 
+  // OPERANDS
+  // The operands are registered first, so that the multipliers start from flops and not from the
+  // memories' read data and its select. Saturation moves into the sum stage, which keeps the
+  // depth at three cycles.
+  logic               operand_valid;
+  logic signed [15:0] cos_q;
+  logic signed [15:0] sin_q;
+  logic        [15:0] a_q;
+  logic        [15:0] d_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_valid <= 1'b0;
+    end else begin
+      operand_valid <= in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cos_q <= coef_cos;
+    sin_q <= coef_sin;
+    a_q <= in_a;
+    d_q <= in_d;
+  end
+
   // PARTIAL PRODUCTS
   // Each data operand is split into a signed high byte and an unsigned low byte, so that every
   // multiplier is 16 by 9 bits and the byte sums move into the sum stage.
@@ -34,28 +59,28 @@ module chn_rotator #(
   logic signed [24:0] cos_d_high;
   logic signed [24:0] cos_d_low;
 
-  assign a_high = {in_a[15], in_a[15:8]};
-  assign a_low = {1'b0, in_a[7:0]};
-  assign d_high = {in_d[15], in_d[15:8]};
-  assign d_low = {1'b0, in_d[7:0]};
+  assign a_high = {a_q[15], a_q[15:8]};
+  assign a_low = {1'b0, a_q[7:0]};
+  assign d_high = {d_q[15], d_q[15:8]};
+  assign d_low = {1'b0, d_q[7:0]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product_valid <= 1'b0;
     end else begin
-      product_valid <= in_valid;
+      product_valid <= operand_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    cos_a_high <= $signed(coef_cos) * a_high;
-    cos_a_low <= $signed(coef_cos) * a_low;
-    sin_d_high <= $signed(coef_sin) * d_high;
-    sin_d_low <= $signed(coef_sin) * d_low;
-    sin_a_high <= $signed(coef_sin) * a_high;
-    sin_a_low <= $signed(coef_sin) * a_low;
-    cos_d_high <= $signed(coef_cos) * d_high;
-    cos_d_low <= $signed(coef_cos) * d_low;
+    cos_a_high <= cos_q * a_high;
+    cos_a_low <= cos_q * a_low;
+    sin_d_high <= sin_q * d_high;
+    sin_d_low <= sin_q * d_low;
+    sin_a_high <= sin_q * a_high;
+    sin_a_low <= sin_q * a_low;
+    cos_d_high <= cos_q * d_high;
+    cos_d_low <= cos_q * d_low;
   end
 
   // SUMS WITH ROUNDING OFFSET
@@ -67,7 +92,6 @@ module chn_rotator #(
   logic signed [32:0] total_first;
   logic signed [32:0] total_second;
   logic [14:0]        unused_fraction;
-  logic               sum_valid;
   logic signed [17:0] sum_first;
   logic signed [17:0] sum_second;
 
@@ -85,19 +109,8 @@ module chn_rotator #(
   end
 
   assign unused_fraction = total_first[14:0] ^ total_second[14:0];
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sum_valid <= 1'b0;
-    end else begin
-      sum_valid <= product_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    sum_first <= total_first[32:15];
-    sum_second <= total_second[32:15];
-  end
+  assign sum_first = total_first[32:15];
+  assign sum_second = total_second[32:15];
 
   // SATURATE
   logic over_first;
@@ -111,8 +124,8 @@ module chn_rotator #(
       out_valid <= 1'b0;
       out_saturated <= 1'b0;
     end else begin
-      out_valid <= sum_valid;
-      out_saturated <= sum_valid && (over_first || over_second);
+      out_valid <= product_valid;
+      out_saturated <= product_valid && (over_first || over_second);
     end
   end
 

@@ -4,12 +4,21 @@ RTL freeze
 The RTL is frozen at commit 56b5b97. Later RTL changes need a reason from a report, a review
 or a failing test, and each is recorded here.
 
-RTL changes of the first full pass
-----------------------------------
+RTL changes after the freeze
+----------------------------
 
 - Lattice engines: the operand select flag is a register loaded from the pipe stage before
   (commit 56b5b97). Reason: the worst placed path of run p5 ran through the stage decode and
   its fanout tree (runs p5 to p8 record).
+
+- Rotator: the operands and coefficients are registered at the rotator's input, the products
+  in the second stage, and saturation moves into the sum stage, so the rotator stays three
+  cycles deep and the lattice schedule, the model and the bench are unchanged. Reason: every
+  one of the 13 failing setup endpoints of the sign-off run s4 on run b5 is a rotator product
+  register. The worst, ``u_ana_lattice.operand_stage_zero_reg`` to
+  ``u_ana_lattice.u_rotator.cos_d_low[23]_reg``, took 7.78 ns from clock pin to D at slow, of
+  which 2.6 ns were the operand select and its fanout from the memory read data and 4.7 ns the
+  16 by 9 multiplier, against 7.49 ns available (slack -0.293 ns).
 
 No other RTL change was called for by the runs, the review table or a failing test. The bench
 change of commit b6d947e is in the testbench only.
