@@ -57,7 +57,10 @@ specification, Resets). All three are needed, since the scan leaves every flop i
 state and ``rst_n`` must run the memory clear. Software then reloads the tables, because the
 capture cycles may have written the macros. Every bench run starts this way from a random
 state. The bench run ``test=shift`` lowers ``test_mode`` first and then applies the three
-resets, which also works (run s2, pass).
+resets. In between, the block runs on ``clk`` from the scanned state and may present a valid
+output sample with any tag, so the bench stops checking the output stream when ``test_mode``
+rises and starts again with the resets. The run then passes (run s2, and run g2 on the final
+netlist of run b5).
 
 Shift
 -----

@@ -383,6 +383,10 @@ module squall_chn_tb;
     return 0;
   endfunction
 
+  // Scan leaves the output stage in any state, and the block may stream it out after test_mode
+  // falls until rst_n is asserted, so the monitor waits for the next reset_all.
+  always @(posedge test_mode) monitor_armed = 0;
+
   initial begin
     int slot;
     forever begin
