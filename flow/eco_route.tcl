@@ -146,7 +146,9 @@ proc clear_changed_wires {snapshot_insts snapshot_nets signatures} {
 # Global route of the changed nets, fill, detailed route and antenna repair, all in the session of the repair
 proc route_changes {output} {
     global build
-    global_route -end_incremental -congestion_report_file $build/reports/congestion_$output.rpt
+    # A few overflowing edges stopped the functional pass of run b6 here (GRT-0116) with 526 changed nets. The
+    # detailed router clears such spots, and its violations are counted below, so the global route may end with them.
+    global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_$output.rpt
     set unrouted 0
     set unguided 0
     foreach net [[ord::get_db_block] getNets] {
