@@ -79,13 +79,13 @@ droute: route
 # ECO on the routed design, one pass a mode: functional slew, capacitance, setup and hold on the extracted
 # design, then hold in shift and in capture. Each pass routes again only the nets that it changed.
 eco-func: droute
-	$(call run_stage,eco_func,,$(BUILD)/route.odb $(SETUP) flow/repair.tcl flow/eco.tcl flow/eco_route.tcl constraints/func.sdc,$(BUILD)/eco_func.odb,ECO_MODE=func $(OPENROAD) flow/eco.tcl)
+	$(call run_stage,eco_func,,$(BUILD)/route.odb $(SETUP) flow/repair.tcl flow/eco.tcl flow/eco_route.tcl flow/clock_balance.tcl constraints/func.sdc,$(BUILD)/eco_func.odb,ECO_MODE=func $(OPENROAD) flow/eco.tcl)
 
 eco-shift: eco-func
-	$(call run_stage,eco_shift,,$(BUILD)/eco_func.odb $(SETUP) flow/repair.tcl flow/eco.tcl flow/eco_route.tcl constraints/shift.sdc,$(BUILD)/eco_shift.odb,ECO_MODE=shift $(OPENROAD) flow/eco.tcl)
+	$(call run_stage,eco_shift,,$(BUILD)/eco_func.odb $(SETUP) flow/repair.tcl flow/eco.tcl flow/eco_route.tcl flow/clock_balance.tcl constraints/shift.sdc,$(BUILD)/eco_shift.odb,ECO_MODE=shift $(OPENROAD) flow/eco.tcl)
 
 eco: eco-shift
-	$(call run_stage,eco,,$(BUILD)/eco_shift.odb $(SETUP) flow/repair.tcl flow/eco.tcl flow/eco_route.tcl constraints/capture.sdc,$(BUILD)/eco.odb,ECO_MODE=capture $(OPENROAD) flow/eco.tcl)
+	$(call run_stage,eco,,$(BUILD)/eco_shift.odb $(SETUP) flow/repair.tcl flow/eco.tcl flow/eco_route.tcl flow/clock_balance.tcl constraints/capture.sdc,$(BUILD)/eco.odb,ECO_MODE=capture $(OPENROAD) flow/eco.tcl)
 
 finish: eco
 	$(call run_stage,finish,,$(BUILD)/eco.odb $(SETUP) flow/repair.tcl flow/finish.tcl constraints/func.sdc,$(BUILD)/final.odb,$(OPENROAD) flow/finish.tcl)
