@@ -25,3 +25,21 @@ scan simulation reported chain 3 one flop short with 505 flops out of order, and
 four-state simulation saw ``m_axis_tid`` unknown 8 ns after the resets.
 
 The placement stage took 803 s of the flow's 1,115 s. Timing is not judged in CI.
+
+Again at commit 896ed7c
+-----------------------
+
+The same dry run at commit 896ed7c (synthesis mapping against 60% of the period, the rotator with registered
+operands, the shift bench's monitor change) took 29 minutes, with 13 steps, all passed::
+
+    ci: signoff passed in 267 s
+    ci: flow-ci passed in 980 s
+    ci: early passed in 127 s
+    ci: scan-shift-sim passed in 129 s
+    ci: scan-shift-fault passed in 144 s
+    ci: four-state-netlist passed in 26 s
+    ci: mbist-fault-sim passed in 15 s
+    ci: mbist-status-fault passed in 16 s
+    13 passed, 0 failed
+
+The later commits change the ECO scripts, which CI does not run, and the documents.
