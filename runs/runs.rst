@@ -201,15 +201,36 @@ standard-cell area without the macros.
      - 64,103 placed
      - 19623d3 flow to detailed routing, 68eed2b ECO, synthesis of 997c1e5
    * - b6
-     - global route
-     - -1.346 before repair, -1.021 after it (global route estimate)
-     - -19.1
+     - detailed route; ECO stopped
+     - -1.021 global route after repair, -1.268 routed, -0.641 sized (estimate)
+     - -64.6 routed
      - +0.002 fast
      - 0 with Metal3 at 0.4 (12 at 0.5)
-     - not run
+     - 0 (router)
      - not read
      - not read
-     - f4be617 (synthesis keeping every flop, outline pinned), 3889ca4 route settings
+     - f4be617 to droute; ECO of 608df61, then 50b4463 (stopped in detailed routing)
+   * - b7
+     - GDS after the ECO
+     - -0.913 trial global route; -0.633 global route after repair; -2.180 routed, -0.671 after the ECO
+       (extracted as at sign-off)
+     - -6.4
+     - +0.031 fast
+     - 0
+     - 0 (router)
+     - 1,131,933 placed, 1,291,581 routed
+     - 64,692 placed
+     - 608df61 to droute (registered rotator operands), ECO of a35a5dd and d624139
+   * - b8
+     - detailed route; ECO stopped
+     - -0.910 trial global route; -1.559 global route after repair; -3.286 routed
+     - -150.7 routed
+     - -0.106 fast routed
+     - 0
+     - 0 (router)
+     - 1,140,530 placed
+     - 63,473 placed
+     - 7158aee (synthesis against 60% of the period), droute of 50b4463
 
 Records:
 
@@ -237,7 +258,11 @@ Records:
 - t2: the faulty-SRAM MBIST test on the final netlist of b4, ``t2_mbist_final.rst``
 - b5 and s4: the synthesis side laid out along its data flow, clk entering mid-south, and the sign-off run on
   b5, ``b5_floorplan.rst``
+- g2: the gate-level shift bench on b5's final netlist, ``g2_gatesim_shift.rst``
+- k1: clock skew balancing in the functional ECO, on b5's routed database, ``k1_clock_balance.rst``
+- b6 to b8: registered rotator operands, the synthesis delay target and clock balancing, ``b7_datapath.rst``
+- s5: the whole sign-off run on b7's final database, ``runs/signoff.csv`` and the README
 - RTL freeze, ``rtl_freeze.rst``
 
 The layout pictures are drawn by ``flow/layout_image.py``, each unit's cells in its own colour and the macros
-named: ``place.png`` is the placement of run b5 and ``route.png`` its routed layout after the ECO.
+named: ``place.png`` is the placement of run b7 and ``route.png`` its routed layout after the ECO.
