@@ -9,10 +9,11 @@ rail on TopMetal1, three on the north edge and three on the south, where the chi
 lands. The block uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for its grid, and
 leaves TopMetal2 to the chip.
 
-The layout figures below are from run b5, the current floorplan. Its routed and extracted
-final database is still being built, so its clock figures are those after the clock tree with
-placement parasitics, and the IR figures and the hand-off views are of earlier runs. Nothing
-here is signed off. Every figure names its run and will be replaced by the final run's.
+The layout figures below are from the final database of run b7, which keeps the floorplan of
+run b5, and its clock figures are read on the routed and extracted database. The IR figures are
+of earlier runs, because the sign-off runs on b7 are still running. The block is not signed
+off: functional setup at the slow corner misses by 0.671 ns on b7 in the flow. Every figure
+names its run and will be replaced by the signed-off run's.
 Coordinates are die micrometres from the south-west corner of the block in R0, x east and y
 north.
 
@@ -29,7 +30,7 @@ past the area limit. The die adds 21 sites (10.08 um) on the west and east and 3
    :header-rows: 1
 
    * - Figure
-     - Run b5
+     - Run b7
      - Limit
    * - die
      - 2469.60 x 1553.58 um
@@ -45,14 +46,15 @@ past the area limit. The die adds 21 sites (10.08 um) on the west and east and 3
      - 1.58 to 1.62
 
 The die is 3,279 um2 under the area limit, less than one row across its width (9,335 um2), so
-the outline cannot grow in height without losing width.
+the outline cannot grow in height without losing width. On the final database of run b7 the
+cells (1,291,581 um2) and the macros (878,581 um2) fill 57.9% of the core.
 
 Pins
 ----
 
 Signal pins sit on the die edge, 0.3 um wide and 1.0 um deep, on the layer whose preferred
-direction runs into the block. The places below are pin centres, read from the placed
-database of run b5:
+direction runs into the block. The places below are pin centres, read from the final database
+of run b7, and they are those of run b5:
 
 =====  =========  ====================================================  =========================
 Side   Layer      Ports                                                 Place
@@ -68,8 +70,8 @@ north  TopMetal1  supply taps only
 =====  =========  ====================================================  =========================
 
 Each stream's pins face the middle of its lattice channel, bit 0 at the south end. The
-synthesis channel is 330 um wide in run b5, so the output stream sits 25.2 um further north
-than in run b4. On the south edge the order from the west is ``rst_n``, ``hclk``,
+synthesis channel is 330 um wide in the floorplan of run b5, so the output stream sits 25.2 um
+further north than in run b4. On the south edge the order from the west is ``rst_n``, ``hclk``,
 ``hresetn``, ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``, ``test_mode``, ``scan_en``,
 ``scan_in[7:0]``, ``scan_out[7:0]``, then the AHB-Lite ports. The zone is narrower than in
 run b4, because the regroup buffers moved 16 um west to make room for ``cos_syn`` on the south
@@ -80,7 +82,7 @@ Supply taps
 
 Each rail has six taps on TopMetal1, each 6 um wide and 10 um deep, at the north edge (y
 1543.58 to 1553.58 um) and the south edge (y 0 to 10 um). Each tap is the end of one of the
-grid's TopMetal1 straps. In run b5 the tap centres are the same as in run b4:
+grid's TopMetal1 straps. In run b7 the tap centres are the same as in runs b4 and b5:
 
 .. list-table::
    :header-rows: 1
@@ -108,7 +110,7 @@ test modes.
 
    * - Clock
      - Period
-     - Entry point (run b5)
+     - Entry point (run b7)
      - Reaches
    * - ``clk``
      - 8.333 ns
@@ -129,10 +131,8 @@ the south-west pin zone, and its tree crossed the die to the far corner.
 
 Insertion delay is the latest clock arrival at a register, over the registers of one clock in
 functional mode. The mean arrival is the block's clock latency, from which the port budgets
-count. The figures below are from run b5 after the clock tree and the test-mode hold repair,
-with placement parasitics (``scripts/check_layout.tcl`` on the database after the capture hold
-repair). They are not from the routed and extracted final database, which is still being
-built, and ``make check-layout`` will give the figures of record there.
+count. The figures below are from the final database of run b7, extracted as at sign-off
+(``make check-layout``).
 
 .. list-table::
    :header-rows: 1
@@ -146,37 +146,38 @@ built, and ``make check-layout`` will give the figures of record there.
      - Skew at slow
      - Skew limit
    * - ``clk``
-     - 3.449 ns
-     - 3.109 ns
-     - 1.788 ns
-     - 1.513 ns
+     - 3.381 ns
+     - 3.191 ns
+     - 1.414 ns
+     - 1.318 ns
      - 4.5 ns
-     - 0.598 ns
+     - 0.464 ns
      - 0.60 ns
    * - ``hclk``
-     - 0.932 ns
-     - 0.905 ns
-     - 0.461 ns
-     - 0.436 ns
+     - 0.857 ns
+     - 0.849 ns
+     - 0.364 ns
+     - 0.357 ns
      - 4.5 ns
-     - 0.048 ns
+     - 0.028 ns
      - 1.0 ns
    * - ``tck``
-     - 3.164 ns
-     - 2.915 ns
-     - 1.493 ns
-     - 1.369 ns
+     - 2.999 ns
+     - 2.841 ns
+     - 1.273 ns
+     - 1.224 ns
      - 5.0 ns
-     - 0.294 ns
+     - 0.171 ns
      - 2.0 ns
 
-The ``clk`` figures cover 8,707 registers. At the same stage run b4 read ``clk`` at 4.159 ns
-mean and 4.580 ns latest at slow with 0.698 ns of skew, and on its extracted final database
-3.858 ns mean, 4.298 ns latest and 0.897 ns of skew, over the limit. The ``clk`` skew of run
-b5 is 2 ps inside its limit, and in run b4 extraction added 0.2 ns to it, so it stays in the
-pending list until the final database of b5 has been read. The ``tck`` figures are the TAP and
-the shift-phase ring, whose branch is delayed to match the core's arrival. The arrival of
-``tck`` at the scan flops in the test modes is not measured by the check.
+The ``clk`` figures cover 9,325 registers, more than the 8,707 of run b5, because synthesis
+now keeps every RTL flop. Run b5 read 0.746 ns of ``clk`` skew on its final database, over the
+limit. In run b7 the functional ECO balances the tree on the extraction ahead of the setup
+sizing (record k1). It delayed six early branches by one cell each and took the skew at slow
+from 0.539 ns to 0.447 ns, and the final database reads 0.464 ns after the later ECO passes.
+The skew at fast is 0.222 ns. The ``tck`` figures cover the TAP and the shift-phase ring (67
+registers), whose branch is delayed to match the core's arrival. The arrival of ``tck`` at the
+scan flops in the test modes is not measured by the check.
 
 Resets
 ------
@@ -290,7 +291,8 @@ own eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, with ``test_mod
 - In shift, each ``tck`` edge clocks one of the four groups of an instance. Two instances on
   one ``tck`` shift on the same edges, so their shift currents add. The worst edge of one
   instance drew 402.6 pC on the layout of run b2 (run w1, Squall-CHN test notes, Supply
-  charge per shift edge), so two instances draw about 805 pC on it.
+  charge per shift edge), so two instances draw about 805 pC on it. The charge has not been
+  measured on run b7, whose groups hold more scan flops.
 
 IR drop
 -------
@@ -304,7 +306,9 @@ workload's own power, and the chip's grid must fit in what the block leaves.
 The figures are of run s2, the sign-off on the layout of run b2, and of run w1, which ran the
 same power and IR checks on that layout over the 400 shift cycles alone. They are static drops
 at average power, taken from the run record IR maps of run s2, which holds one map per rail and
-workload. The final run's maps come from ``make ir-maps`` after ``make signoff``.
+workload. The sign-off runs on the final database of run b7, functional and shift, were still
+running when these notes were brought to b7, so their figures are not yet here. The final
+run's maps come from ``make ir-maps`` after ``make signoff``.
 
 .. list-table::
    :header-rows: 1
@@ -337,8 +341,8 @@ with both. The shift workload of s2 was the whole ``test=shift`` bench run, in w
 cycles take 5.3% of the time, so its row shows mostly functional traffic. ``make signoff`` now
 takes the shift workload over the shift cycles alone, as run w1 did. The worst nodes of both
 workloads of s2 lie in the cell rows between two macros at x 1,470 to 1,720 um, between the
-middle and east tap columns. The floorplan of run b5 moved macros on the south side, so these
-places may shift in the final run. Dynamic drop at the shift edges was not analysed.
+middle and east tap columns. The floorplan of run b5, which run b7 keeps, moved macros on the
+south side, so these places may have shifted. Dynamic drop at the shift edges was not analysed.
 
 Left to the chip
 ----------------
@@ -346,9 +350,9 @@ Left to the chip
 - Metal fill and density. The block holds filler cells but no metal fill, and the density
   rules have not been checked on it (run s3). The chip's fill and density checks must cover
   the block's area.
-- TopMetal2. The block held no shape on it in run b4, and ``make handoff`` fails if the final
-  database holds one, so the chip may route over the whole block on TopMetal2, and its supply
-  lands on the taps from there.
+- TopMetal2. The final database of run b7 holds no shape on it (its DEF defines only the
+  TopMetal2 tracks), and ``make handoff`` fails if the final database holds one, so the chip
+  may route over the whole block on TopMetal2, and its supply lands on the taps from there.
 - Decoupling. The block holds no decoupling cells.
 
 Orientation
@@ -375,8 +379,8 @@ Views
 ``make handoff`` writes the views of the final database into ``build/squall_chn/handoff`` and
 reads the abstract back with the kit's technology LEF. The corners are slow (1.08 V, 125 C) and
 fast (1.32 V, -40 C for the cells, -55 C for the SRAMs, the kit's fast SRAM corner). The views
-have been written from the final database of run b4 as a trial (run h1). Those of run b5 wait
-for its final database.
+have been written from the final database of run b7, and its abstract read back with 166
+signal pins and no failure. Run b7 is not signed off, so they are for trial integration only.
 
 =============================  ===========================  =====================================
 View                           File                         Use
@@ -399,15 +403,18 @@ Liberty, one per corner        ``squall_chn_slow.lib``,     chip synthesis and S
 checksums                      ``SHA256SUMS``               the files above
 =============================  ===========================  =====================================
 
-The timing models were timed against the netlist with its SPEF on run b4 (``make
-check-model``, run h1). The chip must allow for the following:
+The timing models of run b7 were timed against its netlist with the SPEF of each corner
+(``make check-model``), and the check passed on 266 slacks per corner. Setup and hold at the
+inputs agree within 1.0 ps. The chip must allow for the following:
 
 - The models are accurate only with a sharp edge at the clock ports, because their checks and
   clock arcs do not follow the slew there. With ``sg13g2_buf_4`` driving ``clk``, setup at the
-  outputs read 66 ps optimistic and hold at the inputs 50 ps optimistic at slow. The chip must
-  drive ``clk``, ``hclk`` and ``tck`` with a sharp edge, or keep that margin.
-- Hold on a path from a block output reads up to 16.7 ps optimistic at slow and 5.2 ps at fast,
-  because the model holds one clock-to-output value per edge, the late one.
+  outputs read 66 ps optimistic and hold at the inputs 50 ps optimistic at slow on run b4 (run
+  h1). This was not measured again on run b7. The chip must drive ``clk``, ``hclk`` and ``tck``
+  with a sharp edge, or keep that margin.
+- Hold on a path from a block output reads up to 12.4 ps optimistic at slow and 2.7 ps at fast
+  on run b7 (16.7 ps and 5.2 ps on run b4), because the model holds one clock-to-output value
+  per edge, the late one.
 - The models cover functional mode only, with no derate and no clock uncertainty. The chip's
   derates apply to their clock-to-output arcs but not to their setup and hold values. The test
   modes are timed with the netlist, the SPEF and the mode SDCs.
@@ -415,4 +422,5 @@ check-model``, run h1). The chip must allow for the following:
 - The mode SDCs source ``/opt/signoff/sdc.tcl`` for the port budgets, so they read only where
   that file is installed.
 
-The logic netlist of run b4 was linked in STA but not simulated or proven equivalent.
+The logic netlist of run b7 has not been simulated or proven equivalent. That of run b4 was
+linked in STA (run h1).

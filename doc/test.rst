@@ -10,7 +10,7 @@ flops. Each group holds two of the eight chains.
 
 The behaviour at the ports is specified in the Squall-CHN interface (Test access port, Scan),
 and the structure behind it in the Squall-CHN specification (Test). The chain figures below
-are from the stitch of run b5, the current floorplan, and are the same as those of run b4.
+are from the stitch of run b7, whose final database is the current one.
 
 Test ports
 ----------
@@ -79,7 +79,7 @@ first shift edge clocks group 0. A shift phase that is a multiple of four ``tck`
 with the ring back at group 0, so every shift phase then starts with group 0 as well.
 
 Loading or unloading every chain takes four ``tck`` cycles per bit of the longest chain. In run
-b5 that is 4 x 1,230 = 4,920 ``tck`` cycles, 246 us at 20 MHz. The tester pads the shorter
+b7 that is 4 x 1,297 = 5,188 ``tck`` cycles, 259.4 us at 20 MHz. The tester pads the shorter
 chains at their start.
 
 Chains
@@ -87,19 +87,19 @@ Chains
 
 There are 8 chains, two per group. Each group is ordered by placement and cut into two halves.
 Each chain ends on a flop that reset clears and that is no synchronizer stage. From the chain
-report of run b5:
+report of run b7:
 
 =====  =====  ======
 Chain  Group  Length
 =====  =====  ======
-0      0      1,075
-1      0      1,075
-2      1      1,114
-3      1      1,113
-4      2      986
-5      2      985
-6      3      1,230
-7      3      1,229
+0      0      1,124
+1      0      1,124
+2      1      1,220
+3      1      1,220
+4      2      1,071
+5      2      1,071
+6      3      1,297
+7      3      1,296
 =====  =====  ======
 
 .. list-table::
@@ -107,25 +107,26 @@ Chain  Group  Length
 
    * - Group
      - Units
-     - Share of 8,807 scan flops
+     - Share of 9,423 scan flops
    * - 0
      - ``chn_axis_in``, ``chn_ana_lattice``, lattice coefficient bank 0 and the coefficient read
        ports
-     - 2,150 (24.4%)
+     - 2,248 (23.9%)
    * - 1
      - ``chn_ana_mod``, ``chn_eq``
-     - 2,227 (25.3%)
+     - 2,440 (25.9%)
    * - 2
      - ``chn_regroup``, ``chn_syn_mod``
-     - 1,971 (22.4%)
+     - 2,142 (22.7%)
    * - 3
      - ``chn_syn_lattice``, ``chn_axis_out``, ``chn_cfg`` with the ``hclk`` flops,
        ``chn_mbist``, lattice coefficient bank 1, reset synchronizers
-     - 2,459 (27.9%)
+     - 2,593 (27.5%)
 
-The limit is 30% of the scan flops per group. The ``hclk`` flops shift with group 3, because
-in test mode the ``hclk`` mux passes group clock 3. The TAP, ``tdo`` and the shift-phase ring
-are not scanned.
+The limit is 30% of the scan flops per group. Run b7 has 616 scan flops more than run b5
+(8,807), because synthesis now keeps every RTL flop. The ``hclk`` flops shift with group 3,
+because in test mode the ``hclk`` mux passes group clock 3. The TAP, ``tdo`` and the
+shift-phase ring are not scanned.
 
 Supply charge per shift edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -159,8 +160,9 @@ would be about 400 mA and all four together about 1.16 A, against 6.0 mA mean ov
 The activity comes from a simulation without delays, so glitches are left out, and the charge
 is per clock pulse, both edges together. The time over which an edge draws its charge was not
 simulated, so these currents are per nanosecond of spread and not a peak. The figures are of
-run b2's layout. ``make signoff`` now runs the shift workload over the same window, so ``make
-shift-peak`` on its output will give those of the final run.
+run b2's layout and were not taken again on run b7, whose groups hold 4.6% to 9.6% more scan
+flops than those of run b5. ``make signoff`` now runs the shift workload over the same window,
+so ``make shift-peak`` on its output will give those of the final run.
 
 Capture
 -------
@@ -187,6 +189,11 @@ its chain, so every ``scan_out`` is low while ``test_mode`` is 0. The last flop 
 carries functional data, which is unknown until the first samples arrive, and without the
 gate the output would be unknown after reset. In functional and MBIST modes the chip must hold
 ``scan_in`` low.
+
+Every mode holds ``test_mode`` constant, so the timing repair would leave its net and the
+``scan_out`` gates alone although their slew is checked. The last ECO pass therefore repairs
+slew and capacitance on the nets held in every mode with the case analysis lifted (in run b7
+it inserted 14 buffers on 21 nets).
 
 Memory BIST through the TAP
 ---------------------------
@@ -271,7 +278,7 @@ What has been run
 Check                                                   Result                     Run
 ======================================================  =========================  ============
 scan shift simulation, every chain on its final         pass, lengths and order    b4
-netlist, one group per ``tck`` cycle 50 ns apart        as in the chain report
+netlist, one group per ``tck`` cycle 50 ns apart        as in b4's chain report
 four-state simulation after the three resets, final     pass, ``scan_out`` low     b4
 netlist
 bench ``test=shift``: random shift, capture, leaving    pass                       s2
@@ -283,13 +290,16 @@ and at seven addresses, a masked fault and no fault     RTL and on the final
                                                         netlist of b4
 supply charge per shift edge, windowed power run        402.6 pC staggered,        w1
                                                         1,155.7 pC on one edge
-shift and capture hold at the fast corner               -0.059 ns and -0.089 ns,   s2
-                                                        in the pending list
+shift and capture hold at the fast corner, in the flow  +0.030 ns and +0.031 ns    b7
+on the extraction                                       (-0.059 and -0.089 ns in
+                                                        run s2)
 ======================================================  =========================  ============
 
-The shift and capture timing of run b4 has not been through the sign-off command, and run b5
-has no final database yet. The scan shift and four-state simulations have not been run on a
-netlist of b5. No ATPG has been run, so we have no pattern set and no fault coverage figure.
+The shift and capture timing of run b7 has been read only in the flow, since its sign-off
+runs are still running. The scan shift and four-state simulations and the faulty-SRAM test
+on the final netlist of run b7 were also still running, so their rows stay at run b4 (run t2
+for the faulty-SRAM test). No ATPG has been run, so we have no pattern set and no fault
+coverage figure.
 
 The faulty-SRAM test checks that MBIST names the failing macro and address. It runs on the RTL
 (``make mbist-fault-sim``, in CI) and on the final netlist (``make mbist-fault-final``, in
