@@ -277,17 +277,17 @@ What has been run
 ======================================================  =========================  ============
 Check                                                   Result                     Run
 ======================================================  =========================  ============
-scan shift simulation, every chain on its final         pass, lengths and order    b4
-netlist, one group per ``tck`` cycle 50 ns apart        as in b4's chain report
-four-state simulation after the three resets, final     pass, ``scan_out`` low     b4
+scan shift simulation, every chain on its final         pass, lengths and order    b7
+netlist, one group per ``tck`` cycle 50 ns apart        as in the chain report
+four-state simulation after the three resets, final     pass, ``scan_out`` low     b7
 netlist
 bench ``test=shift``: random shift, capture, leaving    pass                       s2
 test mode, short functional check
 bench ``test=mbist``: all 11 macros, a partial mask, a  pass on the RTL and in     s2
 second start while busy, table access while busy        the gate-level runs
-faulty-SRAM MBIST test, a stuck bit in seven macros     pass, 9 of 9 cases on the  t2
+faulty-SRAM MBIST test, a stuck bit in seven macros     pass, 9 of 9 cases on the  b7, t2 on b4
 and at seven addresses, a masked fault and no fault     RTL and on the final
-                                                        netlist of b4
+                                                        netlist of b7
 supply charge per shift edge, windowed power run        402.6 pC staggered,        w1
                                                         1,155.7 pC on one edge
 shift and capture hold at the fast corner, in the flow  +0.030 ns and +0.031 ns    b7
@@ -295,11 +295,10 @@ on the extraction                                       (-0.059 and -0.089 ns in
                                                         run s2)
 ======================================================  =========================  ============
 
-The shift and capture timing of run b7 has been read only in the flow, since its sign-off
-runs are still running. The scan shift and four-state simulations and the faulty-SRAM test
-on the final netlist of run b7 were also still running, so their rows stay at run b4 (run t2
-for the faulty-SRAM test). No ATPG has been run, so we have no pattern set and no fault
-coverage figure.
+The simulations on the final netlist of run b7 are the project's own checks in ``make signoff``,
+run on b7's final database. The shift and capture timing of run b7 has been read only in the flow,
+since its sign-off runs are still running. No ATPG has been run, so we have no pattern set and
+no fault coverage figure.
 
 The faulty-SRAM test checks that MBIST names the failing macro and address. It runs on the RTL
 (``make mbist-fault-sim``, in CI) and on the final netlist (``make mbist-fault-final``, in
