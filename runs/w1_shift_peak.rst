@@ -114,3 +114,10 @@ Open points
 - Logic fed by several groups is shared equally. On one common edge such logic can toggle
   less than the sum of its toggles on separate edges, so the figure for all four together is
   an upper bound in its logic part, which is 11% of it.
+
+On b7
+-----
+
+The same script on the shift sign-off run of b7's final database (``power`` and ``ir`` passed, 7.258 mW over
+the 400 shift cycles) gives 387.6 pC at the worst staggered edge (group 0) against 1,174.7 pC with all four
+groups on one edge, 3.03 times as much. ``runs/shift_peak.txt`` now holds b7's table.
