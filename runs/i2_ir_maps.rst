@@ -86,3 +86,12 @@ Not covered
 - The maps are static. Dynamic drop at the shift edges was not analysed.
 - The functional folder of s2 has no ``report.json``, since the run was stopped in DRC. Its
   IR files are complete, and the table takes power and drop from the IR logs.
+
+On b7
+-----
+
+``make ir-maps`` on the sign-off run s5 of b7's final database and its shift run redraws the four maps and the
+table in ``runs/ir_maps.txt``. Functional: 79.4 mW, worst drop 0.824% on VDD and 0.819% on VSS, 1.030% and
+1.024% at 1.25 times the power. Shift: 7.3 mW, 0.078% and 0.080%, about 0.10% at 1.25 times. Both are within the
+2% of the specification, which leaves 0.97% of it on VDD for the chip's network and taps at the functional
+workload.
