@@ -11,8 +11,8 @@ leaves TopMetal2 to the chip.
 
 The layout figures below are from the final database of run b7, which keeps the floorplan of
 run b5, and its clock figures are read on the routed and extracted database. The IR figures are
-of earlier runs, because the sign-off runs on b7 are still running. The block is not signed
-off: functional setup at the slow corner misses by 0.671 ns on b7 in the flow. Every figure
+of the sign-off run s5 on b7. The block is not signed off: functional setup at the slow
+corner misses by 0.671 ns on b7, in the flow and at sign-off. Every figure
 names its run and will be replaced by the signed-off run's.
 Coordinates are die micrometres from the south-west corner of the block in R0, x east and y
 north.
@@ -303,12 +303,9 @@ taps with ideal supplies there, and the chip's own drop down to the taps adds to
 is shared between the two. Sign-off holds the block to the whole 2%, which is 1.6% at each
 workload's own power, and the chip's grid must fit in what the block leaves.
 
-The figures are of run s2, the sign-off on the layout of run b2, and of run w1, which ran the
-same power and IR checks on that layout over the 400 shift cycles alone. They are static drops
-at average power, taken from the run record IR maps of run s2, which holds one map per rail and
-workload. The sign-off runs on the final database of run b7, functional and shift, were still
-running when these notes were brought to b7, so their figures are not yet here. The final
-run's maps come from ``make ir-maps`` after ``make signoff``.
+The figures are of run s5, the sign-off on the final database of run b7, and of its shift run, which took
+the same power and IR checks over the 400 shift cycles alone. They are static drops at average power, from
+the IR maps of ``make ir-maps`` (run record IR maps), one map per rail and workload.
 
 .. list-table::
    :header-rows: 1
@@ -318,31 +315,22 @@ run's maps come from ``make ir-maps`` after ``make signoff``.
      - Drop, VDD and VSS
      - Block at 1.25x power, VDD and VSS
      - Left to the chip, VDD and VSS
-   * - functional peak (s2)
-     - 71.9 mW
-     - 11.01 and 10.96 mV
-     - 1.147% and 1.142%
-     - 0.853% and 0.858%
-   * - shift bench, whole run (s2)
-     - 62.2 mW
-     - 9.61 and 9.62 mV
-     - 1.002% and 1.002%
-     - 0.998% and 0.998%
-   * - shift cycles alone (w1)
-     - 7.215 mW
-     - 1.02 and 1.06 mV
-     - 0.106% and 0.110%
-     - 1.894% and 1.890%
+   * - functional peak (s5)
+     - 79.4 mW
+     - 9.89 and 9.83 mV
+     - 1.030% and 1.024%
+     - 0.970% and 0.976%
+   * - shift cycles alone (shift run on b7)
+     - 7.258 mW
+     - 0.94 and 0.96 mV
+     - 0.098% and 0.100%
+     - 1.902% and 1.900%
 
 The functional peak sets the chip's share: at 1.25 times the block's functional power, the
-chip's drop down to the taps must stay within 0.853% (10.2 mV) on VDD and 0.858% (10.3 mV) on
+chip's drop down to the taps must stay within 0.970% (11.6 mV) on VDD and 0.976% (11.7 mV) on
 VSS. The chip's grid carries the current of both instances, and its drop must be computed
-with both. The shift workload of s2 was the whole ``test=shift`` bench run, in which the shift
-cycles take 5.3% of the time, so its row shows mostly functional traffic. ``make signoff`` now
-takes the shift workload over the shift cycles alone, as run w1 did. The worst nodes of both
-workloads of s2 lie in the cell rows between two macros at x 1,470 to 1,720 um, between the
-middle and east tap columns. The floorplan of run b5, which run b7 keeps, moved macros on the
-south side, so these places may have shifted. Dynamic drop at the shift edges was not analysed.
+with both. The worst functional nodes lie at x 1,716 um, y 166 um (VDD) and x 1,305 um, y 185 um
+(VSS), in the cell rows north of the south macro row. Dynamic drop at the shift edges was not analysed.
 
 Left to the chip
 ----------------
