@@ -51,6 +51,8 @@ memory_map
 opt -full -keepdc
 techmap -map +/techmap.v -map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt -fast -keepdc
+abc
+opt -fast -keepdc
 opt -purge -keepdc
 
 # Flops with a constant input go, as in plain synth.
@@ -70,14 +72,10 @@ foreach cell $dont_use {
 dfflibmap -liberty $stdcell_lib {*}$dont_use_args
 opt
 
-# ABC maps the gates of the techmap straight to the library, for delay against a required time of 60% of the
-# period. Without a required time it recovers area on every path up to the delay of the slowest one, so adders and
-# multipliers all came out near 8 ns of cells (run b7: a 20-bit accumulator add of 30 levels). A generic ABC pass
-# ahead of this one did the same. The rest of the period goes to clock-to-Q, setup, uncertainty, OCV, wires and the
-# fanout buffers of placement, which ABC does not see (about 3.3 ns at slow on b7's worst paths).
-set required_ps [expr {int($::env(CLOCK_PERIOD_NS) * 600)}]
-abc -liberty $stdcell_lib {*}$dont_use_args -D $required_ps \
-    -script "+strash;dch;map {D};topo;stime -c;buffer -c;upsize -c {D};dnsize -c {D}"
+# ABC maps for delay against the core clock period, with the area recovery script that met timing on this kit.
+set period_ps [expr {int($::env(CLOCK_PERIOD_NS) * 1000)}]
+abc -liberty $stdcell_lib {*}$dont_use_args -D $period_ps \
+    -script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c"
 setundef -zero
 splitnets
 opt_clean -purge
