@@ -53,7 +53,7 @@ room), which was not tried.
 
 The synthesis change of b8 made the unplaced datapaths faster, but after placement and routing b8 was worse
 than b7 everywhere from the tree on. We did not find out why in this run; its larger and fewer cells may crowd
-the fenced engines further. The flow goes back to b7's synthesis (commit after 7158aee), so that ``make`` rebuilds
+the fenced engines further. The flow goes back to b7's synthesis script (that of commit 608df61), so that ``make`` rebuilds
 the database that went to sign-off, and the delay target waits for a floorplan with room in the engines.
 
 The ECO's incremental global route stopped b6's functional pass with GRT-0116 after 526 changed nets. It now
