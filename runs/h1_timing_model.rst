@@ -150,3 +150,26 @@ Not checked
 - Paths inside the block are not in the model: b4 misses functional setup inside the block
   (-2.154 ns at slow), and the models do not show it.
 - The logic netlist was linked in ``sta`` (166 ports), but not simulated or proven equivalent.
+
+On b7
+-----
+
+``make handoff`` and ``make check-model`` on b7's final database, each corner's model written in its own
+session from constraints without the driving cell::
+
+    slow stream_in   38 slacks, worst difference setup +0.5 ps, hold at inputs +0.0 ps, at outputs +12.3 ps
+    slow stream_out  42 slacks, worst difference setup +1.0 ps, hold at inputs -0.0 ps, at outputs +12.4 ps
+    slow ahb        180 slacks, worst difference setup +0.8 ps, hold at inputs +0.0 ps, at outputs +1.4 ps
+    slow tap          6 slacks, worst difference setup +0.7 ps, hold at inputs +0.0 ps, at outputs -0.7 ps
+    slow: 266 slacks compared, bounds 2 ps (20 ps for hold at outputs), 0 failures
+    fast stream_in   38 slacks, worst difference setup +0.6 ps, hold at inputs -0.0 ps, at outputs +2.7 ps
+    fast stream_out  42 slacks, worst difference setup +1.0 ps, hold at inputs +0.0 ps, at outputs +2.7 ps
+    fast ahb        180 slacks, worst difference setup +0.8 ps, hold at inputs +0.0 ps, at outputs +1.6 ps
+    fast tap          6 slacks, worst difference setup +0.7 ps, hold at inputs +0.0 ps, at outputs -0.7 ps
+    fast: 266 slacks compared, bounds 2 ps (20 ps for hold at outputs), 0 failures
+    slow stream_in   38 slacks, worst difference setup -271.1 ps, hold at inputs -247.2 ps, at outputs +284.0 ps
+    slow stream_out  42 slacks, worst difference setup -271.2 ps, hold at inputs -249.9 ps, at outputs +284.0 ps
+
+Setup and hold at the inputs agree within 1.0 ps, and hold at the outputs is up to 12.4 ps optimistic at slow
+(16.7 ps on b4). ``make check-model-fault`` fails the slow model written with the driving cell in, at
+m_axis_tdata[15] by -271.1 ps, as it must.
