@@ -167,9 +167,8 @@ session from constraints without the driving cell::
     fast ahb        180 slacks, worst difference setup +0.8 ps, hold at inputs +0.0 ps, at outputs +1.6 ps
     fast tap          6 slacks, worst difference setup +0.7 ps, hold at inputs +0.0 ps, at outputs -0.7 ps
     fast: 266 slacks compared, bounds 2 ps (20 ps for hold at outputs), 0 failures
-    slow stream_in   38 slacks, worst difference setup -271.1 ps, hold at inputs -247.2 ps, at outputs +284.0 ps
-    slow stream_out  42 slacks, worst difference setup -271.2 ps, hold at inputs -249.9 ps, at outputs +284.0 ps
 
 Setup and hold at the inputs agree within 1.0 ps, and hold at the outputs is up to 12.4 ps optimistic at slow
 (16.7 ps on b4). ``make check-model-fault`` fails the slow model written with the driving cell in, at
-m_axis_tdata[15] by -271.1 ps, as it must.
+m_axis_tdata[15] by -271.1 ps, as it must (its stream ports differ by -271 ps in setup and -247 to -250 ps in
+input hold).
