@@ -24,7 +24,7 @@ with its reason in `runs/rtl_freeze.rst`.
 
 Each figure names the run in `runs/` that made it. Run b7 ran the flow of commit 608df61 to detailed routing and
 the ECO of commits a35a5dd and d624139 after it. The sign-off run s5 read b7's final database at commit
-this README's commit; its DRC (with the kit's extra rules) was still running when this was written.
+this README's commit; its DRC (with the kit's extra rules) had not ended when the work stopped, so s5 has no verdict and `runs/signoff.csv` was not written.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -36,11 +36,11 @@ this README's commit; its DRC (with the kit's extra rules) was still running whe
 | clock-pin slew at typical, port-register skew | 150 ps; sign-off clocks item | clocks item passes, 32 of 32 | s5 |
 | clk insertion at slow | 4.5 ns (project), aim under 3 ns | latest 3.381 ns, mean 3.191 ns | b7 |
 | detailed routing | no violation | 0, antennas 0 after the ECO | b7 |
-| whole sign-off run | SIGNOFF PASS | every item read so far passes or is pending (slack, electrical); DRC still running at this commit | s5 on b7 |
+| whole sign-off run | SIGNOFF PASS | no verdict: every item that ended passes or is pending (slack, electrical); DRC had not ended after 61 minutes (the kit's extra decks 0 and 4 and the tiled main deck still running) | s5 on b7 |
 | gate-level bench | every run on both netlists | 20 of 20 pass on both netlists; the shift run's failure on b5 was the bench's (record g2) | s5 |
 | rtl comparison with the RTL | pass | passes, 7 of 7 items | s5 |
 | static IR at 1.25 times the power | 2% per rail | 1.030% VDD and 1.024% VSS at 1.25 times the functional power of 79.4 mW | s5, shift run on b7 |
-| DRC, LVS | clean | LVS passes, 14 of 14 items; DRC with the kit's extra rules still running at this commit (passed on b2) | s5 |
+| DRC, LVS | clean | LVS passes, 14 of 14 items; DRC not ended (four of the six extra decks and the kit's main deck had finished, no result read); both passed on b2 | s5 |
 | no datapath net past a macro | 100 worst paths | fails on b7 with one hop past syn_state on a path with +0.126 ns; one broadcast path on b5 | b7 |
 | hold buffers | under 8% of cell area | 1.72% | b7 |
 | utilization | 53% at 1.6:1 | 53.6% placed, 57.9% routed | b7 |
@@ -83,9 +83,9 @@ Open (each stands in `signoff/pending`):
   next step is the synthesis engine's fence, where the rotator's nets detour.
 - Capacitance at three pins on b7, up to 7% over, and one fanout pin (a buffer of the last ECO pass).
 - The macro-path check: one hop past `syn_state` on a path with +0.126 ns of slack on b7.
-- DRC with the kit's extra rules on s5 had not ended at this commit.
+- DRC of b7's GDS: the sign-off run s5 did not end its DRC item (with the kit's extra rules) before the work stopped, so the final GDS has no DRC result yet and s5 no verdict.
 - `make signoff` has not been run from a clean checkout in one piece; s5 ran the sign-off command on a build
-  made stage by stage. The kit's extra DRC rules ran only on b2, and the density rules were not checked.
+  made stage by stage. The kit's extra DRC rules have a result only on b2, and the density rules were not checked.
 - Release 1.0 was not made, since the release bars allow no open item.
 
 ## Layout of the repository
