@@ -59,7 +59,7 @@ report: place
 	@cat $(BUILD)/reports/summary.txt
 
 # CLOCK TREE, ROUTING AND GDS
-.PHONY: cts hold-shift hold-capture route droute eco-func eco-shift eco finish gds
+.PHONY: cts hold-shift hold-capture route droute eco-func eco-shift eco eco-final finish gds
 
 cts: stitch
 	$(call run_stage,cts,,$(BUILD)/stitch.odb $(SETUP) flow/repair.tcl flow/cts.tcl constraints/func.sdc,$(BUILD)/cts.odb,$(OPENROAD) flow/cts.tcl)
@@ -87,8 +87,12 @@ eco-shift: eco-func
 eco: eco-shift
 	$(call run_stage,eco,,$(BUILD)/eco_shift.odb $(SETUP) flow/repair.tcl flow/eco.tcl flow/eco_route.tcl flow/clock_balance.tcl constraints/capture.sdc,$(BUILD)/eco.odb,ECO_MODE=capture $(OPENROAD) flow/eco.tcl)
 
-finish: eco
-	$(call run_stage,finish,,$(BUILD)/eco.odb $(SETUP) flow/repair.tcl flow/finish.tcl constraints/func.sdc,$(BUILD)/final.odb,$(OPENROAD) flow/finish.tcl)
+# The residue on the routed result of the three passes: capacitance and fanout, setup by sizing, then hold
+eco-final: eco
+	$(call run_stage,eco_final,,$(BUILD)/eco.odb $(SETUP) flow/repair.tcl flow/eco_route.tcl flow/eco_final.tcl constraints/func.sdc,$(BUILD)/eco_final.odb,$(OPENROAD) flow/eco_final.tcl)
+
+finish: eco-final
+	$(call run_stage,finish,,$(BUILD)/eco_final.odb $(SETUP) flow/repair.tcl flow/finish.tcl constraints/func.sdc,$(BUILD)/final.odb,$(OPENROAD) flow/finish.tcl)
 
 gds: finish
 	$(call run_stage,gds,,$(BUILD)/final.def flow/gds.sh,$(BUILD)/final.gds,flow/gds.sh $(BUILD))

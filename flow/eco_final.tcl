@@ -1,0 +1,197 @@
+# ECO on the routed database after the three mode passes, on its own extraction: the capacitance and fanout pins
+# that the last passes left (run b7 at sign-off s5: three pins at 306 to 319 fF against 300 fF, one buffer of the
+# capture pass driving 10 pins against 8), then setup by sizing with the resized cells kept in their rows, then hold.
+# Each step routes again only the nets that it changed, in this session, and reads them extracted.
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/repair.tcl
+source [file dirname [info script]]/eco_route.tcl
+set ::clock_tree_built 1
+set input eco
+set output eco_final
+read_db $build/$input.odb
+set_dont_use $dont_use
+read_sdc $constraints/func.sdc
+source $platform/setRC.tcl
+
+# The global router counts the routed wires of every net that stays. With the flow's adjustments on top (0.65 on
+# Metal2, 0.4 on Metal3), the rotator's edges had no capacity left: the first run of this stage on b7's database
+# ended its incremental global route with congestion (GRT-0115), and the 442 nets routed again came out with up to
+# 15 times their capacitance (net15050 from 11.8 to 177.6 fF), so that setup went from -0.310 ns after the sizing
+# to -2.209 ns routed. The few nets of an ECO take the tracks as they are; the detailed router shares them out.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2-Metal5 0.0
+
+# Nets that this stage routes again take local guides up to this span (local_guides in eco_route.tcl). With 150 um,
+# the longer nets kept the global router's guides, and three of them doubled their capacitance (net3354, net7925,
+# net7927, third run on b7's database), so every net takes them.
+set local_guide_um 5000.0
+
+# The capture pass extracted its own routed result, which is this input.
+read_extracted $input
+slack_line "final ECO on $input"
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/${output}_electrical_before.txt
+write_snapshot $build/${input}_final_snapshot.txt
+lassign [read_snapshot $build/${input}_final_snapshot.txt] snapshot_insts snapshot_nets
+set signatures [wire_signatures]
+remove_fillers
+global_route -start_incremental
+
+# ELECTRICAL
+# On the extraction, with the margin that the functional pass used and the limits of every pin. The resizer needs a
+# source for the nets that it builds: without one it found the 13 pins over the margin and changed nothing
+# (EST-0027, wire load models). The global route of this database is not one, since the passes before left nets
+# whose guides miss a pin (RSZ-0074 at fanout141/X), so the placement estimate serves. The extraction, read after
+# the estimate, times every net that it holds.
+estimate_parasitics -placement
+read_extracted $input
+repair_design -slew_margin 15 -cap_margin 15
+slack_line "after repair_design on the extraction"
+
+# That repair left every pin as it was (13 over the margin, one fanout pin), so the pins over their limits are
+# mended here. The Q pin of the AHB acknowledge synchronizer's first stage drove its second stage beside it and a
+# repair buffer 1 mm away on the scan path (run b7, 319 fF against 300 fF): loads over 40 um from a driver that is
+# over its capacitance limit go behind a buffer at the driver. A driver over its fanout limit hands its farthest
+# loads to a buffer at their centre.
+proc violating_pins {check} {
+    sta::redirect_string_begin
+    report_check_types $check -violators -digits 3
+    set report [sta::redirect_string_end]
+    set found {}
+    set lines [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)\s*$} $report]
+    if {[regexp -all {VIOLATED} $report] != [llength $lines] / 2} {
+        error "report_check_types $check: a violation line that this reader does not parse"
+    }
+    foreach {line pin} $lines {
+        if {[lsearch -exact $found $pin] < 0} {
+            lappend found $pin
+        }
+    }
+    return $found
+}
+proc pin_location {pin} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+    return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+set mended 0
+foreach pin_name [violating_pins -max_capacitance] {
+    set pin [get_pins $pin_name]
+    set net [get_nets -of_objects $pin]
+    lassign [pin_location $pin] dx dy
+    set far {}
+    foreach load [get_pins -of_objects $net -filter "direction==input"] {
+        lassign [pin_location $load] lx ly
+        if {abs($lx - $dx) + abs($ly - $dy) > 40.0} {
+            lappend far $load
+        }
+    }
+    if {![llength $far]} {
+        puts "capacitance: $pin_name has no load over 40 um away, left as it is"
+        continue
+    }
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins $far -location [list $dx $dy] \
+        -buffer_name capbuf_$mended -net_name capbuf_net_$mended
+    puts "capacitance: $pin_name hands [llength $far] loads to capbuf_$mended"
+    incr mended
+}
+foreach pin_name [violating_pins -max_fanout] {
+    set pin [get_pins $pin_name]
+    set net [get_nets -of_objects $pin]
+    lassign [pin_location $pin] dx dy
+    set loads {}
+    foreach load [get_pins -of_objects $net -filter "direction==input"] {
+        lassign [pin_location $load] lx ly
+        lappend loads [list [expr {abs($lx - $dx) + abs($ly - $dy)}] $load $lx $ly]
+    }
+    set count [llength $loads]
+    set moved [expr {min(8, max($count - 7, $count / 2))}]
+    set far [lrange [lsort -real -decreasing -index 0 $loads] 0 [expr {$moved - 1}]]
+    set sx 0.0
+    set sy 0.0
+    set pins {}
+    foreach entry $far {
+        lassign $entry distance load lx ly
+        set sx [expr {$sx + $lx}]
+        set sy [expr {$sy + $ly}]
+        lappend pins $load
+    }
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins $pins \
+        -location [list [expr {$sx / $moved}] [expr {$sy / $moved}]] -buffer_name capbuf_$mended -net_name capbuf_net_$mended
+    puts "fanout: $pin_name hands $moved of $count loads to capbuf_$mended"
+    incr mended
+}
+puts "$mended capacitance and fanout pins mended"
+
+# SETUP BY SIZING
+# Registers keep their cells, so that no scan path of the shift mode, whose hold this session does not time,
+# changes its clock-to-output delay; the clock tree keeps its cells too. A round sizes on the extraction, makes room
+# for the resized cells in their rows, routes the changed nets again in local guides and extracts them. The routed
+# nets differ from those that the sizing saw (in the third run of this stage on b7's database, fanout3354 went from
+# 48 to 95 fF and its buf_1 from 0.45 to 0.89 ns, with global-route guides), so a second round may size on the first
+# one's extraction. One round is set; two have not been run to the end.
+set kept [all_registers -cells]
+foreach inst [get_cells *] {
+    set name [get_full_name $inst]
+    if {[string match sg13g2_*lgcp* [get_property $inst ref_name]] || [string match clkbuf* $name] ||
+        [string match clkleaf* $name] || [string match delaybuf* $name] || [string match u_clkrst.* $name]} {
+        lappend kept $inst
+    }
+}
+puts "[llength $kept] registers and clock cells kept"
+set sizing_rounds 1
+for {set round 1} {$round <= $sizing_rounds} {incr round} {
+    if {$round > 1} {
+        write_snapshot $build/${output}_round_snapshot.txt
+        lassign [read_snapshot $build/${output}_round_snapshot.txt] snapshot_insts snapshot_nets
+        set signatures [wire_signatures]
+        remove_fillers
+        global_route -start_incremental
+    }
+    set_dont_touch $kept
+    repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_utilization 75 -skip_buffering \
+        -skip_gate_cloning -skip_buffer_removal
+    slack_line "round $round: after sizing on the extraction"
+    unset_dont_touch $kept
+
+    shift_legalize $snapshot_insts 20.0
+    legalize_changes $snapshot_insts
+    check_placement -verbose
+    clear_changed_wires $snapshot_insts $snapshot_nets $signatures
+    set violations [route_changes ${output}_setup$round $local_guide_um]
+    rename_nets_apart
+    write_db $build/$output.odb
+    if {$violations} {
+        error "the routing after the setup repair is not clean"
+    }
+    extract_apart $output ${output}_setup$round
+    slack_line "round $round: routed after sizing, extracted"
+}
+
+# HOLD
+write_snapshot $build/${output}_setup_snapshot.txt
+lassign [read_snapshot $build/${output}_setup_snapshot.txt] snapshot_insts snapshot_nets
+set signatures [wire_signatures]
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin 0.03 -max_buffer_percent 10 -max_utilization 75
+slack_line "after hold repair"
+shift_legalize $snapshot_insts 20.0
+legalize_changes $snapshot_insts
+check_placement -verbose
+set violations 0
+if {[clear_changed_wires $snapshot_insts $snapshot_nets $signatures]} {
+    set violations [route_changes $output $local_guide_um]
+} else {
+    global_route -end_incremental
+    filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+}
+rename_nets_apart
+write_db $build/$output.odb
+if {$violations} {
+    error "the routing after the hold repair is not clean"
+}
+
+extract_corners $output
+slack_line "final ECO routed, extracted"
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/${output}_electrical_after.txt
