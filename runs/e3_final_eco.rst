@@ -118,3 +118,36 @@ the second sizing round is the next step.
 Tries 2 and 3 were stopped after their setup routing, try 1 ran to the end (-2.209 ns) and try 4 stopped on the
 error. Their logs are ``logs/eco_final_try1.log`` to ``eco_final_try4.log`` in b9's build folder; none was kept as
 a result. A first launch before try 1, without the mended pins, was stopped after its sizing (-0.261 ns).
+
+Sign-off of b9 (run s7)
+-----------------------
+
+The whole sign-off run on b9's final database, with ``--record``, the kit's extra DRC rules left out (closure run)::
+
+    OPEN  electrical   35 of 37 items passed
+            fail capacitance/capture/slow_1p08V_125C: 1 pins over; worst fanout7983/X 304.4 fF (at most 300)
+            fail port_buffers: 8 ports meet logic with no buffer or pad between: scan_out[0], scan_out[1], ...
+    OPEN  slack        82 of 84 items passed
+            fail setup/func/slow_1p08V_125C: -0.52187 ns (at least 0), u_syn_lattice.u_rotator.a_low[1]_reg/Q to
+            u_syn_lattice.u_rotator.cos_a_low[24]_reg/D; 24 of 20350 endpoints miss, by 2.972 ns in all
+
+Sign-off reads the flow's figure to the ps. The three functional capacitance pins and the fanout pin of b7 pass.
+The capture-mode pin is new: ``fanout7983`` drives a net that the functional mode holds constant, which the final
+ECO, timed in the functional mode, does not see. The ``scan_out`` ports were driven the same way on b7; s5's report
+was not kept, so whether it flagged them is not known. The item was marked open by the electrical row that the
+pending list held when s7 started, whose text was b7's.
+
+Port buffers (run b10, not kept)
+--------------------------------
+
+``flow/eco_ports.tcl`` reads the final ECO's result in capture mode, puts a ``buf_4`` between each output port and
+the gate that drives it, and mends the capture mode's capacitance pins as the final ECO does::
+
+    port scan_out[0]: a buffer after scan_out_gate_0/X
+    ...
+    8 output ports given a buffer
+    capacitance: fanout7983/X hands 3 loads to testbuf_0
+
+Its 18 changed nets, all on local guides, began the detailed route with 2,062 violations, which fell to 127 by
+the 11th iteration and then swung between 127 and 222 up to the 26th, where the run was stopped. Where they lie
+was not read. The stage is therefore not in the flow's chain, and b9 stays the final database.

@@ -231,6 +231,17 @@ standard-cell area without the macros.
      - 1,140,530 placed
      - 63,473 placed
      - 7158aee (synthesis against 60% of the period), droute of 50b4463
+   * - b9
+     - GDS after the final ECO
+     - b7's database to the capture pass; -0.310 after sizing (estimate on the extraction), -0.522 routed and
+       extracted after the final ECO
+     - -2.972
+     - +0.031 fast
+     - 0 in the router (the incremental global route ended with GRT-0115 congestion)
+     - 0 (router)
+     - 1,292,025 routed
+     - as b7
+     - b7 to the capture pass, final ECO of 9c30c93 (tries 1 to 4 of the stage not kept, record e3)
 
 Records:
 
@@ -261,8 +272,12 @@ Records:
 - g2: the gate-level shift bench on b5's final netlist, ``g2_gatesim_shift.rst``
 - k1: clock skew balancing in the functional ECO, on b5's routed database, ``k1_clock_balance.rst``
 - b6 to b8: registered rotator operands, the synthesis delay target and clock balancing, ``b7_datapath.rst``
-- s5: the whole sign-off run on b7's final database, ``runs/signoff.csv`` and the README
+- s5: the whole sign-off run on b7's final database, the README
+- b9 and e3: the final ECO stage on b7's routed database, ``e3_final_eco.rst``
+- s6: DRC with the kit's extra rules on b7's GDS; s7: the whole sign-off run on b9, ``runs/signoff.csv`` and the
+  README
 - RTL freeze, ``rtl_freeze.rst``
 
 The layout pictures are drawn by ``flow/layout_image.py``, each unit's cells in its own colour and the macros
-named: ``place.png`` is the placement of run b7 and ``route.png`` its routed layout after the ECO.
+named: ``place.png`` is the placement of run b7 and ``route.png`` the routed layout of run b9 (b7's placement after the
+final ECO).

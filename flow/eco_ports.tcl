@@ -1,0 +1,110 @@
+# ECO for the test modes on the result of the final ECO: a buffer at every output port that a gate drives, and the
+# capacitance and fanout pins of the capture mode. Sign-off s7 on run b9 found the eight scan_out ports driven by
+# their and2 gates with no buffer between (electrical, port_buffers), and fanout7983/X at 304.4 fF against 300 fF in
+# capture mode at slow, on a net that the functional mode holds constant and the final ECO therefore left alone.
+# Not in the Makefile's chain: its first run (b10) did not end its detailed route clean, 127 to 222 violations from
+# the 11th to the 26th iteration (record e3).
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/repair.tcl
+source [file dirname [info script]]/eco_route.tcl
+set ::clock_tree_built 1
+set input eco_final
+set output eco_ports
+set local_guide_um 5000.0
+read_db $build/$input.odb
+set_dont_use $dont_use
+read_sdc $constraints/capture.sdc
+source $platform/setRC.tcl
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2-Metal5 0.0
+
+read_extracted $input
+slack_line "capture on $input"
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/${output}_electrical_before.txt
+write_snapshot $build/${input}_ports_snapshot.txt
+lassign [read_snapshot $build/${input}_ports_snapshot.txt] snapshot_insts snapshot_nets
+set signatures [wire_signatures]
+remove_fillers
+global_route -start_incremental
+
+# PORT BUFFERS
+set buffered 0
+foreach port [all_outputs] {
+    set name [get_full_name $port]
+    set net [get_nets -quiet $name]
+    if {$net eq ""} {
+        error "output port $name has no net of its name"
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {$driver eq "" || [get_property [get_lib_cells -of_objects [get_cells -of_objects $driver]] is_buffer]} continue
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins $port -buffer_name portbuf_$buffered \
+        -net_name portbuf_net_$buffered
+    puts "port $name: a buffer after [get_full_name $driver]"
+    incr buffered
+}
+puts "$buffered output ports given a buffer"
+
+# CAPACITANCE AND FANOUT IN CAPTURE MODE, mended as in the final ECO
+proc violating_pins {check} {
+    sta::redirect_string_begin
+    report_check_types $check -violators -digits 3
+    set report [sta::redirect_string_end]
+    set found {}
+    set lines [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)\s*$} $report]
+    if {[regexp -all {VIOLATED} $report] != [llength $lines] / 2} {
+        error "report_check_types $check: a violation line that this reader does not parse"
+    }
+    foreach {line pin} $lines {
+        if {[lsearch -exact $found $pin] < 0} {
+            lappend found $pin
+        }
+    }
+    return $found
+}
+proc pin_location {pin} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+    return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+set mended 0
+foreach pin_name [violating_pins -max_capacitance] {
+    set pin [get_pins $pin_name]
+    set net [get_nets -of_objects $pin]
+    lassign [pin_location $pin] dx dy
+    set far {}
+    foreach load [get_pins -of_objects $net -filter "direction==input"] {
+        lassign [pin_location $load] lx ly
+        if {abs($lx - $dx) + abs($ly - $dy) > 40.0} {
+            lappend far $load
+        }
+    }
+    if {![llength $far]} {
+        puts "capacitance: $pin_name has no load over 40 um away, left as it is"
+        continue
+    }
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins $far -location [list $dx $dy] \
+        -buffer_name testbuf_$mended -net_name testbuf_net_$mended
+    puts "capacitance: $pin_name hands [llength $far] loads to testbuf_$mended"
+    incr mended
+}
+puts "$mended capacitance pins mended"
+
+shift_legalize $snapshot_insts 20.0
+legalize_changes $snapshot_insts
+check_placement -verbose
+set violations 0
+if {[clear_changed_wires $snapshot_insts $snapshot_nets $signatures]} {
+    set violations [route_changes $output $local_guide_um]
+} else {
+    global_route -end_incremental
+    filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+}
+rename_nets_apart
+write_db $build/$output.odb
+if {$violations} {
+    error "the routing of the port buffers is not clean"
+}
+extract_corners $output
+slack_line "capture routed, extracted"
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/${output}_electrical_after.txt
