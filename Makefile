@@ -345,7 +345,7 @@ SIGNOFF_OWN_CHECKS = check-layout check-layout-fault check-macro-paths scan-grou
 
 signoff: gds
 	@failed=0; \
-	signoff run signoff/squall_chn.toml --out build/signoff/squall_chn -j 8 || failed=$$((failed + 1)); \
+	signoff run signoff/squall_chn.toml --out build/signoff/squall_chn -j 8 --record || failed=$$((failed + 1)); \
 	signoff run signoff/squall_chn_shift.toml --only power,ir --out build/signoff/squall_chn_shift || failed=$$((failed + 1)); \
 	for target in $(SIGNOFF_OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; failed=$$((failed + 1)); }; \

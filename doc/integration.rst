@@ -10,10 +10,13 @@ lands. The block uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for 
 leaves TopMetal2 to the chip.
 
 The layout figures below are from the final database of run b7, which keeps the floorplan of
-run b5, and its clock figures are read on the routed and extracted database. The IR figures are
-of the sign-off run s5 on b7. The block is not signed off: functional setup at the slow
-corner misses by 0.671 ns on b7, in the flow and at sign-off. Every figure
-names its run and will be replaced by the signed-off run's.
+run b5, and its clock figures are read on the routed and extracted database. Run b9 is b7's
+routed database after a final ECO (sizing and four buffers, record e3); its pins, grid, clock
+skew and insertion, IR (sign-off run s7, 1.031% on VDD at 1.25 times the functional power) and
+timing-model check read as b7's, and its hand-off views come from ``make handoff`` on b9. The
+block is not signed off: functional setup at the slow corner misses by 0.522 ns on b9 (0.671 ns
+on b7), in the flow and at sign-off. Every figure names its run and will be replaced by the
+signed-off run's.
 Coordinates are die micrometres from the south-west corner of the block in R0, x east and y
 north.
 

@@ -172,3 +172,11 @@ Setup and hold at the inputs agree within 1.0 ps, and hold at the outputs is up 
 (16.7 ps on b4). ``make check-model-fault`` fails the slow model written with the driving cell in, at
 m_axis_tdata[15] by -271.1 ps, as it must (its stream ports differ by -271 ps in setup and -247 to -250 ps in
 input hold).
+
+On b9
+-----
+
+``make handoff``, ``make check-model`` and ``make check-model-fault`` on b9's final database give the same lines as
+on b7 to the tenth of a ps: 266 slacks a corner, setup and input hold within 1.0 ps, hold at the outputs up to
+12.4 ps optimistic at slow (``stream_out``) and 2.7 ps at fast, 0 failures; the model written with the driving cell
+fails at ``m_axis_tdata[15]`` by -271.1 ps. The abstract check finds the 166 signal pins of the LEF in both models.

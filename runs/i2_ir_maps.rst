@@ -95,3 +95,11 @@ table in ``runs/ir_maps.txt``. Functional: 79.4 mW, worst drop 0.824% on VDD and
 1.024% at 1.25 times the power. Shift: 7.3 mW, 0.078% and 0.080%, about 0.10% at 1.25 times. Both are within the
 2% of the specification, which leaves 0.97% of it on VDD for the chip's network and taps at the functional
 workload.
+
+On b9
+-----
+
+The maps and the table now come from the sign-off run s7 of b9's final database and its shift run. Functional:
+79.4 mW, worst drop 0.824% on VDD and 0.819% on VSS, 1.031% and 1.024% at 1.25 times the power. Shift: 7.3 mW,
+0.098% and 0.100% at 1.25 times. The final ECO moved no grid and few cells, so the figures are b7's within
+0.001%. The chip's share on VDD at the functional workload is 0.969% of the 2%.

@@ -242,6 +242,16 @@ standard-cell area without the macros.
      - 1,292,025 routed
      - as b7
      - b7 to the capture pass, final ECO of 9c30c93 (tries 1 to 4 of the stage not kept, record e3)
+   * - b10
+     - port buffers after b9's final ECO; stopped in detailed route
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - 127 to 222 from the 11th to the 26th iteration, not converging
+     - not read
+     - not read
+     - b9 with ``flow/eco_ports.tcl`` (not in the flow's chain)
 
 Records:
 
