@@ -10,7 +10,10 @@ flops. Each group holds two of the eight chains.
 
 The behaviour at the ports is specified in the Squall-CHN interface (Test access port, Scan),
 and the structure behind it in the Squall-CHN specification (Test). The chain figures below
-are from the stitch of run b7, whose final database is the current one.
+are from the stitch of run b7. Run b9, the current final database, is b7's after a final ECO
+that changed no flop; its chains flush at the same lengths, its group shares are the same, and
+the four-state and faulty-SRAM MBIST tests pass on its final netlist (``make signoff``'s own
+checks on b9).
 
 Test ports
 ----------

@@ -121,3 +121,9 @@ On b7
 The same script on the shift sign-off run of b7's final database (``power`` and ``ir`` passed, 7.258 mW over
 the 400 shift cycles) gives 387.6 pC at the worst staggered edge (group 0) against 1,174.7 pC with all four
 groups on one edge, 3.03 times as much. ``runs/shift_peak.txt`` now holds b7's table.
+
+On b9
+-----
+
+``make shift-peak`` on the shift run of b9's final database (7.257 mW): 387.7 pC on the worst staggered edge
+(group 0) against 1,174.7 pC with all four groups on one edge, within 0.1 pC of b7.

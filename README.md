@@ -54,15 +54,15 @@ alone (`runs/s6_drc.txt`).
 | scan shift, four-state and faulty-SRAM MBIST on the final netlist | pass | pass: all eight chains flush at their reported lengths (1,071 to 1,297), four-state, faulty-SRAM MBIST and their faults | b9 |
 | throughput | 8 cycles per sample | 8 | s7 |
 | bench, coverage, mutants | all runs, 90%, 85% and 70% | pass | s7 |
-| peak charge per shift edge | staggered groups | 387.6 pC worst staggered edge against 1,174.7 pC with all four groups on one edge | w1 on b7 |
-| static IR, shift workload | 2% per rail | power and ir pass at 7.258 mW over the 400 shift cycles | shift sign-off run on b9 |
+| peak charge per shift edge | staggered groups | 387.7 pC worst staggered edge against 1,174.7 pC with all four groups on one edge | w1 on b9 |
+| static IR, shift workload | 2% per rail | power and ir pass at 7.2575 mW over the 400 shift cycles | shift sign-off run on b9 |
 | hand-off timing models | within a few ps of the netlist | within 1.0 ps for setup and for hold at inputs on 266 slacks a corner; hold at outputs up to 12.4 ps optimistic at slow; the check fails on a model written with the driving cell (-271 ps) | h1 on b4, b7, b9 |
 | reconstruction error | within 16 LSB | 16 LSB max, 74.3 dB SNR | model report |
 | CI from a fresh clone, empty HOME | pass | 13 of 13 steps; the CI run of the previous landing (68fd4c7) passed | ci1 at 896ed7c |
 
 The model figures come from `python3 model/report.py` (see `doc/model.rst`). The flow extracts as sign-off
-does. This README comes from the commit that carries it. The hand-off views, their model check and the IR maps
-were made again on b9 (records h1 and i2); the peak-charge figure was not.
+does. This README comes from the commit that carries it. The hand-off views, their model check, the IR maps
+and the peak charge per shift edge were made again on b9 (records h1, i2 and w1).
 
 ## Closed and open
 
