@@ -24,7 +24,8 @@ Capacitance and fanout
 With the global route as the resizer's source it stopped instead (``RSZ-0074 Failed to build tree from global
 routes for pin 'fanout141/X'``); with the placement estimate it again changed nothing. The three capacitance pins
 are flop outputs whose nets reach one load far away: ``u_cfg.u_ahb.u_acknowledge_sync.meta_reg/Q`` drives its second
-stage beside it and, on the scan path, ``wire13603`` 1,027 um east. The stage now mends them itself: the loads more
+stage beside it and, on the scan path (an ``SCD`` pin behind it), the repair buffer ``wire13603`` 1,027 um
+east. The stage now mends them itself: the loads more
 than 40 um from a driver over its capacitance limit go behind a ``buf_4`` at the driver, and a driver over its
 fanout limit hands its farthest loads to a ``buf_4`` at their centre::
 

@@ -71,7 +71,7 @@ Closed:
   and the testbench, with coverage and mutants in CI; CI passes from a fresh clone (record ci1).
 - The synthesis side's floorplan along its data flow and the `clk` entry mid-south (record b5).
 - clk register skew: the functional ECO balances the tree on the extraction (record k1), 0.464 ns.
-- The functional capacitance and fanout pins of b7 (three flop outputs on long scan wires, one ECO buffer): the
+- The functional capacitance and fanout pins of b7 (three flop outputs each with one load far away, one ECO buffer): the
   final ECO mends them (record e3).
 - The ECO's routing of what it changes: resized cells get room in their rows, and the rerouted nets take local
   guides, since the incremental global route detoured them to up to 15 times their capacitance (record e3).
