@@ -59,7 +59,7 @@ report: place
 	@cat $(BUILD)/reports/summary.txt
 
 # CLOCK TREE, ROUTING AND GDS
-.PHONY: cts hold-shift hold-capture route droute eco-func eco-shift eco eco-final finish gds
+.PHONY: cts hold-shift hold-capture route droute eco-func eco-shift eco eco-final eco-ports eco-skew finish gds
 
 cts: stitch
 	$(call run_stage,cts,,$(BUILD)/stitch.odb $(SETUP) flow/repair.tcl flow/cts.tcl constraints/func.sdc,$(BUILD)/cts.odb,$(OPENROAD) flow/cts.tcl)
@@ -91,8 +91,17 @@ eco: eco-shift
 eco-final: eco
 	$(call run_stage,eco_final,,$(BUILD)/eco.odb $(SETUP) flow/repair.tcl flow/eco_route.tcl flow/eco_final.tcl constraints/func.sdc,$(BUILD)/eco_final.odb,$(OPENROAD) flow/eco_final.tcl)
 
-finish: eco-final
-	$(call run_stage,finish,,$(BUILD)/eco_final.odb $(SETUP) flow/repair.tcl flow/finish.tcl constraints/func.sdc,$(BUILD)/final.odb,$(OPENROAD) flow/finish.tcl)
+# Buffers at the output ports that gates drive, and the capture mode's capacitance pins
+eco-ports: eco-final
+	$(call run_stage,eco_ports,,$(BUILD)/eco_final.odb $(SETUP) flow/repair.tcl flow/eco_route.tcl flow/eco_ports.tcl constraints/capture.sdc,$(BUILD)/eco_ports.odb,$(OPENROAD) flow/eco_ports.tcl)
+
+# Useful skew at the setup endpoints that remain, within the specification's clk skew: hold margins of the test
+# modes first, then the functional ECO
+eco-skew: eco-ports
+	$(call run_stage,eco_skew,,$(BUILD)/eco_ports.odb $(SETUP) flow/repair.tcl flow/eco_route.tcl flow/skew_margins.tcl flow/eco_skew.tcl constraints/func.sdc constraints/shift.sdc constraints/capture.sdc,$(BUILD)/eco_skew.odb,{ MODE=shift $(OPENROAD) flow/skew_margins.tcl && MODE=capture $(OPENROAD) flow/skew_margins.tcl && $(OPENROAD) flow/eco_skew.tcl; })
+
+finish: eco-skew
+	$(call run_stage,finish,,$(BUILD)/eco_skew.odb $(SETUP) flow/repair.tcl flow/finish.tcl constraints/func.sdc,$(BUILD)/final.odb,$(OPENROAD) flow/finish.tcl)
 
 gds: finish
 	$(call run_stage,gds,,$(BUILD)/final.def flow/gds.sh,$(BUILD)/final.gds,flow/gds.sh $(BUILD))

@@ -2,15 +2,18 @@
 # capacitance and fanout pins of the capture mode. Sign-off s7 on run b9 found the eight scan_out ports driven by
 # their and2 gates with no buffer between (electrical, port_buffers), and fanout7983/X at 304.4 fF against 300 fF in
 # capture mode at slow, on a net that the functional mode holds constant and the final ECO therefore left alone.
-# Not in the Makefile's chain: its first run (b10) did not end its detailed route clean, 127 to 222 violations from
-# the 11th to the 26th iteration (record e3).
+# The first run of this stage (b10) gave every changed net a local guide over its whole span: the scan_out gates
+# stand at their chains' ends, up to 2.3 mm from the ports in the south-west pin zone, so the guides covered most of
+# the die on five layers, and the detailed route went from 2062 violations to 127..222 and stopped converging by
+# its 26th iteration (record e3). Here a port's buffer stands at its gate and drives the long net, and only nets
+# within local_guide_um take local guides; the long ones take the incremental global route's.
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/repair.tcl
 source [file dirname [info script]]/eco_route.tcl
 set ::clock_tree_built 1
 set input eco_final
 set output eco_ports
-set local_guide_um 5000.0
+set local_guide_um 300.0
 read_db $build/$input.odb
 set_dont_use $dont_use
 read_sdc $constraints/capture.sdc
@@ -27,7 +30,14 @@ set signatures [wire_signatures]
 remove_fillers
 global_route -start_incremental
 
+proc pin_location {pin} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+    return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
 # PORT BUFFERS
+# The buffer stands at the gate, and the port's net keeps the port's name: the gate's net is renamed apart.
 set buffered 0
 foreach port [all_outputs] {
     set name [get_full_name $port]
@@ -37,8 +47,16 @@ foreach port [all_outputs] {
     }
     set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
     if {$driver eq "" || [get_property [get_lib_cells -of_objects [get_cells -of_objects $driver]] is_buffer]} continue
-    insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins $port -buffer_name portbuf_$buffered \
-        -net_name portbuf_net_$buffered
+    set block [ord::get_db_block]
+    set gate_net [sta::sta_to_db_net $net]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins $port -location [pin_location $driver] \
+        -buffer_name portbuf_$buffered -net_name portbuf_net_$buffered
+    set port_net [[$block findBTerm $name] getNet]
+    if {$gate_net eq "NULL" || $port_net eq "NULL" || [$gate_net getName] eq [$port_net getName]} {
+        error "port $name: the nets around its new buffer are not as expected"
+    }
+    $gate_net rename portbuf_in_$buffered
+    $port_net rename $name
     puts "port $name: a buffer after [get_full_name $driver]"
     incr buffered
 }
@@ -60,11 +78,6 @@ proc violating_pins {check} {
         }
     }
     return $found
-}
-proc pin_location {pin} {
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
-    return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 set mended 0
 foreach pin_name [violating_pins -max_capacitance] {
