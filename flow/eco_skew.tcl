@@ -231,24 +231,36 @@ foreach choice $choices {
         }
     }
 }
-# Rounds: once a launch clock moves, another register may launch the worst path into the same endpoint, so the
-# endpoints are timed again, with the moved nets estimated, and their new startpoints tried, up to four rounds.
+# Rounds: every register that launches a path short of launch_target into a failing endpoint is tried, and the
+# endpoints are timed again with the moved nets estimated, since other registers may then launch paths that fall
+# short, up to six rounds. The target is above zero because the estimate read 0.12 ns better than the routed
+# extraction in the first run of this stage on b10 (-0.161 against -0.284 ns), where only the worst path's
+# startpoint was tried, one a round for four rounds: the registers that take moved wires to the branch nets are
+# timed here without them.
+set launch_target 0.10
 set advanced 0
 set moved {}
 set tried {}
-for {set round 1} {$round <= 4} {incr round} {
+for {set round 1} {$round <= 6} {incr round} {
     set short {}
     foreach item $endpoints {
         set cell [lindex $item 1]
-        if {[number_or [get_property [reg_pin $cell D] slack_max] 1e9] < 0.0} {
+        if {[number_or [get_property [reg_pin $cell D] slack_max] 1e9] < $launch_target} {
             lappend short $cell
         }
     }
     set round_moves 0
+    set starts {}
     foreach cell $short {
-        set path [lindex [find_timing_paths -to [reg_pin $cell D] -path_delay max] 0]
-        set start_cell [get_cells -quiet -of_objects [get_property $path startpoint]]
-        if {$start_cell eq "" || [get_full_name $start_cell] in $tried} continue
+        foreach path [find_timing_paths -to [reg_pin $cell D] -path_delay max -group_path_count 200 \
+                          -endpoint_path_count 200 -slack_max $launch_target] {
+            set start_cell [get_cells -quiet -of_objects [get_property $path startpoint]]
+            if {$start_cell ne "" && [get_full_name $start_cell] ni $tried} {
+                dict set starts [get_full_name $start_cell] $start_cell
+            }
+        }
+    }
+    foreach start_cell [dict values $starts] {
         set start_name [get_full_name $start_cell]
         lappend tried $start_name
         if {[dict exists $delayed_fast $start_name]} {
@@ -311,7 +323,7 @@ for {set round 1} {$round <= 4} {incr round} {
         incr advanced
         incr round_moves
     }
-    puts "launch round $round: [llength $short] endpoints short, $round_moves launch clocks moved"
+    puts "launch round $round: [llength $short] endpoints short, [dict size $starts] startpoints tried, $round_moves launch clocks moved"
     if {$round_moves == 0} break
     estimate_parasitics -placement
     read_extracted $input
