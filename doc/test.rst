@@ -10,10 +10,12 @@ flops. Each group holds two of the eight chains.
 
 The behaviour at the ports is specified in the Squall-CHN interface (Test access port, Scan),
 and the structure behind it in the Squall-CHN specification (Test). The chain figures below
-are from the stitch of run b7. Run b9, the current final database, is b7's after a final ECO
-that changed no flop; its chains flush at the same lengths, its group shares are the same, and
-the four-state and faulty-SRAM MBIST tests pass on its final netlist (``make signoff``'s own
-checks on b9).
+are from the stitch of run b7. Run b11, the database of release 1.0, is b7's after three ECO
+stages that changed no flop (records e3 and e4): its chains flush at the same lengths, its group
+shares are the same, and the four-state and faulty-SRAM MBIST tests pass on its final netlist
+(``make signoff``'s own checks on b11). Its useful-skew ECO delays the clocks of 25 flops by a
+cell each and moves 30 flops up their clock branches; each kept its hold margin at SCD and
+through Q in shift and capture, and sign-off s9 passes hold in both modes.
 
 Test ports
 ----------
@@ -135,37 +137,34 @@ Supply charge per shift edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The staggered groups are there to limit the supply current of a shift edge. We took the
-charge of one edge of each group from a sign-off power run on the layout of run b2, with its
-activity counted over the 400 shift cycles of the shift bench alone (run w1, typical corner,
-``make shift-peak``). The energy of each group's clock tree, registers and the logic they
-feed is divided by its edges, and a staggered edge adds the share of the ``tck`` root, the TAP
-and the ring:
+charge of one edge of each group from the shift workload's sign-off power run on the final
+database of run b11, with its activity counted over the 400 shift cycles of the shift bench
+alone (run w1, typical corner, ``make shift-peak``, ``runs/shift_peak.txt``). The energy of each
+group's clock tree, registers and the logic they feed is divided by its edges, and a staggered
+edge adds the share of the ``tck`` root, the TAP and the ring:
 
 ==================================  =========  ===============
 Edge                                Registers  Charge per edge
 ==================================  =========  ===============
-group 0                             2,152      391.5 pC
-group 1                             2,230      220.1 pC
-group 2                             1,975      191.3 pC
-group 3                             2,461      341.7 pC
-``tck`` root, TAP and ring          79         11.0 pC
-staggered, worst (group 0)                     402.6 pC
-all four groups on one edge                    1,155.7 pC
+group 0                             2,250      378.6 pC
+group 1                             2,443      260.7 pC
+group 2                             2,146      194.4 pC
+group 3                             2,595      332.4 pC
+``tck`` root, TAP and ring          67         9.5 pC
+staggered, worst (group 0)                     388.0 pC
+all four groups on one edge                    1,175.5 pC
 ==================================  =========  ===============
 
 The register counts include the SRAM macros of each group. All four groups on one edge would
-draw 2.87 times the charge of the worst staggered edge, rather than 4, because the groups are
+draw 3.03 times the charge of the worst staggered edge, rather than 4, because the groups are
 not equal. The trees of groups 0 and 3 each carry the 32 clock gates of a lattice coefficient
 bank, and group 0's registers feed the most logic. Drawn within 1 ns, the worst staggered edge
-would be about 400 mA and all four together about 1.16 A, against 6.0 mA mean over the shift
-(7.215 mW).
+would be about 390 mA and all four together about 1.18 A, against 6.1 mA mean over the shift
+(7.262 mW).
 
 The activity comes from a simulation without delays, so glitches are left out, and the charge
 is per clock pulse, both edges together. The time over which an edge draws its charge was not
-simulated, so these currents are per nanosecond of spread and not a peak. The figures are of
-run b2's layout and were not taken again on run b7, whose groups hold 4.6% to 9.6% more scan
-flops than those of run b5. ``make signoff`` now runs the shift workload over the same window,
-so ``make shift-peak`` on its output will give those of the final run.
+simulated, so these currents are per nanosecond of spread and not a peak.
 
 Capture
 -------
@@ -188,7 +187,8 @@ Scan outputs outside test mode
 ------------------------------
 
 Each ``scan_out`` leaves through an AND gate with ``test_mode``, placed beside the last flop of
-its chain, so every ``scan_out`` is low while ``test_mode`` is 0. The last flop of a chain
+its chain, and a ``buf_4`` beside the gate that drives the port (the port ECO, record e4), so
+every ``scan_out`` is low while ``test_mode`` is 0. The last flop of a chain
 carries functional data, which is unknown until the first samples arrive, and without the
 gate the output would be unknown after reset. In functional and MBIST modes the chip must hold
 ``scan_in`` low.
@@ -280,27 +280,26 @@ What has been run
 ======================================================  =========================  ============
 Check                                                   Result                     Run
 ======================================================  =========================  ============
-scan shift simulation, every chain on its final         pass, lengths and order    b7
+scan shift simulation, every chain on its final         pass, lengths and order    b11
 netlist, one group per ``tck`` cycle 50 ns apart        as in the chain report
-four-state simulation after the three resets, final     pass, ``scan_out`` low     b7
+four-state simulation after the three resets, final     pass, ``scan_out`` low     b11
 netlist
-bench ``test=shift``: random shift, capture, leaving    pass                       s2
-test mode, short functional check
-bench ``test=mbist``: all 11 macros, a partial mask, a  pass on the RTL and in     s2
+bench ``test=shift``: random shift, capture, leaving    pass on the RTL and in     s9
+test mode, short functional check                       the gate-level runs
+bench ``test=mbist``: all 11 macros, a partial mask, a  pass on the RTL and in     s9
 second start while busy, table access while busy        the gate-level runs
-faulty-SRAM MBIST test, a stuck bit in seven macros     pass, 9 of 9 cases on the  b7, t2 on b4
+faulty-SRAM MBIST test, a stuck bit in seven macros     pass, 9 of 9 cases on the  b11, t2 on b4
 and at seven addresses, a masked fault and no fault     RTL and on the final
-                                                        netlist of b7
-supply charge per shift edge, windowed power run        402.6 pC staggered,        w1
-                                                        1,155.7 pC on one edge
-shift and capture hold at the fast corner, in the flow  +0.030 ns and +0.031 ns    b7
-on the extraction                                       (-0.059 and -0.089 ns in
-                                                        run s2)
+                                                        netlist of b11
+supply charge per shift edge, windowed power run        388.0 pC staggered,        w1 on b11
+                                                        1,175.5 pC on one edge
+shift and capture hold at both corners, extracted as    pass                       s9
+at sign-off
 ======================================================  =========================  ============
 
-The simulations on the final netlist of run b7 are the project's own checks in ``make signoff``,
-run on b7's final database. The shift and capture timing of run b7 has been read only in the flow,
-since its sign-off runs are still running. No ATPG has been run, so we have no pattern set and
+The simulations on the final netlist of run b11 are the project's own checks in ``make signoff``,
+run on b11's final database, and the gate-level bench runs are sign-off's (s9, 20 of 20).
+No ATPG has been run, so we have no pattern set and
 no fault coverage figure.
 
 The faulty-SRAM test checks that MBIST names the failing macro and address. It runs on the RTL

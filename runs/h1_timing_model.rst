@@ -1,5 +1,5 @@
 Run h1: hand-off views of b4 and the timing model check
-=====================================================
+=======================================================
 
 The hand-off views were written from the final database of run b4 (``make handoff`` with
 ``BUILD`` on a folder of links to b4's final files, ``THREADS=2``), and each timing model was
@@ -180,3 +180,13 @@ On b9
 on b7 to the tenth of a ps: 266 slacks a corner, setup and input hold within 1.0 ps, hold at the outputs up to
 12.4 ps optimistic at slow (``stream_out``) and 2.7 ps at fast, 0 failures; the model written with the driving cell
 fails at ``m_axis_tdata[15]`` by -271.1 ps. The abstract check finds the 166 signal pins of the LEF in both models.
+
+On b11
+------
+
+``make handoff``, ``make check-model`` and ``make check-model-fault`` on b11's final database (the port and
+useful-skew ECOs, record e4): 266 slacks a corner, setup and input hold within 1.0 ps, hold at the outputs up to
+12.1 ps optimistic at slow (``stream_in`` and ``stream_out``) and 2.7 ps at fast, 0 failures. The model written
+with the driving cell fails, at ``s_axis_tdata[15]`` by 223.6 ps in setup and -218.5 ps in input hold and at
+``m_axis_tdata[15]`` by -245.5 ps in setup, as it must. The abstract check finds the 166 signal pins of the LEF in
+both models, with the supply taps three a rail on the north and south edges on TopMetal1.

@@ -103,3 +103,11 @@ The maps and the table now come from the sign-off run s7 of b9's final database 
 79.4 mW, worst drop 0.824% on VDD and 0.819% on VSS, 1.031% and 1.024% at 1.25 times the power. Shift: 7.3 mW,
 0.098% and 0.100% at 1.25 times. The final ECO moved no grid and few cells, so the figures are b7's within
 0.001%. The chip's share on VDD at the functional workload is 0.969% of the 2%.
+
+On b11
+------
+
+The maps and the table now come from the sign-off run s9 of b11's final database and its shift run. Functional:
+79.5 mW, worst drop 0.826% on VDD and 0.820% on VSS, 1.032% and 1.025% at 1.25 times the power, at the same nodes
+as on b9. Shift: 7.3 mW, 0.098% and 0.100% at 1.25 times. The chip's share on VDD at the functional workload is
+0.968% of the 2%.

@@ -243,15 +243,26 @@ standard-cell area without the macros.
      - as b7
      - b7 to the capture pass, final ECO of 9c30c93 (tries 1 to 4 of the stage not kept, record e3)
    * - b10
-     - port buffers after b9's final ECO; stopped in detailed route
-     - not timed
-     - not timed
-     - not timed
-     - none
-     - 127 to 222 from the 11th to the 26th iteration, not converging
+     - GDS after the port and useful-skew ECOs (try 1 of each stopped or not kept)
+     - -0.520 after the port ECO; -0.284 routed and extracted after the useful skew, 3 endpoints, the same at
+       sign-off (s8)
+     - -0.307
+     - +0.031 fast
+     - none (local guides; the port ECO's long nets on the incremental global route)
+     - 0 (router); port ECO try 1: 127 to 222 from the 11th to the 26th iteration, stopped
      - not read
-     - not read
-     - b9 with ``flow/eco_ports.tcl`` (not in the flow's chain)
+     - as b9 and 34 cells
+     - b9's database with the port ECO of 6c206c0 and a first useful-skew script (record e4)
+   * - b11
+     - GDS after the port and useful-skew ECOs
+     - -0.149 routed and extracted, TNS -0.167
+     - -0.167
+     - +0.031 fast
+     - none (local guides)
+     - 0 (router)
+     - 1,292,334 routed
+     - as b9 and 34 cells
+     - b10's port ECO result with the useful skew of 3a5eb3c (record e4)
 
 Records:
 
@@ -286,8 +297,11 @@ Records:
 - b9 and e3: the final ECO stage on b7's routed database, ``e3_final_eco.rst``
 - s6: DRC with the kit's extra rules on b7's GDS; s7: the whole sign-off run on b9, ``runs/signoff.csv`` and the
   README
+- b10, b11, s8, s9 and r1: port buffers and useful skew, the sign-off runs on them (``s9_signoff.txt``) and the
+  release run (``r1_release.txt``), ``e4_ports_skew.rst``; s10: DRC with the kit's extra rules on b11's GDS, not
+  ended at this commit
 - RTL freeze, ``rtl_freeze.rst``
 
 The layout pictures are drawn by ``flow/layout_image.py``, each unit's cells in its own colour and the macros
-named: ``place.png`` is the placement of run b7 and ``route.png`` the routed layout of run b9 (b7's placement after the
-final ECO).
+named: ``place.png`` is the placement of run b7 and ``route.png`` the routed layout of run b11 (b7's placement after the
+final, port and useful-skew ECOs).

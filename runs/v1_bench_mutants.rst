@@ -34,3 +34,19 @@ Survivors, each with what would catch it:
 - 90 and 100, the MBIST failure capture and the read flag of the first March element. Only a
   faulty memory shows them. The test with a faulty SRAM model is planned with the gate-level
   MBIST run and has not been written.
+
+Survivors 90 and 100 against the faulty-SRAM test
+-------------------------------------------------
+
+Sign-off runs s9 and r1 on b11 list the same six survivors (11, 21, 30, 90, 100, 107), since their mutant runs
+use the bench alone. The faulty-SRAM test (``scripts/mbist_fault_sim.sh``, the RTL with SRAM models that carry a
+stuck bit) was run on two copies of the RTL, each with one of the two MBIST mutants written in by hand:
+
+- 90, the capture condition ``failed == 11'd0 && fail_new != 11'd0`` held at 0: 7 of the 9 cases fail
+  (``macro7_address90_mask7FF: failing macro 0, expected 7``, ``failing address 0, expected 90``); the
+  no-fault control and the masked case pass, as they must.
+- 100, ``element != ELEMENT_WRITE0`` held at 0 in ``op_read``: 7 of the 9 cases fail (``pass flags 7ff,
+  expected 77f``).
+
+So the project's own test catches both. Sign-off's mutant item does not run it, so they stay survivors there.
+Survivor 21 was not run against the scan shift simulation; 11, 30 and 107 stand as above.

@@ -127,3 +127,11 @@ On b9
 
 ``make shift-peak`` on the shift run of b9's final database (7.257 mW): 387.7 pC on the worst staggered edge
 (group 0) against 1,174.7 pC with all four groups on one edge, within 0.1 pC of b7.
+
+On b11
+------
+
+``make shift-peak`` on the shift run of b11's final database (7.262 mW): 388.0 pC on the worst staggered edge
+(group 0) against 1,175.5 pC with all four groups on one edge, 3.03 times as much. Group 0's tree has nine cells
+more than on b9 and group 3's sixteen, from the useful-skew ECO's delay cells (record e4); the charge per edge
+moved by 0.4 pC.
