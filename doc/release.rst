@@ -8,7 +8,7 @@ Release 1.0 is the final database of run b11, built by the flow of commit 3a5eb3
 routed database (flow of commit 608df61, ECO passes of a35a5dd and d624139), the final ECO of
 9c30c93, the port ECO of 6c206c0 and the useful-skew ECO of 3a5eb3c. The release run r1 is
 ``signoff run signoff/squall_chn.toml --release`` on that database; its summary is in
-``runs/r1_release.txt``.
+``runs/r1_release.txt``. The repository marks it with the tag ``v1.0``.
 
 **The block is not signed off.** The release run ends in SIGNOFF FAIL: 29 items
 pass, and ``slack`` fails, since a release allows no open item. Functional and MBIST setup at the
@@ -32,13 +32,14 @@ What is still open, with its figure and run:
 - Two driver-to-load hops past the synthesis state macro among the 100 worst paths, on paths with
   +0.131 and +0.235 ns of slack (``make check-macro-paths`` on b11).
 - DRC with the kit's extra rules on b11's GDS: their run (s10) had not ended when this release was
-  written. They passed on b7's GDS (run s6).
-  Density was not checked; metal fill is left to the chip.
+  written. They passed on b7's GDS (run s6). Density was not checked; metal fill is left to the
+  chip.
 - ``make signoff`` has not been run from a clean checkout in one piece.
 
 Everything else that sign-off judges passes on b11 (run s9): hold in every mode and corner,
-slew, capacitance and fanout in every mode, port buffers, clocks, IR at both workloads, DRC with
-the kit's main rules, LVS, the RTL comparison, the gate-level bench, coverage and mutants. The
+slew, capacitance and fanout in every mode, port buffers, clocks, IR at the functional workload
+(and at the shift workload in its own run on b11), DRC with the kit's main rules, LVS, the RTL
+comparison, the gate-level bench, coverage, and mutants with six survivors (record v1). The
 project's own checks pass on b11 except the macro-path check: utilization, hold-buffer share,
 register skew and insertion, scan group shares, the scan shift and four-state simulations on the
 final netlist, the faulty-SRAM MBIST test, and the timing models against the netlist.
