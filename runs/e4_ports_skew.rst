@@ -153,6 +153,36 @@ The release run r1 read the same database with ``--release`` (``runs/r1_release.
 with the same slack lines; at a release the open item fails. Its ``record`` item compares the run's figures with
 s9's ``runs/signoff.csv`` and passes, 17 of 17.
 
+Setup buffering after the useful skew (runs b12 and b13, not kept)
+------------------------------------------------------------------
+
+On s9's worst path the last cell, an ``xnor2_1``, drives the 32 fF D net of ``sin_a_high[20]`` in 0.447 ns with a
+0.44 ns slew, and the ``sdfrbpq_1`` behind it then needs 0.457 ns of setup; the shared D net of ``cos_a_low[23]``
+and ``[24]`` takes 34.5 fF from a ``nand2_2``. The final ECO's setup repair sizes only, and neither cell has a
+stronger twin in the kit, so ``flow/eco_setup.tcl`` lets the resizer buffer as well, on b11's extraction, with
+registers, clock cells and the useful-skew cells kept. It is not in the flow's chain. From b12's log::
+
+    setup buffering on eco_skew: slow setup wns -0.149 tns -0.167, fast hold wns 0.031 tns 0.000
+    [INFO RSZ-0094] Found 7 endpoints with setup violations.
+    [INFO RSZ-0040] Inserted 1 buffers.
+    [INFO RSZ-0051] Resized 12 instances: 12 up, 0 up match, 0 down, 0 VT
+    [INFO RSZ-0043] Swapped pins on 15 instances.
+    after setup repair, new nets estimated: slow setup wns 0.048 tns 0.000
+    60 nets changed, 31 wires cleared, 0 of them misread by the router
+    [INFO DRT-0199]   Number of violations = 417.   (then 89, 84, 0)
+    setup repair routed, extracted: slow setup wns -0.109 tns -0.161, fast hold wns 0.031 tns 0.000
+
+Routed and extracted, the repair gave back 0.157 ns of the 0.197 ns that the estimate showed, as the final
+ECO's sizing had (record e3: -0.310 ns estimated, -0.522 ns routed). The detailed route took 51 minutes, 30 of
+them in one tile of its third iteration, at a peak of 15.9 GB, since every changed net had a local guide over
+its whole span and some of them are long wire-buffer nets. The stage then stopped on an error after its
+extraction: the script file had been edited while the run read it. b13 repeats the stage with local guides only
+up to 300 um: the same repair, 422 violations at first (then 83, 89, 0), 1,932 s for the stage, and -0.109 ns
+(TNS -0.157 ns) routed and extracted. The span of the local guides is therefore not where the estimate misses.
+
+Where the estimate misses was not read path by path. b12's database is routed clean and 0.040 ns better than
+b11's, but still short; it was not finished or signed off, and b11 stays the final database.
+
 Before and after
 ----------------
 

@@ -263,6 +263,26 @@ standard-cell area without the macros.
      - 1,292,334 routed
      - as b9 and 34 cells
      - b10's port ECO result with the useful skew of 3a5eb3c (record e4)
+   * - b12
+     - setup buffering on b11's result, not kept
+     - +0.048 estimated after the repair; -0.109 routed and extracted
+     - -0.161
+     - +0.031 fast
+     - none (local guides over every span)
+     - 0 (router), after 51 minutes of detailed routing
+     - not read
+     - b11 and 1 buffer, 12 resized
+     - b11 with ``flow/eco_setup.tcl`` (not in the flow's chain, record e4)
+   * - b13
+     - as b12 with local guides up to 300 um
+     - -0.109 routed and extracted
+     - -0.157
+     - not read
+     - none
+     - 0 (router)
+     - not read
+     - as b12
+     - b11 with ``flow/eco_setup.tcl`` (record e4)
 
 Records:
 
@@ -297,7 +317,7 @@ Records:
 - b9 and e3: the final ECO stage on b7's routed database, ``e3_final_eco.rst``
 - s6: DRC with the kit's extra rules on b7's GDS; s7: the whole sign-off run on b9, ``runs/signoff.csv`` and the
   README
-- b10, b11, s8, s9 and r1: port buffers and useful skew, the sign-off runs on them (``s9_signoff.txt``) and the
+- b10 to b13, s8, s9 and r1: port buffers and useful skew, the sign-off runs on them (``s9_signoff.txt``) and the
   release run (``r1_release.txt``), ``e4_ports_skew.rst``; s10: DRC with the kit's extra rules on b11's GDS, not
   ended at this commit
 - RTL freeze, ``rtl_freeze.rst``

@@ -88,8 +88,11 @@ Closed:
 
 Open:
 - Functional setup: -0.149 ns on b11 (pending). Three attempts missed it (record b7), the final ECO narrowed it
-  (record e3) and the useful skew narrowed it again to where the clk skew limit stops it (record e4). What is left
-  needs shorter rotator paths: a pipeline stage in the rotator products, an RTL change under the freeze.
+  (record e3) and the useful skew narrowed it again to where the clk skew limit stops it (record e4). Setup
+  repair with buffers on b11's result read +0.048 ns estimated and -0.109 ns routed (b12, not kept: still
+  short, and its sign-off could not have ended in this session; record e4).
+  What is left needs shorter rotator paths: a pipeline stage in the rotator products, an RTL change under the
+  freeze.
 - The macro-path check: two hops past `syn_state` on b11, on paths with +0.131 and +0.235 ns (pending).
 - DRC with the kit's extra rules: they pass on b7's GDS (s6); on b11's GDS their run (s10) had not ended at this commit. Density was not checked.
 - `make signoff` has not been run from a clean checkout in one piece; s9 ran the sign-off command on a build
