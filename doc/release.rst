@@ -31,9 +31,9 @@ What is still open, with its figure and run:
   corner until this closes.
 - Two driver-to-load hops past the synthesis state macro among the 100 worst paths, on paths with
   +0.131 and +0.235 ns of slack (``make check-macro-paths`` on b11).
-- DRC with the kit's extra rules on b11's GDS: their run (s10) had not ended when this release was
-  written. They passed on b7's GDS (run s6). Density was not checked; metal fill is left to the
-  chip.
+- Density was not checked; metal fill is left to the chip. DRC with the kit's extra rules, which
+  a release leaves out at this size, passes on b11's GDS in a run of its own (s10,
+  ``runs/s10_drc.txt``).
 - ``make signoff`` has not been run from a clean checkout in one piece.
 
 Everything else that sign-off judges passes on b11 (run s9): hold in every mode and corner,

@@ -3,8 +3,8 @@ Port buffers and useful skew (runs b10, s8)
 
 Run b10 is b9's database (b7 to the capture pass, then the final ECO, record e3) with two more ECO stages:
 ``flow/eco_ports.tcl`` for the electrical misses of sign-off s7, and ``flow/eco_skew.tcl`` for its setup misses.
-Both route only what they change, in the same session, and extract it as sign-off does. Each ran once at 8
-threads on b10's copy of b9's ``eco_final.odb``.
+Both route only what they change, in the same session, and extract it as sign-off does. Each ran at 8
+threads, starting from b10's copy of b9's ``eco_final.odb``.
 
 Port buffers (stage ``eco_ports``)
 ----------------------------------
@@ -150,7 +150,9 @@ The release run r1 read the same database with ``--release`` (``runs/r1_release.
     SIGNOFF FAIL squall_chn (not signed off): 29 passed; failed: slack; not applicable: frozen, rebuilt, levels,
     faults
 
-with the same slack lines; at a release the open item fails. Its ``record`` item compares the run's figures with
+with the same slack lines; at a release the open item fails. s10 ran DRC alone on b11's GDS with the kit's main
+and extra rules, which a release of this size leaves out: it passes, 3 of 3 items, in 16,795 s
+(``runs/s10_drc.txt``). Its ``record`` item compares the run's figures with
 s9's ``runs/signoff.csv`` and passes, 17 of 17.
 
 Setup buffering after the useful skew (runs b12 and b13, not kept)

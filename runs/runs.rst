@@ -318,8 +318,8 @@ Records:
 - s6: DRC with the kit's extra rules on b7's GDS; s7: the whole sign-off run on b9, ``runs/signoff.csv`` and the
   README
 - b10 to b13, s8, s9 and r1: port buffers and useful skew, the sign-off runs on them (``s9_signoff.txt``) and the
-  release run (``r1_release.txt``), ``e4_ports_skew.rst``; s10: DRC with the kit's extra rules on b11's GDS, not
-  ended at this commit
+  release run (``r1_release.txt``), ``e4_ports_skew.rst``; s10: DRC with the kit's extra rules on b11's GDS, pass
+  (``s10_drc.txt``)
 - RTL freeze, ``rtl_freeze.rst``
 
 The layout pictures are drawn by ``flow/layout_image.py``, each unit's cells in its own colour and the macros

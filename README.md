@@ -18,7 +18,7 @@ within the specification's 0.60 ns of clk skew (record e4); from b9's -0.522 ns 
 to -0.149 ns, where both of its mechanisms stop at the skew limit. The missing paths are rotator products of the
 lattice engines, whose data paths hold many cells that the kit has at one strength only: 13 cells of the worst
 path are xnor2, xor2, a22oi or nand3b (records b7, e3, e4). Every other sign-off item passes on b11: hold in every mode, slew, capacitance and fanout in every mode, port buffers, clocks, IR,
-DRC with the kit's main rules and LVS. The misses stand in `signoff/pending` or below with their figures. The
+DRC with the kit's main rules and LVS; DRC with the extra rules passes on b11's GDS too (s10). The misses stand in `signoff/pending` or below with their figures. The
 RTL is frozen; the rotator changed after the freeze with its reason in `runs/rtl_freeze.rst`.
 
 ## Targets and results
@@ -29,8 +29,8 @@ the ECO passes of commits a35a5dd and d624139; run b9 is b7 to the capture pass 
 commit 3a5eb3c (record e4). The flow at this README's commit runs the same stages, but has not been run from a
 clean checkout. The sign-off run s9 read b11's final database with `--record` (`runs/signoff.csv`,
 `runs/s9_signoff.txt`) and left the kit's extra DRC rules out (closure run); the release run r1 read the same
-database with `--release`. The extra rules ran on b7's GDS (s6, pass) and on b11's GDS (s10), a run that had
-not ended at this commit.
+database with `--release`. The extra rules ran on b7's GDS (s6) and on b11's GDS (s10, `runs/s10_drc.txt`), and
+pass on both.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -47,7 +47,7 @@ not ended at this commit.
 | gate-level bench | every run on both netlists | 20 of 20 pass | s9 |
 | rtl comparison with the RTL | pass | passes, 7 of 7 (419 of 31,333 compare points rest on 20,000 random cycles, not a full proof) | s9 |
 | static IR at 1.25 times the power | 2% per rail | ir passes; 1.032% VDD and 1.025% VSS at 1.25 times the functional power of 79.5 mW (maps redrawn, record i2) | s9 |
-| DRC, LVS | clean | LVS 14 of 14 and DRC with the kit's main rules pass on b11's GDS (s9); DRC with the main and extra rules passes on b7's GDS (s6, 5.2 hours) and had not ended on b11's GDS (s10) at this commit; density not checked | s9, s6, s10 |
+| DRC, LVS | clean | LVS 14 of 14 and DRC with the kit's main rules pass on b11's GDS (s9); DRC with the main and extra rules passes on b11's GDS (s10, 4.7 hours) as on b7's (s6); density not checked | s9, s6, s10 |
 | no datapath net past a macro | 100 worst paths | fails on b11 with two hops past syn_state on paths with +0.131 and +0.235 ns | b11 |
 | hold buffers | under 8% of cell area | 1.71% | b11 |
 | utilization | 53% at 1.6:1 | 53.6% placed, 57.9% routed | b7, b11 |
@@ -94,7 +94,7 @@ Open:
   What is left needs shorter rotator paths: a pipeline stage in the rotator products, an RTL change under the
   freeze.
 - The macro-path check: two hops past `syn_state` on b11, on paths with +0.131 and +0.235 ns (pending).
-- DRC with the kit's extra rules: they pass on b7's GDS (s6); on b11's GDS their run (s10) had not ended at this commit. Density was not checked.
+- Density was not checked; metal fill is left to the chip.
 - `make signoff` has not been run from a clean checkout in one piece; s9 ran the sign-off command on a build
   made stage by stage, and the flow from synthesis to GDS takes about six hours at 8 threads.
 - The block is not signed off, so release 1.0 is for trial integration only.
