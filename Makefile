@@ -59,7 +59,7 @@ report: place
 	@cat $(BUILD)/reports/summary.txt
 
 # CLOCK TREE, ROUTING AND GDS
-.PHONY: cts hold-shift hold-capture route droute eco-func eco-shift eco eco-final eco-ports eco-skew finish gds
+.PHONY: cts hold-shift hold-capture route droute eco-func eco-shift eco eco-final eco-ports eco-skew eco-pull finish gds
 
 cts: stitch
 	$(call run_stage,cts,,$(BUILD)/stitch.odb $(SETUP) flow/repair.tcl flow/cts.tcl constraints/func.sdc,$(BUILD)/cts.odb,$(OPENROAD) flow/cts.tcl)
@@ -100,8 +100,12 @@ eco-ports: eco-final
 eco-skew: eco-ports
 	$(call run_stage,eco_skew,,$(BUILD)/eco_ports.odb $(SETUP) flow/repair.tcl flow/eco_route.tcl flow/skew_margins.tcl flow/eco_skew.tcl constraints/func.sdc constraints/shift.sdc constraints/capture.sdc,$(BUILD)/eco_skew.odb,{ MODE=shift $(OPENROAD) flow/skew_margins.tcl && MODE=capture $(OPENROAD) flow/skew_margins.tcl && $(OPENROAD) flow/eco_skew.tcl; })
 
-finish: eco-skew
-	$(call run_stage,finish,,$(BUILD)/eco_skew.odb $(SETUP) flow/repair.tcl flow/finish.tcl constraints/func.sdc,$(BUILD)/final.odb,$(OPENROAD) flow/finish.tcl)
+# The registers of the setup endpoints that remain, moved to the gates that drive their D pins
+eco-pull: eco-skew
+	$(call run_stage,eco_pull,,$(BUILD)/eco_skew.odb $(SETUP) flow/repair.tcl flow/eco_route.tcl flow/eco_pull.tcl constraints/func.sdc,$(BUILD)/eco_pull.odb,$(OPENROAD) flow/eco_pull.tcl)
+
+finish: eco-pull
+	$(call run_stage,finish,,$(BUILD)/eco_pull.odb $(SETUP) flow/repair.tcl flow/finish.tcl constraints/func.sdc,$(BUILD)/final.odb,$(OPENROAD) flow/finish.tcl)
 
 gds: finish
 	$(call run_stage,gds,,$(BUILD)/final.def flow/gds.sh,$(BUILD)/final.gds,flow/gds.sh $(BUILD))
