@@ -10,13 +10,14 @@ lands. The block uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for 
 leaves TopMetal2 to the chip.
 
 The layout figures below are from the final database of run b7, which keeps the floorplan of
-run b5. Run b11, the database of release 1.0, is b7's routed database after three ECO stages that
+run b5. Run b15, the database of release 1.1, is b7's routed database after five ECO stages that
 move no pin, macro or strap: a final ECO (sizing and four buffers, record e3), a buffer at each
-``scan_out`` port, and useful skew on the lattice engines' clocks (record e4). Its pins, grid and
-outline read as b7's; its clock figures, IR (sign-off run s9) and timing-model check are its own,
-and its hand-off views come from ``make handoff`` on b11. The block is not signed off:
-functional setup at the slow corner misses by 0.149 ns on b11, in the flow and at sign-off.
-Every figure names its run and will be replaced by the signed-off run's.
+``scan_out`` port, useful skew on the lattice engines' clocks (record e4), five setup endpoints'
+registers moved next to their D drivers and four cells resized on the extraction (record e5).
+Its pins, grid and outline read as b7's; its clock figures, IR (sign-off run s11) and
+timing-model check are its own, and its hand-off views come from ``make handoff`` on b15. The
+release run r2 on b15 ends in SIGNOFF PASS, on a build made stage by stage; ``make signoff``
+from a clean checkout has not yet run to its end. Every figure names its run.
 Coordinates are die micrometres from the south-west corner of the block in R0, x east and y
 north.
 
@@ -134,7 +135,7 @@ the south-west pin zone, and its tree crossed the die to the far corner.
 
 Insertion delay is the latest clock arrival at a register, over the registers of one clock in
 functional mode. The mean arrival is the block's clock latency, from which the port budgets
-count. The figures below are from the final database of run b11, extracted as at sign-off
+count. The figures below are from the final database of run b15, extracted as at sign-off
 (``make check-layout``).
 
 .. list-table::
@@ -149,12 +150,12 @@ count. The figures below are from the final database of run b11, extracted as at
      - Skew at slow
      - Skew limit
    * - ``clk``
-     - 3.428 ns
-     - 3.163 ns
-     - 1.442 ns
+     - 3.476 ns
+     - 3.162 ns
+     - 1.452 ns
      - 1.309 ns
      - 4.5 ns
-     - 0.540 ns
+     - 0.587 ns
      - 0.60 ns
    * - ``hclk``
      - 0.856 ns
@@ -180,7 +181,10 @@ sizing (record k1). It delayed six early branches by one cell each and took the 
 from 0.539 ns to 0.447 ns, and b9 read 0.464 ns after the later ECO passes. In run b11 the
 useful-skew ECO delays the clocks of 25 rotator and result registers by a cell each and hangs 30
 launch registers one to three buffer levels higher in their branches, within the limit (record
-e4), so the skew is 0.540 ns at slow and 0.259 ns at fast. The ``tck`` figures cover the TAP and the shift-phase ring (67
+e4), so the skew was 0.540 ns at slow on b11. In run b15 the register pull moves three of those
+registers with their delay cells, and the legalizer leaves ``cos_a_low[24]_reg`` apart from its
+own, which now drives a 19 fF wire: that register becomes the latest, and the skew is 0.587 ns
+at slow and 0.269 ns at fast (record e5). The ``tck`` figures cover the TAP and the shift-phase ring (67
 registers), whose branch is delayed to match the core's arrival. The arrival of ``tck`` at the
 scan flops in the test modes is not measured by the check.
 
@@ -295,7 +299,7 @@ own eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, with ``test_mod
   devices with the same code.
 - In shift, each ``tck`` edge clocks one of the four groups of an instance. Two instances on
   one ``tck`` shift on the same edges, so their shift currents add. The worst edge of one
-  instance draws 388.0 pC on run b11 (run w1, Squall-CHN test notes, Supply charge per
+  instance draws 388.1 pC on run b15 (run w1, Squall-CHN test notes, Supply charge per
   shift edge), so two instances draw about 776 pC on it.
 
 IR drop
@@ -307,7 +311,7 @@ taps with ideal supplies there, and the chip's own drop down to the taps adds to
 is shared between the two. Sign-off holds the block to the whole 2%, which is 1.6% at each
 workload's own power, and the chip's grid must fit in what the block leaves.
 
-The figures are of run s9, the sign-off on the final database of run b11, and of its shift run, which took
+The figures are of run s11, the sign-off on the final database of run b15, and of its shift run, which took
 the same power and IR checks over the 400 shift cycles alone. They are static drops at average power, from
 the IR maps of ``make ir-maps`` (run record IR maps), one map per rail and workload.
 
@@ -319,13 +323,13 @@ the IR maps of ``make ir-maps`` (run record IR maps), one map per rail and workl
      - Drop, VDD and VSS
      - Block at 1.25x power, VDD and VSS
      - Left to the chip, VDD and VSS
-   * - functional peak (s9)
+   * - functional peak (s11)
      - 79.5 mW
-     - 9.91 and 9.84 mV
+     - 9.90 and 9.84 mV
      - 1.032% and 1.025%
      - 0.968% and 0.975%
-   * - shift cycles alone (shift run on b11)
-     - 7.262 mW
+   * - shift cycles alone (shift run on b15)
+     - 7.263 mW
      - 0.94 and 0.96 mV
      - 0.098% and 0.100%
      - 1.902% and 1.900%
@@ -342,7 +346,7 @@ Left to the chip
 - Metal fill and density. The block holds filler cells but no metal fill, and the density
   rules have not been checked on it (run s3). The chip's fill and density checks must cover
   the block's area.
-- TopMetal2. The final database of run b11 holds no shape on it (its DEF defines only the
+- TopMetal2. The final database of run b15 holds no shape on it (its DEF defines only the
   TopMetal2 tracks), and ``make handoff`` fails if the final database holds one, so the chip
   may route over the whole block on TopMetal2, and its supply lands on the taps from there.
 - Decoupling. The block holds no decoupling cells.
@@ -371,9 +375,8 @@ Views
 ``make handoff`` writes the views of the final database into ``build/squall_chn/handoff`` and
 reads the abstract back with the kit's technology LEF. The corners are slow (1.08 V, 125 C) and
 fast (1.32 V, -40 C for the cells, -55 C for the SRAMs, the kit's fast SRAM corner). The views
-have been written from the final database of run b11, release 1.0, and its abstract read back
-with 166 signal pins and no failure. Run b11 is not signed off, so they are for trial
-integration only.
+have been written from the final database of run b15, release 1.1, and its abstract read back
+with 166 signal pins and no failure. Release 1.0 had them from run b11, which was not signed off.
 
 =============================  ===========================  =====================================
 View                           File                         Use
@@ -396,17 +399,17 @@ Liberty, one per corner        ``squall_chn_slow.lib``,     chip synthesis and S
 checksums                      ``SHA256SUMS``               the files above
 =============================  ===========================  =====================================
 
-The timing models of run b11 were timed against its netlist with the SPEF of each corner
+The timing models of run b15 were timed against its netlist with the SPEF of each corner
 (``make check-model``), and the check passed on 266 slacks per corner. Setup and hold at the
 inputs agree within 1.0 ps. The chip must allow for the following:
 
 - The models are accurate only with a sharp edge at the clock ports, because their checks and
   clock arcs do not follow the slew there. With ``sg13g2_buf_4`` driving ``clk``, setup at the
   outputs read 66 ps optimistic and hold at the inputs 50 ps optimistic at slow on run b4 (run
-  h1). This was not measured again on runs b7 to b11. The chip must drive ``clk``, ``hclk`` and ``tck``
+  h1). This was not measured again on runs b7 to b15. The chip must drive ``clk``, ``hclk`` and ``tck``
   with a sharp edge, or keep that margin.
 - Hold on a path from a block output reads up to 12.1 ps optimistic at slow and 2.7 ps at fast
-  on run b11 (16.7 ps and 5.2 ps on run b4), because the model holds one clock-to-output value
+  on run b15, as on b11 (16.7 ps and 5.2 ps on run b4), because the model holds one clock-to-output value
   per edge, the late one.
 - The models cover functional mode only, with no derate and no clock uncertainty. The chip's
   derates apply to their clock-to-output arcs but not to their setup and hold values. The test
@@ -415,5 +418,5 @@ inputs agree within 1.0 ps. The chip must allow for the following:
 - The mode SDCs source ``/opt/signoff/sdc.tcl`` for the port budgets, so they read only where
   that file is installed.
 
-The logic netlist of run b11 has not been simulated or proven equivalent. That of run b4 was
+The logic netlist of run b15 has not been simulated or proven equivalent. That of run b4 was
 linked in STA (run h1).

@@ -1,6 +1,39 @@
 Squall-CHN release notes
 ========================
 
+Release 1.1
+-----------
+
+Release 1.1 is the final database of run b15, built by the flow of commit 821b017: release 1.0's
+database (run b11) after the register pull of 92626cc (run b14) and the sizing on the extraction
+of 821b017 (record e5). The release run r2 is ``signoff run signoff/squall_chn.toml --release``
+on that database; its summary is in ``runs/r2_release.txt``. The repository marks it with the
+tag ``v1.1``.
+
+The release run ends in SIGNOFF PASS, with 30 items passed and the record's 17 figures
+matched. The project counts the block signed off only once ``make signoff`` from a clean
+checkout gives SIGNOFF PASS, which has not yet run to its end (see below). Functional and MBIST setup at the slow corner is +0.035 ns at
+sign-off (s11, r2), hold +0.031 ns at fast. Changes from release 1.0:
+
+- Five registers of setup endpoints moved next to the gates that drive their D pins, three of
+  them with their useful-skew delay cells, and four cells resized on the extraction. The pins,
+  macros, grid and outline are those of release 1.0.
+- clk register skew is 0.587 ns at slow (0.540 ns in release 1.0), within the specification's
+  0.60 ns. The hand-off views, IR maps and shift charge figures are b15's, and read as 1.0's
+  within 0.1 pC, 0.001 mW and 0.1 ps.
+
+What is still open:
+
+- Two driver-to-load hops past the synthesis state macro among the 100 worst paths, on paths with
+  +0.131 and +0.235 ns of slack (``make check-macro-paths`` on b15). Sign-off's worst setup path
+  (+0.035 ns, ``m_axis_tready`` to ``m_axis_tdata[9]``) runs through the first.
+- DRC with the kit's extra rules, which a release leaves out at this size: it passed on b11's GDS
+  (s10); its run on b15's GDS (s12) had not ended when this release was tagged.
+- Density was not checked; metal fill is left to the chip.
+- ``make signoff`` from a clean checkout has not run to its end, so the project does not yet count
+  the block signed off. A clean build reproduced b7's synthesis netlist, placement, clock tree and
+  detailed routing byte for byte.
+
 Release 1.0
 -----------
 

@@ -507,12 +507,15 @@ Two branches are set by hand after the tree is built:
   branch bring its mean arrival to within 0.3 ns of the core's, so the TAP's paths into the MBIST
   controller need no hold repair in capture, where it would delay functional paths.
 
-After routing, one more step moves single registers:
+After routing, two more steps move single registers:
 
 - The useful-skew ECO delays the clocks of the registers that still miss setup by
   one cell each and hangs the registers that launch their paths one to three buffer levels higher
   in their branches, each within the skew limit above and its hold margin in every mode (run
   record e4: 25 delay cells and 30 registers moved in run b11).
+- The register pull moves a register that still misses setup next to the gate that drives its D
+  pin, and its own delay cell with it, so its clock stays on its branch (run record e5: five
+  registers in run b15, whose ``clk`` skew is 0.587 ns at slow).
 
 The ``clk`` skew is about 7% of its period, which hold repair can absorb within the hold-buffer
 limit of 8% of cell area. Insertion delay costs the ports nothing, since their budgets count

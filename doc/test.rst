@@ -10,12 +10,13 @@ flops. Each group holds two of the eight chains.
 
 The behaviour at the ports is specified in the Squall-CHN interface (Test access port, Scan),
 and the structure behind it in the Squall-CHN specification (Test). The chain figures below
-are from the stitch of run b7. Run b11, the database of release 1.0, is b7's after three ECO
-stages that changed no flop (records e3 and e4): its chains flush at the same lengths, its group
-shares are the same, and the four-state and faulty-SRAM MBIST tests pass on its final netlist
-(``make signoff``'s own checks on b11). Its useful-skew ECO delays the clocks of 25 flops by a
-cell each and moves 30 flops up their clock branches; each kept its hold margin at SCD and
-through Q in shift and capture, and sign-off s9 passes hold in both modes.
+are from the stitch of run b7. Run b15, the database of release 1.1, is b7's after five ECO
+stages that changed no flop's cell and no chain (records e3, e4 and e5): its chains flush at the
+same lengths, its group shares are the same, and the four-state and faulty-SRAM MBIST tests pass
+on its final netlist (``make signoff``'s own checks on b15). Its useful-skew ECO delays the clocks
+of 25 flops by a cell each and moves 30 flops up their clock branches, and its register pull
+moves five flops next to the gates that drive their D pins. Each kept its hold margin at SCD and
+through Q in shift and capture, and sign-off s11 passes hold in both modes.
 
 Test ports
 ----------
@@ -136,9 +137,9 @@ shift-phase ring are not scanned.
 Supply charge per shift edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The staggered groups are there to limit the supply current of a shift edge. We took the
-charge of one edge of each group from the shift workload's sign-off power run on the final
-database of run b11, with its activity counted over the 400 shift cycles of the shift bench
+The staggered groups are there to limit the supply current of a shift edge. The charge of one
+edge of each group comes from the shift workload's sign-off power run on the final database of
+run b15, with its activity counted over the 400 shift cycles of the shift bench
 alone (run w1, typical corner, ``make shift-peak``, ``runs/shift_peak.txt``). The energy of each
 group's clock tree, registers and the logic they feed is divided by its edges, and a staggered
 edge adds the share of the ``tck`` root, the TAP and the ring:
@@ -146,13 +147,13 @@ edge adds the share of the ``tck`` root, the TAP and the ring:
 ==================================  =========  ===============
 Edge                                Registers  Charge per edge
 ==================================  =========  ===============
-group 0                             2,250      378.6 pC
+group 0                             2,250      378.7 pC
 group 1                             2,443      260.7 pC
 group 2                             2,146      194.4 pC
 group 3                             2,595      332.4 pC
 ``tck`` root, TAP and ring          67         9.5 pC
-staggered, worst (group 0)                     388.0 pC
-all four groups on one edge                    1,175.5 pC
+staggered, worst (group 0)                     388.1 pC
+all four groups on one edge                    1,175.6 pC
 ==================================  =========  ===============
 
 The register counts include the SRAM macros of each group. All four groups on one edge would
@@ -160,7 +161,7 @@ draw 3.03 times the charge of the worst staggered edge, rather than 4, because t
 not equal. The trees of groups 0 and 3 each carry the 32 clock gates of a lattice coefficient
 bank, and group 0's registers feed the most logic. Drawn within 1 ns, the worst staggered edge
 would be about 390 mA and all four together about 1.18 A, against 6.1 mA mean over the shift
-(7.262 mW).
+(7.263 mW).
 
 The activity comes from a simulation without delays, so glitches are left out, and the charge
 is per clock pulse, both edges together. The time over which an edge draws its charge was not
@@ -280,25 +281,25 @@ What has been run
 ======================================================  =========================  ============
 Check                                                   Result                     Run
 ======================================================  =========================  ============
-scan shift simulation, every chain on its final         pass, lengths and order    b11
+scan shift simulation, every chain on its final         pass, lengths and order    b15
 netlist, one group per ``tck`` cycle 50 ns apart        as in the chain report
-four-state simulation after the three resets, final     pass, ``scan_out`` low     b11
+four-state simulation after the three resets, final     pass, ``scan_out`` low     b15
 netlist
-bench ``test=shift``: random shift, capture, leaving    pass on the RTL and in     s9
+bench ``test=shift``: random shift, capture, leaving    pass on the RTL and in     s11
 test mode, short functional check                       the gate-level runs
-bench ``test=mbist``: all 11 macros, a partial mask, a  pass on the RTL and in     s9
+bench ``test=mbist``: all 11 macros, a partial mask, a  pass on the RTL and in     s11
 second start while busy, table access while busy        the gate-level runs
-faulty-SRAM MBIST test, a stuck bit in seven macros     pass, 9 of 9 cases on the  b11, t2 on b4
+faulty-SRAM MBIST test, a stuck bit in seven macros     pass, 9 of 9 cases on the  b15, t2 on b4
 and at seven addresses, a masked fault and no fault     RTL and on the final
-                                                        netlist of b11
-supply charge per shift edge, windowed power run        388.0 pC staggered,        w1 on b11
-                                                        1,175.5 pC on one edge
-shift and capture hold at both corners, extracted as    pass                       s9
+                                                        netlist of b15
+supply charge per shift edge, windowed power run        388.1 pC staggered,        w1 on b15
+                                                        1,175.6 pC on one edge
+shift and capture hold at both corners, extracted as    pass                       s11
 at sign-off
 ======================================================  =========================  ============
 
-The simulations on the final netlist of run b11 are the project's own checks in ``make signoff``,
-run on b11's final database, and the gate-level bench runs are sign-off's (s9, 20 of 20).
+The simulations on the final netlist of run b15 are the project's own checks in ``make signoff``,
+run on b15's final database, and the gate-level bench runs are sign-off's (s11, 20 of 20).
 No ATPG has been run, so we have no pattern set and
 no fault coverage figure.
 

@@ -190,3 +190,12 @@ useful-skew ECOs, record e4): 266 slacks a corner, setup and input hold within 1
 with the driving cell fails, at ``s_axis_tdata[15]`` by 223.6 ps in setup and -218.5 ps in input hold and at
 ``m_axis_tdata[15]`` by -245.5 ps in setup, as it must. The abstract check finds the 166 signal pins of the LEF in
 both models, with the supply taps three a rail on the north and south edges on TopMetal1.
+
+On b15
+------
+
+``make handoff``, ``make check-model`` and ``make check-model-fault`` on b15's final database (the register pull
+and the sizing, record e5) read as on b11: 266 slacks a corner, setup and input hold within 1.0 ps, hold at the
+outputs up to 12.1 ps optimistic at slow and 2.7 ps at fast, 0 failures. The model written with the driving cell
+fails at ``m_axis_tdata[15]`` by -245.6 ps in setup, as it must, and the abstract check finds the same 166 signal
+pins.

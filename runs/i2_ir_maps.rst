@@ -111,3 +111,10 @@ The maps and the table now come from the sign-off run s9 of b11's final database
 79.5 mW, worst drop 0.826% on VDD and 0.820% on VSS, 1.032% and 1.025% at 1.25 times the power, at the same nodes
 as on b9. Shift: 7.3 mW, 0.098% and 0.100% at 1.25 times. The chip's share on VDD at the functional workload is
 0.968% of the 2%.
+
+On b15
+------
+
+The maps and the table now come from the closure run s11 of b15's final database and its shift run. The figures
+read as on b11: functional 79.5 mW, 1.032% on VDD and 1.025% on VSS at 1.25 times the power, at the same nodes;
+shift 7.3 mW, 0.098% and 0.100% at 1.25 times.

@@ -283,6 +283,26 @@ standard-cell area without the macros.
      - not read
      - as b12
      - b11 with ``flow/eco_setup.tcl`` (record e4)
+   * - b14
+     - register pull on b11's result, GDS
+     - -0.001 routed and extracted (``cos_a_low[23]``); ``sin_a_high[20]`` +0.178
+     - -0.001
+     - +0.031 fast
+     - none (local guides up to 300 um)
+     - 0 (router)
+     - 1,292,334 routed
+     - b11, 5 registers and 3 delay cells moved
+     - b11 with the register pull of 92626cc (record e5)
+   * - b15
+     - sizing on b14's result, GDS
+     - +0.066 routed and extracted (+0.061 estimated on b14's extraction)
+     - 0
+     - +0.031 fast
+     - none (local guides up to 300 um)
+     - 0 (router)
+     - 1,292,364 routed
+     - b14, 4 cells resized
+     - b14 with the sizing of 821b017 (record e5)
 
 Records:
 
@@ -320,8 +340,11 @@ Records:
 - b10 to b13, s8, s9 and r1: port buffers and useful skew, the sign-off runs on them (``s9_signoff.txt``) and the
   release run (``r1_release.txt``), ``e4_ports_skew.rst``; s10: DRC with the kit's extra rules on b11's GDS, pass
   (``s10_drc.txt``)
+- b14, b15, s11 and r2: the register pull and the sizing on the extraction, the closure run on b15
+  (``s11_signoff.txt``) and the release run r2, SIGNOFF PASS (``r2_release.txt``), ``e5_pull_size.rst``; s12:
+  DRC with the kit's extra rules on b15's GDS, not ended at this commit
 - RTL freeze, ``rtl_freeze.rst``
 
 The layout pictures are drawn by ``flow/layout_image.py``, each unit's cells in its own colour and the macros
-named: ``place.png`` is the placement of run b7 and ``route.png`` the routed layout of run b11 (b7's placement after the
-final, port and useful-skew ECOs).
+named: ``place.png`` is the placement of run b7 and ``route.png`` the routed layout of run b15 (b7's placement after the
+final, port, useful-skew, register-pull and sizing ECOs).

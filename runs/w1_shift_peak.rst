@@ -135,3 +135,10 @@ On b11
 (group 0) against 1,175.5 pC with all four groups on one edge, 3.03 times as much. Group 0's tree has nine cells
 more than on b9 and group 3's sixteen, from the useful-skew ECO's delay cells (record e4); the charge per edge
 moved by 0.4 pC.
+
+On b15
+------
+
+``make shift-peak`` on the shift run of b15's final database (7.263 mW): 388.1 pC on the worst staggered edge
+(group 0) against 1,175.6 pC with all four groups on one edge, 3.03 times as much. The register pull moved three
+delay cells and no tree buffer, so the figures moved by 0.1 pC.
