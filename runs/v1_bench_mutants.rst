@@ -50,3 +50,13 @@ stuck bit) was run on two copies of the RTL, each with one of the two MBIST muta
 
 So the project's own test catches both. Sign-off's mutant item does not run it, so they stay survivors there.
 Survivor 21 was not run against the scan shift simulation; 11, 30 and 107 stand as above.
+
+Survivor 21 against the scan shift simulation
+---------------------------------------------
+
+Survivor 21 holds the ``tck`` input of the clock mux at 0. The scan shift simulation
+(``scripts/scan_shift_sim.sh``) was run on a copy of b15's final netlist whose mux cell
+``u_clkrst.u_clk_mux.u_cell`` has ``A1`` tied to ``1'b0`` in place of the ``tck`` tree's leaf net. It fails
+from the first shift cycle (``SCAN SHIFT FAIL cycle 1: 0 groups clocked``, the same for cycles 2 to 20, then
+``SCAN SHIFT FAIL watchdog``), so the project's own test catches this mutant too. Sign-off's mutant item runs
+the bench alone, so 21 stays a survivor there, as do 11, 30 and 107, for the reasons above.
