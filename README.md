@@ -97,8 +97,10 @@ Closed:
 Open:
 - The macro-path check: two hops past `syn_state` on b15, as on b11 (pending). They lie on the paths from
   `m_axis_tready` through the output stream's select fan-out to `m_axis_tdata`, whose `a22oi_1` drives 95 fF
-  around the macro's east end; sign-off's worst setup path (+0.035 ns) is one of them. The cause is the output
-  stream's logic on both sides of `syn_state`, a floorplan matter that no ECO here changes.
+  around the macro's east end; sign-off's worst setup path (+0.035 ns) is one of them. The cause is placement: the
+  `m_axis` pins, `u_axis_out`'s entries and most of its cells lie south of `syn_state`, but 13 of the 20 output
+  registers and their select gates were placed north of it. The fix is a placement region for the output stream
+  south of the macro, which needs the flow from placement.
 - DRC with the kit's extra rules on b15's GDS (run s12) had not ended at this commit.
 - Density was not checked; metal fill is left to the chip.
 - `make signoff` has not been run from a clean checkout in one piece. s11 and r2 ran the sign-off command on a
