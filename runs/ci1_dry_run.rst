@@ -43,3 +43,24 @@ operands, the shift bench's monitor change) took 29 minutes, with 13 steps, all 
     13 passed, 0 failed
 
 The later commits change the ECO scripts, which CI does not run, and the documents.
+
+Again at commit 0ac7fb2
+-----------------------
+
+The same dry run at commit 0ac7fb2 (release 1.1, with the register pull and sizing stages, which CI does not run),
+in a fresh clone with an empty HOME, took 1,615 s over its 13 steps, all passed::
+
+    ci: signoff passed in 252 s
+    ci: flow-ci passed in 966 s
+    ci: early passed in 92 s
+    ci: check-floorplan passed in 7 s
+    ci: check-floorplan-fault passed in 7 s
+    ci: scan-groups passed in 1 s
+    ci: scan-shift-sim passed in 118 s
+    ci: scan-shift-fault passed in 121 s
+    ci: four-state-rtl passed in 1 s
+    ci: four-state-netlist passed in 21 s
+    ci: four-state-fault passed in 1 s
+    ci: mbist-fault-sim passed in 14 s
+    ci: mbist-status-fault passed in 14 s
+    13 passed, 0 failed

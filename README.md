@@ -67,7 +67,7 @@ GDS (s10, `runs/s10_drc.txt`), and pass on both.
 | static IR, shift workload | 2% per rail | power and ir pass at 7.263 mW over the 400 shift cycles; 0.098% VDD and 0.100% VSS at 1.25 times | shift sign-off run on b15 |
 | hand-off timing models | within a few ps of the netlist | within 1.0 ps for setup and for hold at inputs on 266 slacks a corner; hold at outputs up to 12.1 ps optimistic at slow; the check fails on a model written with the driving cell (-245.6 ps) | h1 on b4, b7, b11, b15 |
 | reconstruction error | within 16 LSB | 16 LSB max, 74.3 dB SNR | model report |
-| CI from a fresh clone, empty HOME | pass | 13 of 13 steps; the CI run of the previous landing (6f2ea58) passed in 1,354 s | ci1 at 41b5975 |
+| CI from a fresh clone, empty HOME | pass | 13 of 13 steps in 1,615 s; the CI run of the previous landing (6f2ea58) passed in 1,354 s | ci1 at 0ac7fb2 |
 
 The model figures come from `python3 model/report.py` (see `doc/model.rst`). The flow extracts as sign-off
 does. This README comes from the commit that carries it. The hand-off views, their model check, the IR maps
