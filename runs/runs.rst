@@ -303,6 +303,26 @@ standard-cell area without the macros.
      - 1,292,364 routed
      - b14, 4 cells resized
      - b14 with the sizing of 821b017 (record e5)
+   * - p9a
+     - global route, output registers in the synthesis-engine fence
+     - -0.909 at global route, -0.768 after its repair
+     - -11.7 after repair
+     - -0.052 after repair
+     - not read
+     - not run
+     - not read
+     - not read
+     - d777147 flow with ``flow/place.tcl`` changed in a scratch copy, not committed (record p9)
+   * - p9b
+     - global route, a fence of its own for the output stream on the east edge
+     - -1.024 at global route, -0.442 after its repair
+     - -8.3 after repair
+     - +0.031 after repair
+     - not read
+     - not run
+     - not read
+     - not read
+     - d777147 flow with ``flow/place.tcl`` changed in a scratch copy, not committed (record p9)
 
 Records:
 
@@ -340,6 +360,7 @@ Records:
 - b10 to b13, s8, s9 and r1: port buffers and useful skew, the sign-off runs on them (``s9_signoff.txt``) and the
   release run (``r1_release.txt``), ``e4_ports_skew.rst``; s10: DRC with the kit's extra rules on b11's GDS, pass
   (``s10_drc.txt``)
+- p9a and p9b: the output stream's registers placed beside their pins, to global route, ``p9_output_stream.rst``
 - b14, b15, s11 and r2: the register pull and the sizing on the extraction, the closure run on b15
   (``s11_signoff.txt``) and the release run r2, SIGNOFF PASS (``r2_release.txt``), ``e5_pull_size.rst``; s12:
   DRC with the kit's extra rules on b15's GDS, not ended at this commit

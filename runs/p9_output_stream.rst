@@ -1,0 +1,50 @@
+Output stream placement (runs p9a, p9b)
+=======================================
+
+The project's macro-path check fails on b15 with two hops past ``syn_state``, both on paths of the output stream:
+from ``m_axis_tready`` through the select fan-out (``fanout429``, ``fanout427``, ``fanout428``) to the
+``a22oi``/``o21ai`` gates ahead of the ``m_axis_tdata`` registers. The ``m_axis`` pins lie on the east edge at
+y 271 to 355 um, south of ``syn_state`` (y 476 to 613 um), with ``u_axis_out``'s entries. On b7's placement, which
+b15 keeps, 13 of the 20 output registers (``m_axis_tdata`` 0, 1 and 8 to 15, ``m_axis_tid``) and their select
+gates stand north of the macro, at x 2350 to 2445 um, y 635 to 690 um: the placement's synthesis-engine fence
+holds ``u_axis_out`` but not these top-level registers, whose fan-in the placer then pulled north. Sign-off's worst
+setup path on b15 (+0.035 ns) is one of them: its ``a22oi_1`` drives 95 fF around the macro's east end in 0.95 ns.
+
+Two placements were run from b7's floorplan and grid (the clean build's ``pdn.odb``, byte-identical to b7's) to
+global route, each with ``flow/place.tcl`` changed in a scratch copy of the flow at 8 threads. Neither is in the
+flow: adopting one means the flow from placement and every ECO stage again.
+
+- p9a puts the output registers and their fan-in into the synthesis-engine fence
+  (``{u_syn_lattice.* u_axis_out.* m_axis_t*}``, 80 more cells, 8,008 in all).
+- p9b gives the output stream a fence of its own, 60 um wide along the east edge between ``syn_work`` and
+  ``syn_state`` (``{u_axis_out.* m_axis_t*}``, 401 cells, 8,887 um2, about 45% of the box), and narrows the
+  synthesis-engine fence by as much. A cell in both cones (five) stays in the first fence that takes it.
+
+In both, all 20 output registers stand at x 2,443 um beside their pins (p9a: y 265 to 427 um; p9b: y 227 to
+367 um). The flow's own lines (``logs/route.log``), slack in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - b7 (clean build)
+     - p9a
+     - p9b
+   * - after the test-mode hold repair, placed
+     - -0.192
+     - -0.258
+     - -0.336
+   * - global route
+     - -0.865 (TNS -81.8)
+     - -0.909 (TNS -78.7)
+     - -1.024 (TNS -80.5)
+   * - global route after repair
+     - -0.633 (TNS -11.3), hold +0.029
+     - -0.768 (TNS -11.7), hold -0.052
+     - -0.442 (TNS -8.3), hold +0.031
+
+The worst endpoints stay the rotator products of the two lattice engines in all three. p9a packs 80 more cells
+into the synthesis engine's fence and loses 0.135 ns after repair; p9b keeps the engine's fence to its own cells
+and reads 0.191 ns better than b7 after repair. p9b is the candidate for the next floorplan: it must be taken
+through detailed routing and the ECO stages, and the macro-path check run on its result, before it replaces b7's
+placement. The macro-path check was not run on either, since it needs an extracted database.

@@ -100,7 +100,9 @@ Open:
   around the macro's east end; sign-off's worst setup path (+0.035 ns) is one of them. The cause is placement: the
   `m_axis` pins, `u_axis_out`'s entries and most of its cells lie south of `syn_state`, but 13 of the 20 output
   registers and their select gates were placed north of it. The fix is a placement region for the output stream
-  south of the macro, which needs the flow from placement.
+  south of the macro, which needs the flow from placement. A fence of its own along the east edge (p9b) put all
+  20 registers beside their pins and read -0.442 ns after the global route's repair, against b7's -0.633 ns
+  (record p9); it has not been taken through detailed routing and the ECO stages.
 - DRC with the kit's extra rules on b15's GDS (run s12) had not ended at this commit.
 - Density was not checked; metal fill is left to the chip.
 - `make signoff` has not been run from a clean checkout in one piece. s11 and r2 ran the sign-off command on a
