@@ -10,21 +10,23 @@ on staggered shift clocks and memory BIST under a TAP.
 
 ![Routed layout of run b15, each unit in its own colour](runs/route.png)
 
-The release run r2 (`signoff run signoff/squall_chn.toml --release`) on the final database of run b15 ends
-in **SIGNOFF PASS**, with 30 items passed. The project counts the block signed off only once `make signoff`
-from a clean checkout gives SIGNOFF PASS, and that run has not been made: b15 was built stage by stage. Run b15 is run b11 (release
-1.0) after two more ECO stages on the routed database: a register pull that moves five setup endpoints'
-registers next to the gates that drive their D pins, and a sizing stage that times each larger cell on the
-extracted wires (record e5). Functional setup at the slow corner went from -0.149 ns (3 endpoints) on b11 to
-+0.035 ns at sign-off on b15 (+0.066 ns in the flow). Sign-off's worst path starts at the input
-`m_axis_tready`, whose budget counts from a port register's clock latency: 3.162 ns at sign-off and 3.067 ns in
-the flow, so the flow reads this path at +0.131 ns. The closure run s11 on b15 (`--record`, the kit's extra DRC rules left out)
-passed every item and failed only on a stale pending row for the setup miss, which is now removed. DRC with the
-kit's extra rules on b15's GDS (run s12) was still running when this README was written; it passed on b11's GDS
-(s10), from which b15 differs by 5 moved registers, 3 moved delay cells, 4 resized cells and 138 rerouted nets.
-Still open: the project's macro-path check (two hops past `syn_state`, pending), density, and a `make signoff`
-from a clean checkout in one piece. The RTL is frozen; the rotator changed after the freeze with its reason in
-`runs/rtl_freeze.rst`.
+The release run r2 (`signoff run signoff/squall_chn.toml --release`) on the final database of run b15 ends in
+**SIGNOFF PASS**, with 30 items passed. The project counts the block signed off only once `make signoff` from
+a clean checkout gives SIGNOFF PASS, and that run has not been made: b15 was built stage by stage. Run b15 is
+run b11 (release 1.0) after two more ECO stages on the routed database: a register pull that moves five setup
+endpoints' registers next to the gates that drive their D pins, and a sizing stage that times each larger cell
+on the extracted wires (record e5). Functional setup at the slow corner went from -0.149 ns (3 endpoints) on
+b11 to +0.035 ns at sign-off on b15 (+0.066 ns in the flow). Sign-off's worst path starts at the input
+`m_axis_tready`, whose budget counts from a port register's clock latency: 3.162 ns at sign-off and 3.067 ns
+in the flow, so the flow reads this path at +0.131 ns. The closure run s11 on b15 (`--record`, the kit's extra
+DRC rules left out) passed every item and failed only on a stale pending row for the setup miss, which is now
+removed. DRC with the kit's extra rules on b15's GDS (run s12) was still running when this README was written;
+it passed on b11's GDS (s10), from which b15 differs by 5 moved registers, 3 moved delay cells, 4 resized
+cells, 37 neighbours moved aside in their rows and 81 and 57 nets routed again in the two stages. Still open:
+the project's macro-path check (two hops past `syn_state`, pending), density, and a `make signoff` from a
+clean checkout in one piece.
+
+The RTL is frozen; the rotator changed after the freeze with its reason in `runs/rtl_freeze.rst`.
 
 ## Targets and results
 
