@@ -31,8 +31,8 @@ What is still open:
   (s10); its run on b15's GDS (s12) had not ended when this release was tagged.
 - Density was not checked; metal fill is left to the chip.
 - ``make signoff`` from a clean checkout has not run to its end, so the project does not yet count
-  the block signed off. A clean build reproduced b7's synthesis netlist, placement, clock tree and
-  detailed routing byte for byte.
+  the block signed off. A clean build reproduced the databases of b7, b9 and b11 byte for byte from
+  synthesis to the final ECO, and was in the port ECO when this release was tagged.
 
 Release 1.0
 -----------

@@ -109,8 +109,10 @@ Open:
 - Density was not checked; metal fill is left to the chip.
 - `make signoff` has not been run from a clean checkout in one piece. s11 and r2 ran the sign-off command on a
   build made stage by stage (b7 to b15). A clean build of the flow (synthesis onwards, at 8 threads) was
-  started at commit 92626cc: its synthesis netlist and its placed, clock-tree and detailed-routed
-  databases are byte-identical to b7's, and it was in the functional ECO pass at this commit.
+  started at commit 92626cc and resumed at 0ac7fb2: its synthesis netlist, its placed, clock-tree and
+  detailed-routed databases and the results of the three mode ECO passes and the final ECO are byte-identical to
+  those of b7, b9 and b11. It was in the port ECO at this commit; the stages are content-hashed, so `make gds`
+  in that build folder resumes there.
 
 ## Layout of the repository
 
