@@ -32,7 +32,7 @@ What is still open:
 - Density was not checked; metal fill is left to the chip.
 - ``make signoff`` from a clean checkout has not run to its end, so the project does not yet count
   the block signed off. A clean build reproduced the databases of b7, b9 and b11 byte for byte from
-  synthesis to the final ECO, and was in the port ECO when this release was tagged.
+  synthesis to the port ECO, and was in the useful-skew ECO when this release was tagged.
 
 Release 1.0
 -----------

@@ -110,8 +110,8 @@ Open:
 - `make signoff` has not been run from a clean checkout in one piece. s11 and r2 ran the sign-off command on a
   build made stage by stage (b7 to b15). A clean build of the flow (synthesis onwards, at 8 threads) was
   started at commit 92626cc and resumed at 0ac7fb2: its synthesis netlist, its placed, clock-tree and
-  detailed-routed databases and the results of the three mode ECO passes and the final ECO are byte-identical to
-  those of b7, b9 and b11. It was in the port ECO at this commit; the stages are content-hashed, so `make gds`
+  detailed-routed databases and the results of the three mode ECO passes, the final ECO and the port ECO are
+  byte-identical to those of b7, b9 and b11. It was in the useful-skew ECO at this commit; the stages are content-hashed, so `make gds`
   in that build folder resumes there.
 
 ## Layout of the repository
