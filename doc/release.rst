@@ -22,13 +22,14 @@ sign-off (s11, r2), hold +0.031 ns at fast. Changes from release 1.0:
   0.60 ns. The hand-off views, IR maps and shift charge figures are b15's, and read as 1.0's
   within 0.1 pC, 0.001 mW and 0.1 ps.
 
+DRC with the kit's main and extra rules, which a release leaves out at this size, passes on b15's
+GDS in a run of its own (s12, ``runs/s12_drc.txt``), as on b11's (s10).
+
 What is still open:
 
 - Two driver-to-load hops past the synthesis state macro among the 100 worst paths, on paths with
   +0.131 and +0.235 ns of slack (``make check-macro-paths`` on b15). Sign-off's worst setup path
   (+0.035 ns, ``m_axis_tready`` to ``m_axis_tdata[9]``) runs through the first.
-- DRC with the kit's extra rules, which a release leaves out at this size: it passed on b11's GDS
-  (s10); its run on b15's GDS (s12) had not ended when this release was tagged.
 - Density was not checked; metal fill is left to the chip.
 - ``make signoff`` from a clean checkout has not run to its end, so the project does not yet count
   the block signed off. A clean build reproduced the databases of b7, b9 and b11 byte for byte from

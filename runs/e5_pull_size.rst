@@ -162,4 +162,5 @@ fan-out to ``m_axis_tdata[9]_reg``; the flow reads it at +0.131 ns, since its po
 reference latency of 3.067 ns where sign-off's counts from 3.162 ns. The same path holds the first of the two
 hops past ``syn_state`` that the macro-path check reports.
 
-Not run: DRC with the kit's extra rules on b15's GDS had not ended when these runs were recorded (run s12).
+DRC with the kit's main and extra rules on b15's GDS, which s11 and r2 leave out, passes in run s12 (16,163 s,
+``runs/s12_drc.txt``).

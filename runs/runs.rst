@@ -363,7 +363,7 @@ Records:
 - p9a and p9b: the output stream's registers placed beside their pins, to global route, ``p9_output_stream.rst``
 - b14, b15, s11 and r2: the register pull and the sizing on the extraction, the closure run on b15
   (``s11_signoff.txt``) and the release run r2, SIGNOFF PASS (``r2_release.txt``), ``e5_pull_size.rst``; s12:
-  DRC with the kit's extra rules on b15's GDS, not ended at this commit
+  DRC with the kit's extra rules on b15's GDS, pass (``s12_drc.txt``)
 - RTL freeze, ``rtl_freeze.rst``
 
 The layout pictures are drawn by ``flow/layout_image.py``, each unit's cells in its own colour and the macros

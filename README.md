@@ -20,11 +20,11 @@ b11 to +0.035 ns at sign-off on b15 (+0.066 ns in the flow). Sign-off's worst pa
 `m_axis_tready`, whose budget counts from a port register's clock latency: 3.162 ns at sign-off and 3.067 ns
 in the flow, so the flow reads this path at +0.131 ns. The closure run s11 on b15 (`--record`, the kit's extra
 DRC rules left out) passed every item and failed only on a stale pending row for the setup miss, which is now
-removed. DRC with the kit's extra rules on b15's GDS (run s12) was still running when this README was written;
-it passed on b11's GDS (s10), from which b15 differs by 5 moved registers, 3 moved delay cells, 4 resized
-cells, 37 neighbours moved aside in their rows and 81 and 57 nets routed again in the two stages. Still open:
-the project's macro-path check (two hops past `syn_state`, pending), density, and a `make signoff` from a
-clean checkout in one piece.
+removed. DRC with the kit's main and extra rules passes on b15's GDS in a run of its own (s12, 16,163 s), as
+on b11's (s10), from which b15 differs by 5 moved registers, 3 moved delay cells, 4 resized cells, 37
+neighbours moved aside in their rows and 81 and 57 nets routed again in the two stages. Still open: the
+project's macro-path check (two hops past `syn_state`, pending), density, and a `make signoff` from a clean
+checkout in one piece.
 
 The RTL is frozen; the rotator changed after the freeze with its reason in `runs/rtl_freeze.rst`.
 
@@ -37,8 +37,8 @@ commit 3a5eb3c (record e4); run b14 is b11's with the register pull of commit 92
 the sizing of commit 821b017 (record e5). The flow at this README's commit runs the same stages, but has not
 been run from a clean checkout to the end. The closure run s11 read b15's final database with `--record`
 (`runs/signoff.csv`, `runs/s11_signoff.txt`) and left the kit's extra DRC rules out; the release run r2 read
-the same database with `--release` (`runs/r2_release.txt`). The extra rules ran on b7's GDS (s6) and on b11's
-GDS (s10, `runs/s10_drc.txt`), and pass on both.
+the same database with `--release` (`runs/r2_release.txt`). The extra rules ran on b7's GDS (s6), on b11's
+GDS (s10, `runs/s10_drc.txt`) and on b15's GDS (s12, `runs/s12_drc.txt`), and pass on all three.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -55,7 +55,7 @@ GDS (s10, `runs/s10_drc.txt`), and pass on both.
 | gate-level bench | every run on both netlists | 20 of 20 pass | s11 |
 | rtl comparison with the RTL | pass | passes, 7 of 7 | s11 |
 | static IR at 1.25 times the power | 2% per rail | ir passes; 1.032% VDD and 1.025% VSS at 1.25 times the functional power of 79.5 mW | s11 |
-| DRC, LVS | clean | LVS 14 of 14 and DRC with the kit's main rules pass on b15's GDS (s11); DRC with the main and extra rules passed on b11's GDS (s10, 4.7 hours) and on b7's (s6), and was still running on b15's (s12) at this commit; density not checked | s11, s10, s12 |
+| DRC, LVS | clean | LVS 14 of 14 and DRC with the kit's main rules pass on b15's GDS (s11); DRC with the main and extra rules passes on b15's GDS (s12, 4.5 hours), as on b11's (s10) and b7's (s6); density not checked | s11, s12 |
 | no datapath net past a macro | 100 worst paths | fails on b15 with two hops past syn_state on paths with +0.131 and +0.235 ns in the flow's timing; sign-off's worst setup path runs through the first of them | b15 |
 | hold buffers | under 8% of cell area | 1.71% | b15 |
 | utilization | 53% at 1.6:1 | 53.6% placed, 57.9% routed | b7, b15 |
@@ -105,7 +105,6 @@ Open:
   south of the macro, which needs the flow from placement. A fence of its own along the east edge (p9b) put all
   20 registers beside their pins and read -0.442 ns after the global route's repair, against b7's -0.633 ns
   (record p9); it has not been taken through detailed routing and the ECO stages.
-- DRC with the kit's extra rules on b15's GDS (run s12) had not ended at this commit.
 - Density was not checked; metal fill is left to the chip.
 - `make signoff` has not been run from a clean checkout in one piece. s11 and r2 ran the sign-off command on a
   build made stage by stage (b7 to b15). A clean build of the flow (synthesis onwards, at 8 threads) was
