@@ -369,6 +369,17 @@ signoff: gds
 	done; \
 	echo "signoff: $$failed steps failed"; test $$failed -eq 0
 
+# DRC WITH THE EXTRA RULES
+# The kit's main and extra DRC rules on the final GDS, in a run of their own (about 4.5 hours): the whole sign-off
+# run leaves the extra rules out, as a release of this size does.
+.PHONY: drc-extra
+drc-extra: gds
+	@mkdir -p build/signoff
+	@{ echo 'name = "squall_chn"'; sed 's/^extra_rules = false$$/extra_rules = true/' signoff/squall_chn.toml; } \
+		> build/signoff/squall_chn_drc.toml
+	@grep -q '^extra_rules = true$$' build/signoff/squall_chn_drc.toml || { echo "drc-extra: extra_rules not set"; exit 1; }
+	signoff run build/signoff/squall_chn_drc.toml --only drc --out build/signoff/squall_chn_drc -j 8
+
 # IR MAPS
 # Pictures of the static drop of each rail and workload, and a table of the worst drops, from the sign-off output
 # folders into runs/

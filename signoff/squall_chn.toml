@@ -90,3 +90,9 @@ scheme = "other"
 from = ["trst_n"]
 reason = "trst_n resets the TAP and the shift-phase ring directly and is released with tms high, so the TAP stays in Test-Logic-Reset over the first tck edges after release"
 
+
+# The kit's extra DRC rules take about 4.5 hours on this die. The whole sign-off run leaves them out, as a release
+# of this size does; they run on the final GDS in a run of their own, make drc-extra, with this file's
+# extra_rules set to true.
+[decks]
+extra_rules = false
