@@ -189,6 +189,8 @@ served as a sequence of single transfers. IDLE and BUSY transfers get OKAY with 
 - Every other access crosses into the ``clk`` domain. ``hreadyout`` is low while it crosses,
   for at most 12 ``hclk`` cycles.
 - An ERROR response takes two cycles, as AHB-Lite requires.
+- ``hrdata`` holds its value between accesses and through every wait state. It changes only as an
+  access ends, in the cycle with ``hreadyout`` high or in the first cycle of ERROR.
 
 An access ends with ERROR, and changes nothing, when
 

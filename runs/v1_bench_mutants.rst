@@ -60,3 +60,24 @@ Survivor 21 holds the ``tck`` input of the clock mux at 0. The scan shift simula
 from the first shift cycle (``SCAN SHIFT FAIL cycle 1: 0 groups clocked``, the same for cycles 2 to 20, then
 ``SCAN SHIFT FAIL watchdog``), so the project's own test catches this mutant too. Sign-off's mutant item runs
 the bench alone, so 21 stays a survivor there, as do 11, 30 and 107, for the reasons above.
+
+Survivor 30 against a pipelined master (run v4)
+-----------------------------------------------
+
+Survivor 30 holds the match of the ``CROSSING`` state at 1 in the logic of the AHB slave's response load, so
+that whenever the crossing's acknowledge is high, in any state, the slave loads ``hrdata`` from the ``clk``
+side's response and takes the crossing's next state. The bench's master was not pipelined: it drove a new
+address only after the data phase had ended, by which time the acknowledge had fallen, so no port differed.
+An AHB-Lite master overlaps the next address phase with the last data cycle, and the slave then takes that
+transfer while the acknowledge is still high.
+
+The bench now has a pipelined pair of transfers (``pipelined_pair`` in the AHB master), used twice in the
+``ahb_errors`` run after a crossing read: with an ``ID`` read, then eight idle cycles with ``hrdata`` checked,
+and with a ``CTRL`` write read back. Its protocol monitor also checks in every cycle that ``hrdata`` changes
+only in a data phase that ends an access (hreadyout high, or the first ERROR cycle), as the Interface section
+of the specification now states. On the mutated RTL the ``ahb_errors`` run fails with
+``hrdata changed outside a data phase, from 5c4e0100 to 00000002``; without a mutant it passes. Run v4
+(``signoff run signoff/squall_chn.toml --only lock,design,bench,coverage,mutants -j 4``, the bench of this
+change): bench 15 of 15, coverage 3 of 3, mutants 2 of 2, with five survivors (11, 21, 90, 100, 107); 30 is
+caught. Survivors 11 and 107 stand for the reasons above; 21, 90 and 100 are caught by the project's own tests
+as described above.

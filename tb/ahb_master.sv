@@ -266,6 +266,59 @@ module ahb_master (
     hburst = 0;
   endtask
 
+  // Two single transfers pipelined as an AHB-Lite master issues them: the second address phase is driven during the
+  // first data phase and is taken in the cycle in which the first completes
+  task automatic pipelined_pair(input logic [15:0] address [2], input bit write [2], input logic [31:0] wdata [2],
+                                output logic [31:0] rdata [2], output int response [2]);
+    int waits;
+    rdata = '{32'hx, 32'hx};
+    response = '{HUNG, HUNG};
+    @(posedge hclk);
+    #(DRIVE_DELAY);
+    hsel = 1;
+    haddr = address[0];
+    htrans = 2'b10;
+    hwrite = write[0];
+    hsize = 3'd2;
+    hburst = 0;
+    do @(posedge hclk); while (!hready);
+    #(DRIVE_DELAY);
+    for (int i = 0; i < 2; i++) begin
+      // data phase of transfer i, with the address phase of transfer i + 1 beside it
+      hwdata = write[i] ? wdata[i] : 32'h0;
+      if (i == 0) begin
+        haddr = address[1];
+        htrans = 2'b10;
+        hwrite = write[1];
+      end else begin
+        drive_idle();
+      end
+      waits = 0;
+      forever begin
+        @(posedge hclk);
+        if (!hresetn) begin
+          #(DRIVE_DELAY);
+          drive_idle();
+          response[i] = ABANDONED;
+          return;
+        end
+        if (hreadyout) begin
+          rdata[i] = hrdata;
+          response[i] = hresp ? ERROR : OKAY;
+          break;
+        end
+        if (!hresp) waits++;
+        if (waits > WAIT_LIMIT) begin
+          fail($sformatf("pipelined access at %h waited %0d hclk cycles", address[i], waits));
+          break;
+        end
+      end
+      #(DRIVE_DELAY);
+      accesses++;
+    end
+    drive_idle();
+  endtask
+
   // IDLE and BUSY with HSEL high get OKAY with no wait
   task automatic idle_busy(output int bad);
     bad = 0;
@@ -320,6 +373,24 @@ module ahb_master (
       if (!data_phase && !hold_hready && (!hreadyout || hresp)) fail("slave not ready or in ERROR without a transfer");
       if (hready && hsel && htrans[1]) data_phase <= 1;
       else if (hreadyout) data_phase <= 0;
+    end
+  end
+
+  // hrdata holds between accesses and through wait states (Interface, AHB-Lite): it may change only in a cycle of
+  // a data phase that ends the access, with hreadyout high or in the first ERROR cycle
+  logic [31:0] last_hrdata = 0;
+  bit last_sampled = 0;
+
+  always @(posedge hclk) begin
+    if (!hresetn || !armed || test_mode) begin
+      last_sampled <= 0;
+    end else begin
+      if (last_sampled && hrdata !== last_hrdata) begin
+        if (!data_phase) fail($sformatf("hrdata changed outside a data phase, from %08h to %08h", last_hrdata, hrdata));
+        else if (!hreadyout && !hresp) fail($sformatf("hrdata changed in a wait state, from %08h to %08h", last_hrdata, hrdata));
+      end
+      last_hrdata <= hrdata;
+      last_sampled <= 1;
     end
   end
 

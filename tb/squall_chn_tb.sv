@@ -932,6 +932,8 @@ module squall_chn_tb;
     int response;
     logic [31:0] rdata;
     int waits;
+    logic [31:0] pair_rdata [2];
+    int pair_response [2];
     power_on();
 
     // ZERO-WAIT HCLK REGISTERS
@@ -987,6 +989,22 @@ module squall_chn_tb;
 
     // NOT TAKEN WHILE HREADY IS LOW
     u_ahb.write_while_hready_low(CTRL, 32'h4);
+    read_expect(CTRL, 2, '1, OKAY);
+
+    // PIPELINED AFTER A CROSSING
+    // The second transfer's address phase overlaps the last data cycle of a crossing read, as an AHB-Lite master
+    // issues it, so the slave takes it while the crossing's acknowledge is still high. An ID read must return ID
+    // and leave hrdata holding it (the protocol monitor checks every cycle); a write must take effect.
+    u_ahb.pipelined_pair('{CTRL, ID}, '{0, 0}, '{32'h0, 32'h0}, pair_rdata, pair_response);
+    check(pair_response[0] == OKAY && pair_rdata[0] == 32'd2, $sformatf("pipelined CTRL read %h, %0d", pair_rdata[0], pair_response[0]));
+    check(pair_response[1] == OKAY && pair_rdata[1] == ID_VALUE, $sformatf("pipelined ID read %h, %0d", pair_rdata[1], pair_response[1]));
+    repeat (8) @(posedge hclk);
+    check(hrdata == ID_VALUE, $sformatf("hrdata %h after a pipelined ID read and 8 idle cycles", hrdata));
+    u_ahb.pipelined_pair('{CTRL, CTRL}, '{0, 1}, '{32'h0, 32'h5}, pair_rdata, pair_response);
+    check(pair_response[0] == OKAY && pair_rdata[0] == 32'd2, $sformatf("pipelined CTRL read %h, %0d", pair_rdata[0], pair_response[0]));
+    check(pair_response[1] == OKAY, $sformatf("pipelined CTRL write answered %0d", pair_response[1]));
+    read_expect(CTRL, 5, '1, OKAY);
+    write_expect(CTRL, 2, OKAY);
     read_expect(CTRL, 2, '1, OKAY);
 
     // BOTH BANKS BEFORE THE FIRST ACTIVE SLOT

@@ -64,7 +64,7 @@ GDS (s10, `runs/s10_drc.txt`) and on b15's GDS (s12, `runs/s12_drc.txt`), and pa
 | scan groups | at most 30% each | 23.9, 25.9, 22.7, 27.5% | b15 |
 | scan shift, four-state and faulty-SRAM MBIST on the final netlist | pass | pass: all eight chains flush at their reported lengths (1,071 to 1,297), four-state, faulty-SRAM MBIST and their faults | b15 |
 | throughput | 8 cycles per sample | 8 | s11 |
-| bench, coverage, mutants | all runs, 90%, 85% and 70% | pass: bench 15 of 15, coverage 3 of 3, mutants 2 of 2 with six survivors; the faulty-SRAM test catches two of them, 90 and 100, and the scan shift simulation a third, 21, when run on them by hand (record v1) | s11 |
+| bench, coverage, mutants | all runs, 90%, 85% and 70% | pass: bench 15 of 15, coverage 3 of 3, mutants 2 of 2 with five survivors; survivor 30 is caught by a pipelined AHB master since v4; the faulty-SRAM test catches 90 and 100, and the scan shift simulation 21, when run on them by hand; 11 and 107 change no port (record v1) | v4 |
 | peak charge per shift edge | staggered groups | 388.1 pC worst staggered edge against 1,175.6 pC with all four groups on one edge | w1 on b15 |
 | static IR, shift workload | 2% per rail | power and ir pass at 7.263 mW over the 400 shift cycles; 0.098% VDD and 0.100% VSS at 1.25 times | shift sign-off run on b15 |
 | hand-off timing models | within a few ps of the netlist | within 1.0 ps for setup and for hold at inputs on 266 slacks a corner; hold at outputs up to 12.1 ps optimistic at slow; the check fails on a model written with the driving cell (-245.6 ps) | h1 on b4, b7, b11, b15 |
