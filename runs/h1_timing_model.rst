@@ -199,3 +199,13 @@ and the sizing, record e5) read as on b11: 266 slacks a corner, setup and input 
 outputs up to 12.1 ps optimistic at slow and 2.7 ps at fast, 0 failures. The model written with the driving cell
 fails at ``m_axis_tdata[15]`` by -245.6 ps in setup, as it must, and the abstract check finds the same 166 signal
 pins.
+
+From a clean checkout (run s13)
+-------------------------------
+
+``make handoff``, ``make check-model`` and ``make check-model-fault`` in the clean checkout of run s13, after its
+``make signoff`` (commit 4456f61), built every view (GDS, netlists with and without the physical-only cells, SPEF
+at both corners, the four mode constraints, the LEF abstract and a model a corner) and read as on b15, whose final
+database the clean build reproduces byte for byte: 266 slacks a corner, setup and input hold within 1.0 ps, hold
+at the outputs up to 12.1 ps optimistic at slow and 2.7 ps at fast, 0 failures; the model written with the
+driving cell fails at ``m_axis_tdata[15]`` by -245.6 ps in setup; the abstract check finds the 166 signal pins.

@@ -323,6 +323,16 @@ standard-cell area without the macros.
      - not read
      - not read
      - d777147 flow with ``flow/place.tcl`` changed in a scratch copy, not committed (record p9)
+   * - s13
+     - ``make signoff`` from a clean checkout: synthesis to GDS, sign-off, shift run, own checks
+     - +0.035 at sign-off, +0.066 in the flow
+     - 0
+     - +0.031 fast
+     - none
+     - 0; sign-off's drc and lvs pass
+     - 1,292,364 routed
+     - 88,852 synthesized; final database byte-identical to b15's
+     - 4456f61 (flow files as at 821b017); SIGNOFF PASS, 29 items; one own check fails, macro paths
 
 Records:
 
@@ -364,6 +374,10 @@ Records:
 - b14, b15, s11 and r2: the register pull and the sizing on the extraction, the closure run on b15
   (``s11_signoff.txt``) and the release run r2, SIGNOFF PASS (``r2_release.txt``), ``e5_pull_size.rst``; s12:
   DRC with the kit's extra rules on b15's GDS, pass (``s12_drc.txt``)
+- s13: ``make signoff`` from a clean checkout, SIGNOFF PASS, the shift run and the project's own checks, of
+  which the macro-path check fails (``s13_signoff.txt``); the hand-off views and their model check from the same
+  checkout, ``h1_timing_model.rst``
+- v4: bench, coverage and mutants with the pipelined AHB master, survivor 30 caught, ``v1_bench_mutants.rst``
 - RTL freeze, ``rtl_freeze.rst``
 
 The layout pictures are drawn by ``flow/layout_image.py``, each unit's cells in its own colour and the macros

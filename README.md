@@ -10,21 +10,20 @@ on staggered shift clocks and memory BIST under a TAP.
 
 ![Routed layout of run b15, each unit in its own colour](runs/route.png)
 
-The release run r2 (`signoff run signoff/squall_chn.toml --release`) on the final database of run b15 ends in
-**SIGNOFF PASS**, with 30 items passed. The project counts the block signed off only once `make signoff` from
-a clean checkout gives SIGNOFF PASS, and that run has not been made: b15 was built stage by stage. Run b15 is
-run b11 (release 1.0) after two more ECO stages on the routed database: a register pull that moves five setup
-endpoints' registers next to the gates that drive their D pins, and a sizing stage that times each larger cell
-on the extracted wires (record e5). Functional setup at the slow corner went from -0.149 ns (3 endpoints) on
-b11 to +0.035 ns at sign-off on b15 (+0.066 ns in the flow). Sign-off's worst path starts at the input
-`m_axis_tready`, whose budget counts from a port register's clock latency: 3.162 ns at sign-off and 3.067 ns
-in the flow, so the flow reads this path at +0.131 ns. The closure run s11 on b15 (`--record`, the kit's extra
-DRC rules left out) passed every item and failed only on a stale pending row for the setup miss, which is now
-removed. DRC with the kit's main and extra rules passes on b15's GDS in a run of its own (s12, 16,163 s), as
-on b11's (s10), from which b15 differs by 5 moved registers, 3 moved delay cells, 4 resized cells, 37
-neighbours moved aside in their rows and 81 and 57 nets routed again in the two stages. Still open: the
-project's macro-path check (two hops past `syn_state`, pending), density, and a `make signoff` from a clean
-checkout in one piece.
+`make signoff` from a clean checkout (run s13, commit 4456f61) ends the whole sign-off run in **SIGNOFF PASS**
+(29 items) with the functional workload, its shift-workload run passes power and IR, and the project's own checks
+pass but one: the macro-path check finds two driver-to-load hops past `syn_state` among the 100 worst paths
+(pending), so `make signoff` ends with one failed step and that target stays open. The clean build's final
+database is byte-identical to run b15's, from which release 1.1 went out, and its GDS differs only in the
+records' dates. Run b15 is run b11 (release 1.0) after two more ECO stages on the routed database: a register
+pull that moves five setup endpoints' registers next to the gates that drive their D pins, and a sizing stage
+that times each larger cell on the extracted wires (record e5). Functional setup at the slow corner is +0.035 ns
+at sign-off and +0.066 ns in the flow; hold is +0.031 ns at fast. Sign-off's worst path starts at the input
+`m_axis_tready`, whose budget counts from a port register's clock latency: 3.162 ns at sign-off and 3.067 ns in
+the flow, so the flow reads this path at +0.131 ns. The whole sign-off run leaves the kit's extra DRC rules out,
+as a release of this size does; DRC with the main and extra rules passes on b15's GDS in a run of its own (s12,
+16,163 s). Still open: the macro-path check, and density. A fence of the output stream's own on the east edge
+(p9b) is being taken through the whole flow as run b16 for the macro-path check (record p9).
 
 The RTL is frozen; the rotator changed after the freeze with its reason in `runs/rtl_freeze.rst`.
 
@@ -34,84 +33,89 @@ Each figure names the run in `runs/` that made it. Run b7 ran the flow of commit
 the ECO passes of commits a35a5dd and d624139; run b9 is b7 to the capture pass with the final ECO of commit
 9c30c93 (record e3); run b11 is b9's database with the port ECO of commit 6c206c0 and the useful-skew ECO of
 commit 3a5eb3c (record e4); run b14 is b11's with the register pull of commit 92626cc, and run b15 is b14's with
-the sizing of commit 821b017 (record e5). The flow at this README's commit runs the same stages, but has not
-been run from a clean checkout to the end. The closure run s11 read b15's final database with `--record`
-(`runs/signoff.csv`, `runs/s11_signoff.txt`) and left the kit's extra DRC rules out; the release run r2 read
-the same database with `--release` (`runs/r2_release.txt`). The extra rules ran on b7's GDS (s6), on b11's
+the sizing of commit 821b017 (record e5). Run s13 is `make signoff` from a clean checkout at commit 4456f61
+(`runs/s13_signoff.txt`): the flow from synthesis, whose final database is byte-identical to b15's, the whole
+sign-off run with `--record` (`runs/signoff.csv`, unchanged from s11's), the shift-workload run and the project's
+own checks; the whole run leaves the kit's extra DRC rules out. The closure run s11 read b15's final database
+with `--record` (`runs/s11_signoff.txt`); the release run r2 read the same database with `--release`
+(`runs/r2_release.txt`). The extra rules ran on b7's GDS (s6), on b11's
 GDS (s10, `runs/s10_drc.txt`) and on b15's GDS (s12, `runs/s12_drc.txt`), and pass on all three.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk, func and mbist setup after routing | 0 ns, OCV 5%, 0.25 ns uncertainty | +0.035 ns at sign-off (`m_axis_tready` to `m_axis_tdata[9]_reg`), the same in mbist; +0.066 ns in the flow (b11: -0.149 ns, 3 endpoints; b9: -0.522 ns; b7: -0.671 ns) | s11 on b15 |
-| hold, every mode and corner | 0 ns, 50 ps uncertainty | every hold item passes; +0.031 ns at fast | s11 on b15 |
-| slew, capacitance, fanout | Liberty limits | every mode and corner passes, 37 of 37 electrical items | s11 on b15 |
-| a buffer at each port that switches | sign-off electrical item | passes: a `buf_4` after each `scan_out` gate | s11 on b15 |
-| clk register skew at slow | 0.60 ns | 0.587 ns (0.269 ns at fast), with the useful skew and the register pull | b15 |
-| clock-pin slew at typical, port-register skew | 150 ps; sign-off clocks item | clocks item passes, 32 of 32 | s11 on b15 |
-| clk insertion at slow | 4.5 ns (project), aim under 3 ns | latest 3.476 ns, mean 3.162 ns | b15 |
-| detailed routing | no violation | 0, antennas 0 | b15, s11 |
+| clk, func and mbist setup after routing | 0 ns, OCV 5%, 0.25 ns uncertainty | +0.035 ns at sign-off (`m_axis_tready` to `m_axis_tdata[9]_reg`), the same in mbist; +0.066 ns in the flow (b11: -0.149 ns, 3 endpoints; b9: -0.522 ns; b7: -0.671 ns) | s13 (and s11 on b15) |
+| hold, every mode and corner | 0 ns, 50 ps uncertainty | every hold item passes; +0.031 ns at fast | s13 |
+| slew, capacitance, fanout | Liberty limits | every mode and corner passes, 37 of 37 electrical items | s13 |
+| a buffer at each port that switches | sign-off electrical item | passes: a `buf_4` after each `scan_out` gate | s13 |
+| clk register skew at slow | 0.60 ns | 0.587 ns (0.269 ns at fast), with the useful skew and the register pull | s13 (check-layout) |
+| clock-pin slew at typical, port-register skew | 150 ps; sign-off clocks item | clocks item passes, 32 of 32 | s13 |
+| clk insertion at slow | 4.5 ns (project), aim under 3 ns | latest 3.476 ns, mean 3.162 ns | s13 (check-layout) |
+| detailed routing | no violation | 0, antennas 0 | b15, s13 |
 | release run | SIGNOFF PASS | SIGNOFF PASS: 30 items pass, record 17 of 17 (the kit's extra DRC rules left out, as a release does at this size) | r2 on b15 |
-| whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 28 items pass; slack fails only on the stale pending row (84 of 85 slack items pass), since removed; the kit's extra DRC rules left out | s11 on b15 |
-| gate-level bench | every run on both netlists | 20 of 20 pass | s11 |
-| rtl comparison with the RTL | pass | passes, 7 of 7 | s11 |
-| static IR at 1.25 times the power | 2% per rail | ir passes; 1.032% VDD and 1.025% VSS at 1.25 times the functional power of 79.5 mW | s11 |
-| DRC, LVS | clean | LVS 14 of 14 and DRC with the kit's main rules pass on b15's GDS (s11); DRC with the main and extra rules passes on b15's GDS (s12, 4.5 hours), as on b11's (s10) and b7's (s6); density not checked | s11, s12 |
-| no datapath net past a macro | 100 worst paths | fails on b15 with two hops past syn_state on paths with +0.131 and +0.235 ns in the flow's timing; sign-off's worst setup path runs through the first of them | b15 |
-| hold buffers | under 8% of cell area | 1.71% | b15 |
-| utilization | 53% at 1.6:1 | 53.6% placed, 57.9% routed | b7, b15 |
+| whole sign-off run from a clean checkout | SIGNOFF PASS | SIGNOFF PASS: 29 items pass (the kit's extra DRC rules left out); `make signoff` ends with one failed step, the macro-path check | s13 |
+| gate-level bench | every run on both netlists | 20 of 20 pass | s13 |
+| rtl comparison with the RTL | pass | passes, 7 of 7 | s13 |
+| static IR at 1.25 times the power | 2% per rail | ir passes; 1.032% VDD and 1.025% VSS at 1.25 times the functional power of 79.5 mW | s13 |
+| DRC, LVS | clean | LVS 14 of 14 and DRC with the kit's main rules pass on the clean build's GDS (s13); DRC with the main and extra rules passes on b15's GDS (s12, 4.5 hours), whose records differ from the clean build's only in their dates, as on b11's (s10) and b7's (s6); density not checked | s13, s12 |
+| no datapath net past a macro | 100 worst paths | fails with two hops past syn_state on paths with +0.131 and +0.235 ns in the flow's timing; sign-off's worst setup path runs through the first of them | s13 |
+| hold buffers | under 8% of cell area | 1.71% | s13 (check-layout) |
+| utilization | 53% at 1.6:1 | 53.6% placed, 57.9% routed | b7, s13 |
 | cells | 31,000 planned, corrected to 59,000 before wire buffering | 64,692 placed | b7 |
 | die | at most 3,840,000 um2, aspect 1.58 to 1.62 | 2469.60 x 1553.58 um, 3,836,721 um2, 1.590 | b15 |
-| scan groups | at most 30% each | 23.9, 25.9, 22.7, 27.5% | b15 |
-| scan shift, four-state and faulty-SRAM MBIST on the final netlist | pass | pass: all eight chains flush at their reported lengths (1,071 to 1,297), four-state, faulty-SRAM MBIST and their faults | b15 |
-| throughput | 8 cycles per sample | 8 | s11 |
-| bench, coverage, mutants | all runs, 90%, 85% and 70% | pass: bench 15 of 15, coverage 3 of 3, mutants 2 of 2 with five survivors; survivor 30 is caught by a pipelined AHB master since v4; the faulty-SRAM test catches 90 and 100, and the scan shift simulation 21, when run on them by hand; 11 and 107 change no port (record v1) | v4 |
-| peak charge per shift edge | staggered groups | 388.1 pC worst staggered edge against 1,175.6 pC with all four groups on one edge | w1 on b15 |
-| static IR, shift workload | 2% per rail | power and ir pass at 7.263 mW over the 400 shift cycles; 0.098% VDD and 0.100% VSS at 1.25 times | shift sign-off run on b15 |
+| scan groups | at most 30% each | 23.9, 25.9, 22.7, 27.5% | s13 |
+| scan shift, four-state and faulty-SRAM MBIST on the final netlist | pass | pass: all eight chains flush at their reported lengths (1,071 to 1,297), four-state, faulty-SRAM MBIST and their faults | s13 |
+| throughput | 8 cycles per sample | 8 | s13 |
+| bench, coverage, mutants | all runs, 90%, 85% and 70% | pass: bench 15 of 15, coverage 3 of 3, mutants 2 of 2 with five survivors; survivor 30 is caught by a pipelined AHB master since v4; the faulty-SRAM test catches 90 and 100, and the scan shift simulation 21, when run on them by hand; 11 and 107 change no port (record v1) | v4, s13 |
+| peak charge per shift edge | staggered groups | 388.1 pC worst staggered edge against 1,175.6 pC with all four groups on one edge | w1 on b15; s13's shift run gives the same file |
+| static IR, shift workload | 2% per rail | power and ir pass at 7.263 mW over the 400 shift cycles; 0.098% VDD and 0.100% VSS at 1.25 times | s13's shift run |
 | hand-off timing models | within a few ps of the netlist | within 1.0 ps for setup and for hold at inputs on 266 slacks a corner; hold at outputs up to 12.1 ps optimistic at slow; the check fails on a model written with the driving cell (-245.6 ps) | h1 on b4, b7, b11, b15 |
 | reconstruction error | within 16 LSB | 16 LSB max, 74.3 dB SNR | model report |
 | CI from a fresh clone, empty HOME | pass | 13 of 13 steps in 1,615 s; the CI run of the previous landing (6f2ea58) passed in 1,354 s | ci1 at 0ac7fb2 |
 
 The model figures come from `python3 model/report.py` (see `doc/model.rst`). The flow extracts as sign-off
-does. This README comes from the commit that carries it. The hand-off views, their model check, the IR maps
-and the peak charge per shift edge were made again on b15 (records h1, i2 and w1).
+does. This README comes from the commit that carries it. The hand-off views and their model check were made
+again by `make handoff`, `make check-model` and `make check-model-fault` in s13's clean checkout after its
+`make signoff` (record h1); `make ir-maps` and `make shift-peak` there, from s13's run folders, wrote the
+committed IR maps, their table and the shift charge table again byte for byte (records i2 and w1).
 
 ## Closed and open
 
 Closed:
 - Specification, interface, review table, test notes and integration notes (`doc/`), reference model, RTL
   and the testbench, with coverage and mutants in CI; CI passes from a fresh clone (record ci1).
+- `make signoff` from a clean checkout (s13): the whole sign-off run ends in SIGNOFF PASS, the shift-workload
+  run passes power and IR, and every own check passes but the macro-path check (open, below). The clean
+  build's final database is byte-identical to b15's.
 - The synthesis side's floorplan along its data flow and the `clk` entry mid-south (record b5).
-- Functional and MBIST setup at the slow corner: +0.035 ns at sign-off on b15, after the register pull and
-  the sizing on the extraction (record e5); the pending row is removed.
-- clk register skew: the functional ECO balances the tree on the extraction (record k1); 0.587 ns on b15 with the
-  useful skew and the register pull, within 0.60 ns.
+- Functional and MBIST setup at the slow corner: +0.035 ns at sign-off, after the register pull and the sizing
+  on the extraction (record e5; s13).
+- clk register skew: the functional ECO balances the tree on the extraction (record k1); 0.587 ns with the
+  useful skew and the register pull, within 0.60 ns (s13).
 - Electrical: every slew, capacitance and fanout item in every mode, and a buffer at every output port that a
-  gate drove (the port ECO, record e4; s11).
+  gate drove (the port ECO, record e4; s13).
 - The ECO's routing of what it changes: resized, added and moved cells get room in their rows, short nets take
   local guides and long ones the incremental global route (records e3, e4, e5).
 - The gate-level shift failure on b5: a bench expectation, fixed in the bench (record g2).
 - The `rtl` check: synthesis keeps every RTL flop (record r1).
-- Clock-pin slew and port-register skew: the sign-off clocks item passes (s11).
+- Clock-pin slew and port-register skew: the sign-off clocks item passes (s13).
 - Scan, the faulty-SRAM MBIST test on RTL and the final netlist, peak charge per shift edge (record w1), IR
-  maps (record i2), hand-off views with timing models and their check (record h1).
+  maps (record i2), hand-off views with timing models and their check (record h1), all made again from the
+  clean checkout of s13.
+- Mutant survivor 30: a pipelined AHB master in the bench catches it (record v1, run v4).
 - Release 1.1 from the release run r2 on b15 (`doc/release.rst`); release 1.0 went out unsigned from b11.
 
 Open:
-- The macro-path check: two hops past `syn_state` on b15, as on b11 (pending). They lie on the paths from
-  `m_axis_tready` through the output stream's select fan-out to `m_axis_tdata`, whose `a22oi_1` drives 95 fF
-  around the macro's east end; sign-off's worst setup path (+0.035 ns) is one of them. The cause is placement: the
-  `m_axis` pins, `u_axis_out`'s entries and most of its cells lie south of `syn_state`, but 13 of the 20 output
-  registers and their select gates were placed north of it. The fix is a placement region for the output stream
-  south of the macro, which needs the flow from placement. A fence of its own along the east edge (p9b) put all
-  20 registers beside their pins and read -0.442 ns after the global route's repair, against b7's -0.633 ns
-  (record p9); it has not been taken through detailed routing and the ECO stages.
+- The macro-path check: two hops past `syn_state` (pending), on b15 and on the clean build. They lie on the
+  paths from `m_axis_tready` through the output stream's select fan-out to `m_axis_tdata`, whose `a22oi_1`
+  drives 95 fF around the macro's east end; sign-off's worst setup path (+0.035 ns) is one of them. The cause is
+  placement: the `m_axis` pins, `u_axis_out`'s entries and most of its cells lie south of `syn_state`, but 13 of
+  the 20 output registers and their select gates were placed north of it. The fix is a placement region for the
+  output stream south of the macro, which needs the flow from placement. A fence of its own along the east edge
+  (p9b) put all 20 registers beside their pins and read -0.442 ns after the global route's repair, against b7's
+  -0.633 ns (record p9); run b16 takes it through the whole flow.
 - Density was not checked; metal fill is left to the chip.
-- `make signoff` has not been run from a clean checkout in one piece. s11 and r2 ran the sign-off command on a
-  build made stage by stage (b7 to b15). A clean build of the flow (synthesis onwards, at 8 threads) was
-  started at commit 92626cc and resumed at 0ac7fb2: its synthesis netlist, its placed, clock-tree and
-  detailed-routed databases and the results of the three mode ECO passes, the final ECO and the port ECO are
-  byte-identical to those of b7, b9 and b11. It was in the useful-skew ECO at this commit; the stages are content-hashed, so `make gds`
-  in that build folder resumes there.
+- Mutant survivors 11 and 107 (registers without reset that are loaded before any use) change no port, and no
+  test catches them (record v1).
 
 ## Layout of the repository
 
@@ -148,9 +152,12 @@ broken input and must fail there.
 `--record` (which writes `runs/signoff.csv`), power
 and IR again with the shift workload (`signoff/squall_chn_shift.toml`), and the project's own
 checks on the final database and netlist: utilization, hold-buffer share, register skew and
-insertion delay (`scripts/check_layout.tcl`), the scan group shares, the scan shift and
+insertion delay (`scripts/check_layout.tcl`), no datapath net past a macro on the 100 worst paths
+(`scripts/check_macro_paths.tcl`), the scan group shares, the scan shift and
 four-state simulations on the final netlist, and the faulty-SRAM MBIST test, each with its
-fault. `make handoff` writes the hand-off views: GDS, netlist, SPEF, constraints, a LEF
+fault. The whole sign-off run leaves the kit's extra DRC rules out, as a release of this size does
+(`[decks]` in `signoff/squall_chn.toml`); `make drc-extra` runs DRC with the main and extra rules on
+the final GDS in a run of its own (about 4.5 hours). `make handoff` writes the hand-off views: GDS, netlist, SPEF, constraints, a LEF
 abstract and a timing model for each corner.
 
 The `.hex` files in `tests/cases/` are generated by `model/make_cases.py`.
