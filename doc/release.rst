@@ -1,6 +1,38 @@
 Squall-CHN release notes
 ========================
 
+Release 1.2
+-----------
+
+Release 1.2 is the final database of run s13: ``make signoff`` from a clean checkout at commit
+4456f61, which built the flow from synthesis to GDS with the build folder empty. That database is
+byte-identical to run b15's, from which release 1.1 went out, and its GDS differs from b15's only
+in the dates of its records. The release run r3 is ``signoff run signoff/squall_chn.toml
+--release`` on it, in the same checkout; its summary is in ``runs/r3_release.txt``. The later
+commits up to the tag ``v1.2`` change only documents and run records.
+
+The release run ends in SIGNOFF PASS, with 30 items passed and the record's 17 figures matched.
+The whole sign-off run of ``make signoff`` (s13) ends in SIGNOFF PASS too, with the shift-workload
+run passing power and IR, and the project's own checks pass except the macro-path check, so
+``make signoff`` ends with one failed step (``runs/s13_signoff.txt``). Functional and MBIST setup
+at the slow corner is +0.035 ns at sign-off, hold +0.031 ns at fast. Changes from release 1.1:
+
+- The design is unchanged. The bench has a pipelined AHB-Lite master and checks in every cycle
+  that ``hrdata`` changes only as an access ends, as the Interface section now states; it catches
+  mutant survivor 30 (record v1, run v4).
+- The whole sign-off run leaves the kit's extra DRC rules out, as a release of this size does;
+  ``make drc-extra`` runs them on the final GDS alone. They passed on b15's GDS (s12).
+- The hand-off views and their model check, the IR maps and the shift charge table were made
+  again from the clean checkout and read as release 1.1's.
+
+What is still open:
+
+- Two driver-to-load hops past the synthesis state macro among the 100 worst paths, on paths with
+  +0.131 and +0.235 ns of slack in the flow (``make check-macro-paths``). Sign-off's worst setup
+  path (+0.035 ns, ``m_axis_tready`` to ``m_axis_tdata[9]``) runs through the first. A fence of
+  the output stream's own (record p9) is being taken through the flow.
+- Density was not checked; metal fill is left to the chip.
+
 Release 1.1
 -----------
 

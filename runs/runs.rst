@@ -377,6 +377,7 @@ Records:
 - s13: ``make signoff`` from a clean checkout, SIGNOFF PASS, the shift run and the project's own checks, of
   which the macro-path check fails (``s13_signoff.txt``); the hand-off views and their model check from the same
   checkout, ``h1_timing_model.rst``
+- r3: the release run on s13's final database, SIGNOFF PASS, release 1.2, ``r3_release.txt``
 - v4: bench, coverage and mutants with the pipelined AHB master, survivor 30 caught, ``v1_bench_mutants.rst``
 - RTL freeze, ``rtl_freeze.rst``
 

@@ -38,7 +38,8 @@ the sizing of commit 821b017 (record e5). Run s13 is `make signoff` from a clean
 sign-off run with `--record` (`runs/signoff.csv`, unchanged from s11's), the shift-workload run and the project's
 own checks; the whole run leaves the kit's extra DRC rules out. The closure run s11 read b15's final database
 with `--record` (`runs/s11_signoff.txt`); the release run r2 read the same database with `--release`
-(`runs/r2_release.txt`). The extra rules ran on b7's GDS (s6), on b11's
+(`runs/r2_release.txt`), and the release run r3 read s13's final database with `--release` in the same clean
+checkout (`runs/r3_release.txt`, release 1.2). The extra rules ran on b7's GDS (s6), on b11's
 GDS (s10, `runs/s10_drc.txt`) and on b15's GDS (s12, `runs/s12_drc.txt`), and pass on all three.
 
 | Target | Specification | Measured | Run |
@@ -51,7 +52,7 @@ GDS (s10, `runs/s10_drc.txt`) and on b15's GDS (s12, `runs/s12_drc.txt`), and pa
 | clock-pin slew at typical, port-register skew | 150 ps; sign-off clocks item | clocks item passes, 32 of 32 | s13 |
 | clk insertion at slow | 4.5 ns (project), aim under 3 ns | latest 3.476 ns, mean 3.162 ns | s13 (check-layout) |
 | detailed routing | no violation | 0, antennas 0 | b15, s13 |
-| release run | SIGNOFF PASS | SIGNOFF PASS: 30 items pass, record 17 of 17 (the kit's extra DRC rules left out, as a release does at this size) | r2 on b15 |
+| release run | SIGNOFF PASS | SIGNOFF PASS: 30 items pass, record 17 of 17 (the kit's extra DRC rules left out, as a release does at this size) | r3 on s13's clean build (r2 on b15 alike) |
 | whole sign-off run from a clean checkout | SIGNOFF PASS | SIGNOFF PASS: 29 items pass (the kit's extra DRC rules left out); `make signoff` ends with one failed step, the macro-path check | s13 |
 | gate-level bench | every run on both netlists | 20 of 20 pass | s13 |
 | rtl comparison with the RTL | pass | passes, 7 of 7 | s13 |
@@ -102,7 +103,8 @@ Closed:
   maps (record i2), hand-off views with timing models and their check (record h1), all made again from the
   clean checkout of s13.
 - Mutant survivor 30: a pipelined AHB master in the bench catches it (record v1, run v4).
-- Release 1.1 from the release run r2 on b15 (`doc/release.rst`); release 1.0 went out unsigned from b11.
+- Release 1.2 from the release run r3 on the clean build of s13, SIGNOFF PASS (`doc/release.rst`); release 1.1
+  went out from r2 on b15, and release 1.0 unsigned from b11.
 
 Open:
 - The macro-path check: two hops past `syn_state` (pending), on b15 and on the clean build. They lie on the
