@@ -64,3 +64,32 @@ in a fresh clone with an empty HOME, took 1,615 s over its 13 steps, all passed:
     ci: mbist-fault-sim passed in 14 s
     ci: mbist-status-fault passed in 14 s
     13 passed, 0 failed
+
+Run ci2 at d68c549
+------------------
+
+.ci/run in a fresh clone of commit d68c549 (the bench with the pipelined AHB master), with HOME an empty
+folder and the build folder empty; the clone has no lock to compare, so the lock item reads N/A. The steps' own
+lines, 1,327 s in all::
+
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  bench        15 of 15 items passed, 37 s
+    PASS  coverage     3 of 3 items passed, 38 s
+    PASS  mutants      2 of 2 items passed, 190 s
+    ci: signoff passed in 190 s
+    ci: flow-ci passed in 751 s
+    PASS  constrained  33 of 33 items passed, 90 s
+    PASS  exceptions   3 of 3 items passed, 90 s
+    PASS  sdc          44 of 44 items passed, 90 s
+    ci: early passed in 92 s
+    ci: check-floorplan passed in 6 s
+    ci: check-floorplan-fault passed in 8 s
+    ci: scan-groups passed in 0 s
+    ci: scan-shift-sim passed in 113 s
+    ci: scan-shift-fault passed in 119 s
+    ci: four-state-rtl passed in 1 s
+    ci: four-state-netlist passed in 20 s
+    ci: four-state-fault passed in 1 s
+    ci: mbist-fault-sim passed in 13 s
+    ci: mbist-status-fault passed in 13 s
+    13 passed, 0 failed

@@ -48,3 +48,31 @@ into the synthesis engine's fence and loses 0.135 ns after repair; p9b keeps the
 and reads 0.191 ns better than b7 after repair. p9b is the candidate for the next floorplan: it must be taken
 through detailed routing and the ECO stages, and the macro-path check run on its result, before it replaces b7's
 placement. The macro-path check was not run on either, since it needs an extracted database.
+
+Run b16: p9b through the flow
+-----------------------------
+
+Run b16 is the flow of this repository with p9b's change to ``flow/place.tcl`` (the output stream's own fence,
+and a cell already in a fence left in it), at 8 threads, from the clean build's ``pdn.odb``. Its ``place.odb`` is
+byte-identical to p9b's. The flow's own lines, slack in ns at the slow corner (setup) and fast (hold), with
+the clean build of b7's placement (run s13's) beside it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - b7 placement (s13's build)
+     - b16
+   * - detailed route, extracted, ahead of the functional ECO
+     - -2.180 (TNS -74.5), hold -0.033
+     - -1.401 (TNS -42.3), hold -0.053
+   * - after the functional ECO, routed and extracted
+     - -0.671 (TNS -6.4), hold +0.027
+     - -0.879 (TNS -15.8), hold +0.028
+
+The macro-path check (``scripts/check_macro_paths.tcl`` with ``CHECK_DB`` and ``CHECK_SPEF`` set to the functional
+ECO's database and slow extraction) passes on b16: 100 paths, 3,515 hops, none past a macro. On the clean
+build's database of the same stage it fails with the same two hops past ``syn_state`` as on the final database
+(+0.116 and +0.221 ns there). b16 starts the ECO stages 0.78 ns better than b7's placement but ends the
+functional ECO 0.21 ns worse; the later ECO stages (the mode passes, the final, port, useful-skew, pull and sizing
+ECOs) took b7's placement from -0.671 to +0.066 ns. They were still running on b16 at this commit.

@@ -71,7 +71,7 @@ GDS (s10, `runs/s10_drc.txt`) and on b15's GDS (s12, `runs/s12_drc.txt`), and pa
 | static IR, shift workload | 2% per rail | power and ir pass at 7.263 mW over the 400 shift cycles; 0.098% VDD and 0.100% VSS at 1.25 times | s13's shift run |
 | hand-off timing models | within a few ps of the netlist | within 1.0 ps for setup and for hold at inputs on 266 slacks a corner; hold at outputs up to 12.1 ps optimistic at slow; the check fails on a model written with the driving cell (-245.6 ps) | h1 on b4, b7, b11, b15 |
 | reconstruction error | within 16 LSB | 16 LSB max, 74.3 dB SNR | model report |
-| CI from a fresh clone, empty HOME | pass | 13 of 13 steps in 1,615 s; the CI run of the previous landing (6f2ea58) passed in 1,354 s | ci1 at 0ac7fb2 |
+| CI from a fresh clone, empty HOME | pass | 13 of 13 steps in 1,327 s; the CI run of the previous landing (12612cc) passed in 1,391 s | ci2 at d68c549 |
 
 The model figures come from `python3 model/report.py` (see `doc/model.rst`). The flow extracts as sign-off
 does. This README comes from the commit that carries it. The hand-off views and their model check were made
@@ -83,7 +83,7 @@ committed IR maps, their table and the shift charge table again byte for byte (r
 
 Closed:
 - Specification, interface, review table, test notes and integration notes (`doc/`), reference model, RTL
-  and the testbench, with coverage and mutants in CI; CI passes from a fresh clone (record ci1).
+  and the testbench, with coverage and mutants in CI; CI passes from a fresh clone (record ci1, runs ci1 and ci2).
 - `make signoff` from a clean checkout (s13): the whole sign-off run ends in SIGNOFF PASS, the shift-workload
   run passes power and IR, and every own check passes but the macro-path check (open, below). The clean
   build's final database is byte-identical to b15's.
