@@ -75,4 +75,10 @@ ECO's database and slow extraction) passes on b16: 100 paths, 3,515 hops, none p
 build's database of the same stage it fails with the same two hops past ``syn_state`` as on the final database
 (+0.116 and +0.221 ns there). b16 starts the ECO stages 0.78 ns better than b7's placement but ends the
 functional ECO 0.21 ns worse; the later ECO stages (the mode passes, the final, port, useful-skew, pull and sizing
-ECOs) took b7's placement from -0.671 to +0.066 ns. They were still running on b16 at this commit.
+ECOs) took b7's placement from -0.671 to +0.066 ns.
+
+The shift and capture passes then ran on b16 as on b7's placement: shift +3.759 ns setup and +0.030 ns hold
+(b7's: +3.565 and +0.030), capture +3.745 ns and +0.024 ns routed and extracted (b7's: +3.552 and +0.031;
+``logs/eco_shift.log``, ``logs/eco.log``). The macro-path check passes on b16's database after the mode passes
+too (``eco.odb`` with its slow extraction: 100 paths, 3,543 hops, none past a macro). The final, port,
+useful-skew, pull and sizing ECOs were still running on b16 at this commit.
