@@ -22,8 +22,10 @@ at sign-off and +0.066 ns in the flow; hold is +0.031 ns at fast. Sign-off's wor
 `m_axis_tready`, whose budget counts from a port register's clock latency: 3.162 ns at sign-off and 3.067 ns in
 the flow, so the flow reads this path at +0.131 ns. The whole sign-off run leaves the kit's extra DRC rules out,
 as a release of this size does; DRC with the main and extra rules passes on b15's GDS in a run of its own (s12,
-16,163 s). Still open: the macro-path check, and density. A fence of the output stream's own on the east edge
-(p9b) is being taken through the whole flow as run b16 for the macro-path check (record p9).
+16,163 s). Still open: the macro-path check, and density. Run b16 takes a fence of the output stream's own on
+the east edge (p9b) through the flow: the macro-path check passes on its databases through the mode ECO passes,
+and its setup after the functional ECO reads -0.879 ns against -0.671 ns for b7's placement; its later ECO
+stages had not finished at this commit (record p9).
 
 The RTL is frozen; the rotator changed after the freeze with its reason in `runs/rtl_freeze.rst`.
 
@@ -114,7 +116,9 @@ Open:
   the 20 output registers and their select gates were placed north of it. The fix is a placement region for the
   output stream south of the macro, which needs the flow from placement. A fence of its own along the east edge
   (p9b) put all 20 registers beside their pins and read -0.442 ns after the global route's repair, against b7's
-  -0.633 ns (record p9); run b16 takes it through the whole flow.
+  -0.633 ns (record p9). Run b16 takes it through the flow: no hop past a macro on its databases after the
+  functional ECO and after the mode passes, setup -0.879 ns after the functional ECO (b7's placement: -0.671 ns);
+  the later ECO stages had not finished at this commit, and adopting it needs a new `make signoff`.
 - Density was not checked; metal fill is left to the chip.
 - Mutant survivors 11 and 107 (registers without reset that are loaded before any use) change no port, and no
   test catches them (record v1).
