@@ -81,4 +81,7 @@ The shift and capture passes then ran on b16 as on b7's placement: shift +3.759 
 (b7's: +3.565 and +0.030), capture +3.745 ns and +0.024 ns routed and extracted (b7's: +3.552 and +0.031;
 ``logs/eco_shift.log``, ``logs/eco.log``). The macro-path check passes on b16's database after the mode passes
 too (``eco.odb`` with its slow extraction: 100 paths, 3,543 hops, none past a macro). The final, port,
-useful-skew, pull and sizing ECOs were still running on b16 at this commit.
+useful-skew, pull and sizing ECOs were still running on b16 at this commit. The final ECO on b16 read -0.850 ns
+(TNS -15.8) on its input and -0.204 ns (TNS -0.68) after its first round of sizing on the extraction, before
+routing (b7's placement: -0.671 and -0.310 ns, then -0.522 ns routed and extracted); its routed figure was not
+in when this was written (``logs/eco_final.log``).
