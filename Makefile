@@ -380,6 +380,14 @@ drc-extra: gds
 	@grep -q '^extra_rules = true$$' build/signoff/squall_chn_drc.toml || { echo "drc-extra: extra_rules not set"; exit 1; }
 	signoff run build/signoff/squall_chn_drc.toml --only drc --out build/signoff/squall_chn_drc -j 8
 
+# STRICT ANTENNA RATIOS
+# The kit's antenna rules with each layer's own connectivity on the final GDS (about 45 minutes at 4 threads):
+# a gate counts as protected on a layer only where a diode joins its net on that layer or below. Not part of
+# make signoff; record a1.
+.PHONY: antenna-strict
+antenna-strict: gds
+	scripts/antenna_strict.sh $(BUILD)/final.gds squall_chn $(BUILD)/antenna_strict
+
 # IR MAPS
 # Pictures of the static drop of each rail and workload, and a table of the worst drops, from the sign-off output
 # folders into runs/

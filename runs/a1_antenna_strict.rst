@@ -1,0 +1,77 @@
+Antenna ratios with each layer's own connectivity (run a1)
+===========================================================
+
+Sign-off's antenna item reads the kit's antenna deck, which decides on the whole net whether a gate has a diode.
+A driver's diffusion that only a higher metal joins then counts on the lower layers too, although during their
+etch the gate is not yet joined to it. The sign-off command's help on closing (section on IHP SG13G2) gives a
+stricter copy of the deck, which decides it layer by layer; it names hardened blocks, whose abstracts carry no
+antenna figures, as the case where this matters, and says that a ratio up to 220 against the limit of 200 may
+stand. The block has no hardened block, but its SRAM macros bring their own internal wiring to every input pin.
+
+``scripts/antenna_strict.sh`` makes that deck at run time from the kit's deck (no kit file in the repository),
+checks that each of its three edits took, runs it with KLayout, and lists each gate polygon that breaks a rule
+with the largest ratio that the rule's items carry. It exits 1 if any gate breaks a rule and 2 if it cannot run;
+``make antenna-strict`` runs it on the final GDS. It is not part of ``make signoff``.
+
+Run a1: the script on the clean build's GDS of run s13 (``final.gds`` of the build of commit 4456f61, whose
+shapes are b15's), 4 threads, about 45 minutes. It fails: 20 gate polygons break a rule, in 10 pairs of equal
+ratio (two polygons of one net's gate each), 8 polygons above 220, worst 235.1. The kit's deck, in sign-off's
+antenna item, passes all of them (s13). The rows, by pair, with the instance under the gate (read from the
+final database by position):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate (um)
+     - Ratio
+     - First layer over 200
+     - Under
+   * - x 2062.6, y 527.8 to 530.4
+     - 235.1
+     - Metal3
+     - ``syn_state`` (2P 256x32), above its B-port address pins
+   * - x 1511.6, y 84.4 to 87.0
+     - 232.5
+     - Metal4
+     - ``cos_syn`` (1P 256x32), above its address pins
+   * - x 2062.6, y 523.6 to 526.2
+     - 231.3
+     - Metal3
+     - ``syn_state``
+   * - x 1513.1, y 84.4 to 87.0
+     - 227.0
+     - Metal4
+     - ``cos_syn``
+   * - x 2086.5, y 527.8 to 530.4
+     - 216.0
+     - Metal3
+     - ``syn_state``
+   * - x 2086.5, y 98.4 to 101.0
+     - 212.0
+     - Metal4
+     - ``syn_work`` (2P 256x32, mirrored)
+   * - x 870.6, y 438.7 to 441.3
+     - 203.9
+     - Metal3
+     - ``u_regroup.u_route``'s macro (1P 256x16)
+   * - x 2062.6, y 94.2 to 96.8
+     - 201.3
+     - Metal4
+     - ``syn_work``
+   * - x 1475.4, y 779.3 to 781.8
+     - 200.7
+     - Metal3
+     - a scan flop of ``u_latcoef`` (``sdfrbpq_1``)
+   * - x 1024.4, y 473.3 to 475.7
+     - 200.0
+     - Metal4
+     - ``fanout6959`` (``buf_1``)
+
+Eight of the ten nets end at gates inside SRAM macros, 48 to 54 um above the pin row, at the x of the address
+pins (``B_ADDR``/``B_BIST_ADDR`` bits 2, 3 and 5 of ``syn_state`` and ``syn_work``; ``A_ADDR``/``A_BIST_ADDR``
+bits 3 to 5 of ``cos_syn``). Which pin of each pair feeds the gate was not traced. The macros' LEF gives
+``B_ADDR[2]`` a gate area of 0.20 um2 with 13.1 um2 of internal Metal2 and 1.5 um2 of Metal3, while the deck
+reads a gate of 0.91 um2 on that net and a cumulative Metal2 ratio of about 87; the router's antenna check reads
+the LEF's figures, which is the likely reason why it repaired nothing there (not shown further). The fix would be
+an ``sg13g2_antennanp`` diode beside each such macro pin, joined below the layer that breaks the rule, on the
+routed database; it was not made. The row stays open in the README.
