@@ -81,7 +81,41 @@ The shift and capture passes then ran on b16 as on b7's placement: shift +3.759 
 (b7's: +3.565 and +0.030), capture +3.745 ns and +0.024 ns routed and extracted (b7's: +3.552 and +0.031;
 ``logs/eco_shift.log``, ``logs/eco.log``). The macro-path check passes on b16's database after the mode passes
 too (``eco.odb`` with its slow extraction: 100 paths, 3,543 hops, none past a macro). The final, port,
-useful-skew, pull and sizing ECOs were still running on b16 at this commit. The final ECO on b16 read -0.850 ns
-(TNS -15.8) on its input and -0.204 ns (TNS -0.68) after its first round of sizing on the extraction, before
-routing (b7's placement: -0.671 and -0.310 ns, then -0.522 ns routed and extracted); its routed figure was not
-in when this was written (``logs/eco_final.log``).
+useful-skew, pull and sizing ECOs were then run on b16 (same worktree, 8 threads, resumed by make):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - b7 placement (s13's build)
+     - b16
+   * - final ECO, first sizing round on the extraction, before routing
+     - -0.310
+     - -0.204 (TNS -0.68)
+   * - final ECO, routed and extracted
+     - -0.522
+     - -0.704 (TNS -12.2), hold +0.030
+   * - port ECO, capture mode routed and extracted
+     - +3.552, hold +0.031
+     - +3.741, hold +0.024
+   * - useful-skew ECO on the port ECO's result
+     - -0.520 (TNS -3.1)
+     - -0.707 (TNS -12.3)
+   * - useful-skew ECO, new nets estimated
+     - -0.042 (TNS -0.11)
+     - -0.445 (TNS -4.65)
+   * - useful-skew ECO, routed and extracted
+     - -0.149
+     - not reached
+
+The worst endpoints of b16 after the final ECO are the rotator products of both lattice engines
+(``u_ana_lattice.u_rotator.sin_a_high[20]``, ``u_syn_lattice.u_rotator.cos_a_low[21..24]``) and the synthesis
+lattice's ``result_g`` registers, 0.3 to 0.6 ns short; the analysis side is not in either fence that p9b changed,
+so part of the loss is the placement's spread from a changed start, not the fence alone. The useful-skew ECO's
+detailed route stopped improving at 14 violations from its fourth iteration on and was still at 14 in its 24th
+(about 27 minutes an iteration, one thread, ``logs/eco_skew.log``), two hours into the stage; the run was
+stopped there. At -0.445 ns estimated after the useful skew, against -0.042 ns for b7's placement at the same
+point, and with b7's later stages (pull and sizing) gaining 0.215 ns from there, b16 is not expected to close
+setup, so the fence is not adopted. Of the two placement attempts at the macro-path miss, p9a lost setup and
+hold at global route and p9b's fence, taken through the flow as b16, loses setup here. The clean build of the fence's commit that had been started beside it
+(branch ``fence``, ``route.odb`` byte-identical to b16's) was stopped in its functional ECO.
