@@ -59,7 +59,7 @@ report: place
 	@cat $(BUILD)/reports/summary.txt
 
 # CLOCK TREE, ROUTING AND GDS
-.PHONY: cts hold-shift hold-capture route droute eco-func eco-shift eco eco-final eco-ports eco-skew eco-pull eco-size finish gds
+.PHONY: cts hold-shift hold-capture route droute eco-func eco-shift eco eco-final eco-ports eco-skew eco-pull eco-size eco-stream finish gds
 
 cts: stitch
 	$(call run_stage,cts,,$(BUILD)/stitch.odb $(SETUP) flow/repair.tcl flow/cts.tcl constraints/func.sdc,$(BUILD)/cts.odb,$(OPENROAD) flow/cts.tcl)
@@ -108,8 +108,12 @@ eco-pull: eco-skew
 eco-size: eco-pull
 	$(call run_stage,eco_size,,$(BUILD)/eco_pull.odb $(SETUP) flow/repair.tcl flow/eco_route.tcl flow/eco_size.tcl constraints/func.sdc,$(BUILD)/eco_size.odb,$(OPENROAD) flow/eco_size.tcl)
 
-finish: eco-size
-	$(call run_stage,finish,,$(BUILD)/eco_size.odb $(SETUP) flow/repair.tcl flow/finish.tcl constraints/func.sdc,$(BUILD)/final.odb,$(OPENROAD) flow/finish.tcl)
+# The output stream's registers behind syn_state moved beside their ports with the cells that feed only them
+eco-stream: eco-size
+	$(call run_stage,eco_stream,,$(BUILD)/eco_size.odb $(SETUP) flow/repair.tcl flow/eco_route.tcl flow/eco_stream.tcl constraints/func.sdc,$(BUILD)/eco_stream.odb,$(OPENROAD) flow/eco_stream.tcl)
+
+finish: eco-stream
+	$(call run_stage,finish,,$(BUILD)/eco_stream.odb $(SETUP) flow/repair.tcl flow/finish.tcl constraints/func.sdc,$(BUILD)/final.odb,$(OPENROAD) flow/finish.tcl)
 
 gds: finish
 	$(call run_stage,gds,,$(BUILD)/final.def flow/gds.sh,$(BUILD)/final.gds,flow/gds.sh $(BUILD))
