@@ -104,16 +104,16 @@ eco-skew: eco-ports
 eco-pull: eco-skew
 	$(call run_stage,eco_pull,,$(BUILD)/eco_skew.odb $(SETUP) flow/repair.tcl flow/eco_route.tcl flow/eco_pull.tcl constraints/func.sdc,$(BUILD)/eco_pull.odb,$(OPENROAD) flow/eco_pull.tcl)
 
-# Setup sizing on the register pull's extraction, each size timed on the extracted wires
-eco-size: eco-pull
-	$(call run_stage,eco_size,,$(BUILD)/eco_pull.odb $(SETUP) flow/repair.tcl flow/eco_route.tcl flow/eco_size.tcl constraints/func.sdc,$(BUILD)/eco_size.odb,$(OPENROAD) flow/eco_size.tcl)
+# The output stream's registers behind syn_state moved beside their ports, with their fan-in and detours
+eco-stream: eco-pull
+	$(call run_stage,eco_stream,,$(BUILD)/eco_pull.odb $(SETUP) flow/repair.tcl flow/eco_route.tcl flow/eco_stream.tcl constraints/func.sdc,$(BUILD)/eco_stream.odb,$(OPENROAD) flow/eco_stream.tcl)
 
-# The output stream's registers behind syn_state moved beside their ports with the cells that feed only them
-eco-stream: eco-size
-	$(call run_stage,eco_stream,,$(BUILD)/eco_size.odb $(SETUP) flow/repair.tcl flow/eco_route.tcl flow/eco_stream.tcl constraints/func.sdc,$(BUILD)/eco_stream.odb,$(OPENROAD) flow/eco_stream.tcl)
+# Setup sizing on the extraction of the output stream's move, each size timed on the extracted wires
+eco-size: eco-stream
+	$(call run_stage,eco_size,,$(BUILD)/eco_stream.odb $(SETUP) flow/repair.tcl flow/eco_route.tcl flow/eco_size.tcl constraints/func.sdc,$(BUILD)/eco_size.odb,$(OPENROAD) flow/eco_size.tcl)
 
-finish: eco-stream
-	$(call run_stage,finish,,$(BUILD)/eco_stream.odb $(SETUP) flow/repair.tcl flow/finish.tcl constraints/func.sdc,$(BUILD)/final.odb,$(OPENROAD) flow/finish.tcl)
+finish: eco-size
+	$(call run_stage,finish,,$(BUILD)/eco_size.odb $(SETUP) flow/repair.tcl flow/finish.tcl constraints/func.sdc,$(BUILD)/final.odb,$(OPENROAD) flow/finish.tcl)
 
 gds: finish
 	$(call run_stage,gds,,$(BUILD)/final.def flow/gds.sh,$(BUILD)/final.gds,flow/gds.sh $(BUILD))

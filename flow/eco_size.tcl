@@ -1,6 +1,6 @@
-# Setup sizing on the extraction of the register pull, with every net's extracted parasitics kept. The resizer's
-# own repair estimates each net that it touches again from the placement (eco_setup.tcl, run b12: +0.048 ns after
-# the repair, -0.109 ns routed), so its choices rest on wires shorter than the routed ones. A resized cell keeps its
+# Setup sizing on the extraction of the output stream's move (eco_stream.tcl, after the register pull), with every
+# net's extracted parasitics kept. The resizer's own repair estimates each net that it touches again from the
+# placement (eco_setup.tcl, run b12: +0.048 ns after the repair, -0.109 ns routed), so its choices rest on wires shorter than the routed ones. A resized cell keeps its
 # nets and their wires, so the extraction stays valid for them: here each candidate size is timed on it, and only
 # the rows' room and the pins' places change when the nets are routed again.
 #
@@ -15,7 +15,7 @@ source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/repair.tcl
 source [file dirname [info script]]/eco_route.tcl
 set ::clock_tree_built 1
-set input eco_pull
+set input eco_stream
 set output eco_size
 read_db $build/$input.odb
 set_dont_use $dont_use

@@ -1,9 +1,11 @@
 # Output registers that stand past a macro from their ports, moved beside the ports with the cells that feed only
-# them, on the routed result of the sizing. On b7's placement, which the clean build keeps, 13 of the 20 output
+# them, on the routed result of the register pull, ahead of the sizing. On b7's placement, which the clean build keeps, 13 of the 20 output
 # stream registers and their select gates stand north of syn_state while the m_axis pins lie south of it on the
 # east edge: the project's macro-path check then finds two hops past the macro among the 100 worst paths (runs s13
 # and b15; record p9). A fence in placement removes the hops but costs setup elsewhere (run b16, record p9); this
-# stage moves only the cells concerned, once the rest is routed and closed.
+# stage moves only the cells concerned, once the rest is routed, and the sizing after it times the cells on the
+# extracted wires of the result: a trial of this stage after the sizing (record e6) left the ready select's paths
+# 0.2 ns short, where the buffers of the select fan-out drive the longer nets of their moved loads.
 #
 # A register of the output stream (ports stream_ports) is moved when it drives its port, directly or through
 # buffers, and the box between its Q pin and the port pin, widened by port_reach_um on each side, takes in part of
@@ -20,7 +22,7 @@ source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/repair.tcl
 source [file dirname [info script]]/eco_route.tcl
 set ::clock_tree_built 1
-set input eco_size
+set input eco_pull
 set output eco_stream
 read_db $build/$input.odb
 set_dont_use $dont_use
@@ -229,15 +231,15 @@ dict for {start_name start} $start_cells {
                     }
                 }
                 if {!$fed} break
-                set output ""
+                set chain_net ""
                 foreach iterm [$cell getITerms] {
                     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-                        set output [$iterm getNet]
+                        set chain_net [$iterm getNet]
                     }
                 }
-                if {$output eq "" || [llength [$output getBTerms]]} break
+                if {$chain_net eq "" || [llength [$chain_net getBTerms]]} break
                 set away {}
-                foreach sink [$output getITerms] {
+                foreach sink [$chain_net getITerms] {
                     if {[$sink isInputSignal] && ![on_port_side $sink $px $py]} {
                         lappend away [$sink getInst]
                     }
