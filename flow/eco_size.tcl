@@ -1,8 +1,9 @@
 # Setup sizing on the extraction of the output stream's move (eco_stream.tcl, after the register pull), with every
 # net's extracted parasitics kept. The resizer's own repair estimates each net that it touches again from the
-# placement (eco_setup.tcl, run b12: +0.048 ns after the repair, -0.109 ns routed), so its choices rest on wires shorter than the routed ones. A resized cell keeps its
-# nets and their wires, so the extraction stays valid for them: here each candidate size is timed on it, and only
-# the rows' room and the pins' places change when the nets are routed again.
+# placement (eco_setup.tcl, run b12: +0.048 ns after the repair, -0.109 ns routed), so its choices rest on wires
+# shorter than the routed ones. A resized cell keeps its nets and their wires, so the extraction stays valid for
+# them: here each candidate size is timed on it, and only the rows' room and the pins' places change when the nets
+# are routed again.
 #
 # Run b14 (the register pull) left cos_a_low[23] at -0.001 ns, with its two worst paths from cos_q[0] and cos_q[2]
 # through buffer trees of buf_1 and buf_2 cells that drive 62 to 111 fF. A round takes the worst endpoint under
