@@ -379,6 +379,11 @@ Records:
   checkout, ``h1_timing_model.rst``
 - r3: the release run on s13's final database, SIGNOFF PASS, release 1.2, ``r3_release.txt``
 - v4: bench, coverage and mutants with the pipelined AHB master, survivor 30 caught, ``v1_bench_mutants.rst``
+- b16: p9b's output-stream fence through the flow, stopped in its useful-skew ECO, not adopted,
+  ``p9_output_stream.rst``
+- a1: antenna ratios decided layer by layer on s13's GDS, ten nets over 200, ``a1_antenna_strict.rst``
+- t1, t2 and s14: the output stream ECO (``eco_stream``), its trials and ``make signoff`` with it in the clean
+  checkout of s13, ``e6_stream_eco.rst``
 - RTL freeze, ``rtl_freeze.rst``
 
 The layout pictures are drawn by ``flow/layout_image.py``, each unit's cells in its own colour and the macros

@@ -1,0 +1,57 @@
+Output stream ECO (stage eco_stream; trials t1 and t2, run s14)
+================================================================
+
+The macro-path check fails on b15 and on the clean build of ``make signoff`` (s13) with two hops past
+``syn_state``, both on the output stream's paths from ``m_axis_tready`` to ``m_axis_tdata`` (record p9). Two
+placement attempts missed on setup: p9a at global route, and p9b's fence through the flow as run b16. This stage
+takes the other way: it leaves b7's placement and every ECO before it as they are, and moves only the cells
+concerned on the routed result of the sizing (``flow/eco_stream.tcl``, between ``eco_size`` and ``finish``).
+
+It moves the output-stream registers whose box to their port, widened by 25 um, takes in part of a macro (13 of
+the 20 on the clean build: ``m_axis_tdata`` 0, 1 and 8 to 15, ``m_axis_tid``), the cells of their fan-in that
+stand past the macro and whose loads all move or stand on the port's side (36 cells in four levels), and chains
+of cells past the macro that join two cells of the port's side (detours). Registers go beside their ports, each
+other cell to the middle of the pins that pull it: moved cells already placed and cells on the port's side. The
+leaf buffer whose eight loads all move goes with them; the five registers that shared a leaf with cells that stay
+go to the nearest leaf net of the same clock with room under the fanout limit of 8. The moved cells are legalized
+with their neighbours and their nets routed again, as in the register pull.
+
+Trials on a copy of the clean build's ``eco_size`` database (scratch build folder, 8 threads), the flow's own
+lines (``logs/eco_stream.log``):
+
+- t1, local guides up to 300 um, and each fan-in cell pulled by all its pins. The detailed route started with
+  1,677 violations and was at 92 after 23 iterations, the last one 27 minutes long; it was stopped. A probe of
+  the same placement, routed for three iterations only, left 269 violations: 189 Metal4 shorts, 32 Metal4
+  spacing, 39 on Metal5 and Via4, all over ``syn_state`` at x 2,350 to 2,450 um, on the nets from the ``o21ai``
+  gates ahead of the registers to their moved fan-in. Those gates had been pulled by their unmoved inputs north of
+  the macro as well as by their registers, so they landed in the row on the macro's north edge, and their nets'
+  local guides, the box of their pins, ran straight over the macro.
+- t2, local guides up to 100 um (the macro is 137 um tall, so nets across it take the global route), and a cell
+  pulled only by moved cells already placed and cells on the port's side. Detailed route clean after four
+  iterations, and after the antenna rounds. Routed and extracted: setup -0.045 ns (TNS -0.093), hold +0.031 ns
+  (the sizing's result: +0.066 and +0.031). The macro-path check on it: 100 paths, 3,095 hops, two fail, both on
+  paths with +0.106 ns: ``fanout428/X -> _139530_/B`` and ``fanout267/X -> max_length8629/A``. The first hop of
+  s13 (``_139589_/Y -> wire8640/A``) is gone. The two left are one detour: the ``or2`` ``_139530_`` and the
+  buffer ``fanout267`` stand north of ``syn_state`` at y 635 to 643 um, between ``fanout428`` and
+  ``fanout930`` south of it and their loads south of it. The new worst path, ``m_axis_tready`` to
+  ``u_axis_out.entry[1][16]``, lost 0.283 ns: ``fanout929`` drives 123 fF against 74 fF before, and
+  ``fanout930``'s net, which runs north to the detour, took 11 antenna diodes in the antenna rounds.
+
+The committed stage adds the detour rule: on the nets that the moving cells and their drivers drive, a chain of
+up to four cells past the macro whose inputs come from the port's side and whose loads stand there moves too.
+On the clean build it finds two: ``_139530_`` and ``fanout267``, and ``wire13036`` and ``wire13035``, the
+buffers between ``m_axis_tdata[8]``'s register and its port (54 cells move in all).
+
+Run s14a: ``make signoff`` in the clean checkout of s13 at commit 016281e, the stage after the sizing (every stage
+before it reused by content). 54 cells move (13 registers, 36 fan-in cells, 4 detour cells, 1 leaf buffer; 5
+registers change leaf net); the detailed route is clean after four iterations and again after the antenna
+rounds. Routed and extracted: setup -0.149 ns (TNS -1.496), hold +0.031 ns; the ten worst endpoints are
+``u_axis_out.entry[1][*]``'s D pins, on the paths from ``m_axis_tready`` through the select fan-out, as in t2.
+The macro-path check (``CHECK_DB`` and ``CHECK_SPEF`` on the stage's database and slow extraction) passes: 100
+paths, 3,152 hops, none past a macro. The detour search had used the name of the stage's output as a variable, so
+the database was written under a net's name and ``finish`` stopped with ORD-0007; make signoff ended there.
+
+Since commit 4da5184 the stage runs after the register pull and the sizing after it, so that the sizing times the
+ready select's buffers on the extraction of the move (it took b14 from -0.149 to +0.066 ns, record e5), and the
+variable has a name of its own. Run s14 is ``make signoff`` in the same checkout at commit 4b422dd, from
+``eco_stream`` on; its results were not in at the commit of this record.

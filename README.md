@@ -22,10 +22,18 @@ at sign-off and +0.066 ns in the flow; hold is +0.031 ns at fast. Sign-off's wor
 `m_axis_tready`, whose budget counts from a port register's clock latency: 3.162 ns at sign-off and 3.067 ns in
 the flow, so the flow reads this path at +0.131 ns. The whole sign-off run leaves the kit's extra DRC rules out,
 as a release of this size does; DRC with the main and extra rules passes on b15's GDS in a run of its own (s12,
-16,163 s). Still open: the macro-path check, and density. Run b16 takes a fence of the output stream's own on
-the east edge (p9b) through the flow: the macro-path check passes on its databases through the mode ECO passes,
-and its setup after the functional ECO reads -0.879 ns against -0.671 ns for b7's placement; its later ECO
-stages had not finished at this commit (record p9).
+16,163 s). Still open: the macro-path check, density, and the antenna ratios that a stricter reading of the kit's rules
+finds at eight SRAM address gates (record a1).
+
+**The flow at this commit differs from the one that made the figures below.** Since commit 016281e the flow has a
+stage `eco_stream` between the register pull and the sizing: it moves the 13 output-stream registers that stand
+past `syn_state` from their `m_axis` ports beside the ports, with their fan-in, the ready select's detour and
+their clock leaf (record e6). On the clean build's sizing result it passed the macro-path check but left the ready
+select's paths at -0.149 ns, so the sizing now runs after it. Run s14, `make signoff` in s13's clean checkout at
+commit 4b422dd (every stage before `eco_stream` reused by content), had not finished at this commit; until it
+has, the block's figures are s13's, from the flow without the stage, and the block is not signed off on the
+macro-path check. The fence that run b16 took through the flow (p9b) is not adopted: it ended its useful-skew ECO
+at -0.445 ns estimated, against -0.042 ns for b7's placement (record p9).
 
 The RTL is frozen; the rotator changed after the freeze with its reason in `runs/rtl_freeze.rst`.
 
@@ -109,16 +117,16 @@ Closed:
   went out from r2 on b15, and release 1.0 unsigned from b11.
 
 Open:
-- The macro-path check: two hops past `syn_state` (pending), on b15 and on the clean build. They lie on the
-  paths from `m_axis_tready` through the output stream's select fan-out to `m_axis_tdata`, whose `a22oi_1`
-  drives 95 fF around the macro's east end; sign-off's worst setup path (+0.035 ns) is one of them. The cause is
-  placement: the `m_axis` pins, `u_axis_out`'s entries and most of its cells lie south of `syn_state`, but 13 of
-  the 20 output registers and their select gates were placed north of it. The fix is a placement region for the
-  output stream south of the macro, which needs the flow from placement. A fence of its own along the east edge
-  (p9b) put all 20 registers beside their pins and read -0.442 ns after the global route's repair, against b7's
-  -0.633 ns (record p9). Run b16 takes it through the flow: no hop past a macro on its databases after the
-  functional ECO and after the mode passes, setup -0.879 ns after the functional ECO (b7's placement: -0.671 ns);
-  the later ECO stages had not finished at this commit, and adopting it needs a new `make signoff`.
+- The macro-path check: two hops past `syn_state` (pending), on b15 and on the clean build of s13. They lie on the
+  paths from `m_axis_tready` through the output stream's select fan-out to `m_axis_tdata`; sign-off's worst
+  setup path (+0.035 ns) is one of them. The cause is placement: 13 of the 20 output registers and their select
+  gates stand north of the macro, their pins and the rest of the stream south of it (record p9). Two placement
+  attempts missed on setup (p9a at global route; p9b's fence through the flow as b16, record p9). The third is the
+  ECO stage `eco_stream` (record e6), in the flow since commit 016281e: run s14 was under way at this commit.
+- Antenna ratios decided layer by layer (`make antenna-strict`, record a1): on s13's GDS, 10 nets exceed the
+  ratio of 200 before the layer that joins their driver, four of them 220 (worst 235.1), eight at address gates
+  inside `syn_state`, `syn_work` and `cos_syn`; sign-off's antenna item, which reads the kit's deck, passes. No
+  diode was added yet.
 - Density was not checked; metal fill is left to the chip.
 - Mutant survivors 11 and 107 (registers without reset that are loaded before any use) change no port, and no
   test catches them (record v1).
@@ -163,7 +171,8 @@ insertion delay (`scripts/check_layout.tcl`), no datapath net past a macro on th
 four-state simulations on the final netlist, and the faulty-SRAM MBIST test, each with its
 fault. The whole sign-off run leaves the kit's extra DRC rules out, as a release of this size does
 (`[decks]` in `signoff/squall_chn.toml`); `make drc-extra` runs DRC with the main and extra rules on
-the final GDS in a run of its own (about 4.5 hours). `make handoff` writes the hand-off views: GDS, netlist, SPEF, constraints, a LEF
+the final GDS in a run of its own (about 4.5 hours). `make antenna-strict` reads the final GDS with the kit's
+antenna rules decided layer by layer (record a1); it is not part of `make signoff`. `make handoff` writes the hand-off views: GDS, netlist, SPEF, constraints, a LEF
 abstract and a timing model for each corner.
 
 The `.hex` files in `tests/cases/` are generated by `model/make_cases.py`.
