@@ -52,6 +52,6 @@ paths, 3,152 hops, none past a macro. The detour search had used the name of the
 the database was written under a net's name and ``finish`` stopped with ORD-0007; make signoff ended there.
 
 Since commit 4da5184 the stage runs after the register pull and the sizing after it, so that the sizing times the
-ready select's buffers on the extraction of the move (it took b14 from -0.149 to +0.066 ns, record e5), and the
+ready select's buffers on the extraction of the move (it took b14 from -0.001 to +0.066 ns, record e5), and the
 variable has a name of its own. Run s14 is ``make signoff`` in the same checkout at commit 4b422dd, from
 ``eco_stream`` on; its results were not in at the commit of this record.
