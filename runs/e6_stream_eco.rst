@@ -54,4 +54,9 @@ the database was written under a net's name and ``finish`` stopped with ORD-0007
 Since commit 4da5184 the stage runs after the register pull and the sizing after it, so that the sizing times the
 ready select's buffers on the extraction of the move (it took b14 from -0.001 to +0.066 ns, record e5), and the
 variable has a name of its own. Run s14 is ``make signoff`` in the same checkout at commit 4b422dd, from
-``eco_stream`` on; its results were not in at the commit of this record.
+``eco_stream`` on (every stage before it up to date by content). Its ``eco_stream`` on the register pull's result
+(-0.001 ns, TNS -0.001): detailed route clean after four iterations and the antenna rounds, 1,773 s; routed and
+extracted, setup -0.009 ns (TNS -0.009), hold +0.031 ns, worst endpoint ``u_syn_lattice.u_rotator.cos_a_low[23]``
+(the endpoint that the sizing closed on b14), then ``u_axis_out.entry[1][16]`` at +0.03 ns. The macro-path check
+on the stage's database and slow extraction passes: 100 paths, 3,153 hops, none past a macro. The sizing, finish,
+GDS and sign-off of s14 were still running at the commit of this record.
