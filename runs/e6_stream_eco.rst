@@ -58,5 +58,10 @@ variable has a name of its own. Run s14 is ``make signoff`` in the same checkout
 (-0.001 ns, TNS -0.001): detailed route clean after four iterations and the antenna rounds, 1,773 s; routed and
 extracted, setup -0.009 ns (TNS -0.009), hold +0.031 ns, worst endpoint ``u_syn_lattice.u_rotator.cos_a_low[23]``
 (the endpoint that the sizing closed on b14), then ``u_axis_out.entry[1][16]`` at +0.03 ns. The macro-path check
-on the stage's database and slow extraction passes: 100 paths, 3,153 hops, none past a macro. The sizing, finish,
-GDS and sign-off of s14 were still running at the commit of this record.
+on the stage's database and slow extraction passes: 100 paths, 3,153 hops, none past a macro.
+
+The sizing then ran on that extraction (1,178 s): -0.009 ns before, +0.063 ns after sizing on the extraction,
++0.065 ns (TNS 0) routed and extracted, hold +0.031 ns (``logs/eco_size.log``). ``finish`` and ``gds`` followed
+(144 s and 51 s). The final database (sha256 fd478f4d...) reads, in ``reports/final_summary.txt``: slow setup
++0.065 ns, hold +0.060 ns; fast setup +1.871 ns, hold +0.031 ns. The macro-path check on it, run by hand while
+sign-off ran (``make check-macro-paths`` reads the same files): 100 paths, 3,353 hops, passed.

@@ -31,8 +31,9 @@ past `syn_state` from their `m_axis` ports beside the ports, with their fan-in, 
 their clock leaf (record e6). On the clean build's sizing result it passed the macro-path check but left the ready
 select's paths at -0.149 ns, so the sizing now runs after it. Run s14, `make signoff` in s13's clean checkout at
 commit 4b422dd (every stage before `eco_stream` reused by content): after `eco_stream` the macro-path check passes
-and setup reads -0.009 ns routed and extracted (hold +0.031 ns); its sizing, GDS and sign-off had not finished at
-this commit. Until they have, the block's figures are s13's, from the flow without the stage, and the block is
+and setup reads -0.009 ns routed and extracted (hold +0.031 ns); after the sizing the final database reads
++0.065 ns setup and +0.031 ns hold in the flow, and the macro-path check passes on it (100 paths, 3,353 hops). Its
+sign-off run had not finished at this commit. Until they have, the block's figures are s13's, from the flow without the stage, and the block is
 not signed off on the macro-path check. The fence that run b16 took through the flow (p9b) is not adopted: it ended its useful-skew ECO
 at -0.445 ns estimated, against -0.042 ns for b7's placement (record p9).
 
