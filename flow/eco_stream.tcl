@@ -433,6 +433,82 @@ dict for {net_name regs} $clock_nets {
         puts "[$reg getName] moves from $net_name to [$best getName], whose buffer stands [um $best_distance] um away"
     }
 }
+# CONTROL NETS
+# The scan enable and the reset of a moved register come from buffer trees that span the die. Left on their nets,
+# the moved registers drag those nets past the macro: in run s14, m_axis_tdata[8]'s scan enable kept the net of
+# fanout7940, a buf_1 north of syn_state, which then drove 300.3 fF in capture mode against 300 fF (sign-off's
+# electrical item; the functional mode holds the scan enable constant, so no functional check saw it). Each such
+# pin moves to the net of the same tree, below the same root, whose driver stands nearest to the register's new
+# place with room under the fanout limit. A tree is followed up through buffers to its root, and down again.
+set control_pins {SCE RESET_B}
+proc tree_root {net} {
+    set hops 0
+    while {$hops < 32} {
+        set driver [net_driver $net]
+        if {$driver eq "" || ![is_buffer [$driver getInst]]} {
+            return $net
+        }
+        set up [[[$driver getInst] findITerm A] getNet]
+        if {$up eq "NULL"} {
+            return $net
+        }
+        set net $up
+        incr hops
+    }
+    return $net
+}
+proc tree_nets {root} {
+    set found [list $root]
+    set queue [list $root]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![is_buffer $inst] || [[$iterm getMTerm] getName] ne "A"} continue
+            set out [[$inst findITerm X] getNet]
+            if {$out ne "NULL" && [lsearch -exact $found $out] < 0} {
+                lappend found $out
+                lappend queue $out
+            }
+        }
+    }
+    return $found
+}
+set trees [dict create]
+set rewired 0
+foreach reg $seeds {
+    lassign [$reg getLocation] rx ry
+    foreach pin_name $control_pins {
+        set iterm [$reg findITerm $pin_name]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        set root [tree_root $net]
+        if {![dict exists $trees [$root getName]]} {
+            dict set trees [$root getName] [tree_nets $root]
+        }
+        set best ""
+        set best_distance ""
+        foreach candidate [dict get $trees [$root getName]] {
+            set driver [net_driver $candidate]
+            if {$driver eq "" || [llength [$candidate getBTerms]]} continue
+            if {$candidate ne $net && [$candidate getITermCount] - 1 >= $leaf_fanout_limit} continue
+            lassign [iterm_xy $driver] dx dy
+            set distance [expr {abs($dx - $rx) + abs($dy - $ry)}]
+            if {$best_distance eq "" || $distance < $best_distance} {
+                set best $candidate
+                set best_distance $distance
+            }
+        }
+        if {$best eq "" || $best eq $net} continue
+        $iterm disconnect
+        $iterm connect $best
+        incr rewired
+        puts "[$reg getName]/$pin_name moves from [$net getName] to [$best getName] of the tree of [$root getName], driven [um $best_distance] um away"
+    }
+}
+puts "$rewired scan enable and reset pins moved to nearer nets of their trees"
+
 puts "[dict size $moving] cells move: [llength $seeds] registers, [expr {[dict size $moving] - [llength $seeds] - [llength $detours] - $leaves_moved}] fan-in cells, [llength $detours] detour cells, $leaves_moved leaf buffers; $reconnected registers change leaf net"
 
 shift_legalize $snapshot_insts 50.0
