@@ -65,3 +65,21 @@ The sizing then ran on that extraction (1,178 s): -0.009 ns before, +0.063 ns af
 (144 s and 51 s). The final database (sha256 fd478f4d...) reads, in ``reports/final_summary.txt``: slow setup
 +0.065 ns, hold +0.060 ns; fast setup +1.871 ns, hold +0.031 ns. The macro-path check on it, run by hand while
 sign-off ran (``make check-macro-paths`` reads the same files): 100 paths, 3,353 hops, passed.
+
+The whole sign-off run of s14 (``runs/s14_signoff.txt``) ends in SIGNOFF FAIL with 28 checks passed and one
+failed: electrical, 36 of 37 items, ``capacitance/capture/slow_1p08V_125C``: ``fanout7940/X`` at 300.3 fF
+against 300 fF. Setup is +0.065 ns and hold +0.031 ns at sign-off (its figures line), DRC with the kit's main
+rules and LVS pass. ``fanout7940`` is a ``buf_1`` at x 1,840 um, y 638 um, north of ``syn_state``, on the scan
+enable tree; in ``eco_pull.odb`` its eight loads are six ``syn_coef`` registers beside it, an ``u_eq`` register,
+a buffer and ``m_axis_tdata[8]``'s register at x 2,124 um, y 635 um. ``eco_stream`` moved that register to x
+2,405 um, y 306 um beside its port and left its scan enable on the net, which now runs past the macro. The
+functional mode holds the scan enable at 0, so neither the stage's functional electrical report nor the
+macro-path check saw the net; the capture mode times it.
+
+Commit 90b9222 adds to the stage: each moved register's ``SCE`` and ``RESET_B`` pins go to the net of the same
+buffer tree (followed up through buffers to its root and down again) whose driver stands nearest to the
+register's new place, with fewer than 8 loads. A dry run of the selection on s14's ``eco_pull.odb`` (the script
+stopped before legalizing) moves 18 pins: 13 scan enables to nets of the ``scan_en`` tree 5 to 87 um away, and 5
+resets to nets of the reset tree 87 to 118 um away; ``m_axis_tdata[8]``'s scan enable goes from ``net7940`` to
+``net7892``. The whole stage with this change, and the sizing after it, were running in a scratch build folder
+at the commit of this record; ``make signoff`` has not been run with it.

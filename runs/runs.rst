@@ -382,8 +382,8 @@ Records:
 - b16: p9b's output-stream fence through the flow, stopped in its useful-skew ECO, not adopted,
   ``p9_output_stream.rst``
 - a1: antenna ratios decided layer by layer on s13's GDS, ten nets over 200, ``a1_antenna_strict.rst``
-- t1, t2 and s14: the output stream ECO (``eco_stream``), its trials and ``make signoff`` with it in the clean
-  checkout of s13, ``e6_stream_eco.rst``
+- t1, t2, s14a and s14: the output stream ECO (``eco_stream``), its trials and ``make signoff`` with it in the
+  clean checkout of s13, SIGNOFF FAIL on one capacitance item (``s14_signoff.txt``), ``e6_stream_eco.rst``
 - RTL freeze, ``rtl_freeze.rst``
 
 The layout pictures are drawn by ``flow/layout_image.py``, each unit's cells in its own colour and the macros

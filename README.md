@@ -28,14 +28,17 @@ finds at eight SRAM address gates (record a1).
 **The flow at this commit differs from the one that made the figures below.** Since commit 016281e the flow has a
 stage `eco_stream` between the register pull and the sizing: it moves the 13 output-stream registers that stand
 past `syn_state` from their `m_axis` ports beside the ports, with their fan-in, the ready select's detour and
-their clock leaf (record e6). On the clean build's sizing result it passed the macro-path check but left the ready
-select's paths at -0.149 ns, so the sizing now runs after it. Run s14, `make signoff` in s13's clean checkout at
-commit 4b422dd (every stage before `eco_stream` reused by content): after `eco_stream` the macro-path check passes
-and setup reads -0.009 ns routed and extracted (hold +0.031 ns); after the sizing the final database reads
-+0.065 ns setup and +0.031 ns hold in the flow, and the macro-path check passes on it (100 paths, 3,353 hops). Its
-sign-off run had not finished at this commit. Until they have, the block's figures are s13's, from the flow without the stage, and the block is
-not signed off on the macro-path check. The fence that run b16 took through the flow (p9b) is not adopted: it ended its useful-skew ECO
-at -0.445 ns estimated, against -0.042 ns for b7's placement (record p9).
+their clock leaf (record e6). Run s14 is `make signoff` in s13's clean checkout at commit 4b422dd (every stage
+before `eco_stream` reused by content): its final database reads +0.065 ns setup and +0.031 ns hold in the flow,
+and the macro-path check passes on it (100 paths, 3,353 hops); the whole sign-off run ends in **SIGNOFF FAIL** on
+one item, with setup +0.065 ns and hold +0.031 ns at sign-off: electrical, capacitance in capture mode at slow,
+`fanout7940/X` at 300.3 fF against 300 fF (`runs/s14_signoff.txt`). That buf_1 drives the scan enable of
+`m_axis_tdata[8]`'s register, which the stage had moved from north of the macro to its port while its scan enable stayed on a net north
+of the macro. Commit 90b9222 moves a moved register's scan enable and reset pins to the nearest net of the same
+buffer tree; it has not yet been through `make signoff`. The block's signed-off figures therefore remain s13's,
+from the flow without the stage, where the macro-path check fails. The fence that run b16 took through the flow
+(p9b) is not adopted: it ended its useful-skew ECO at -0.445 ns estimated, against -0.042 ns for b7's placement
+(record p9).
 
 The RTL is frozen; the rotator changed after the freeze with its reason in `runs/rtl_freeze.rst`.
 
@@ -120,11 +123,12 @@ Closed:
 
 Open:
 - The macro-path check: two hops past `syn_state` (pending), on b15 and on the clean build of s13. They lie on the
-  paths from `m_axis_tready` through the output stream's select fan-out to `m_axis_tdata`; sign-off's worst
-  setup path (+0.035 ns) is one of them. The cause is placement: 13 of the 20 output registers and their select
-  gates stand north of the macro, their pins and the rest of the stream south of it (record p9). Two placement
-  attempts missed on setup (p9a at global route; p9b's fence through the flow as b16, record p9). The third is the
-  ECO stage `eco_stream` (record e6), in the flow since commit 016281e: run s14 was under way at this commit.
+  paths from `m_axis_tready` through the output stream's select fan-out to `m_axis_tdata`. The cause is
+  placement: 13 of the 20 output registers and their select gates stand north of the macro, their pins and the
+  rest of the stream south of it (record p9). Two placement attempts missed on setup (p9a at global route; p9b's
+  fence through the flow as b16, record p9). The third, the ECO stage `eco_stream` (record e6), removes the hops
+  with setup and hold met (s14), but left one capacitance miss in capture mode on a scan-enable net; the stage's
+  fix (commit 90b9222) still needs `make signoff` from the register pull on.
 - Antenna ratios decided layer by layer (`make antenna-strict`, record a1): on s13's GDS, 10 nets exceed the
   ratio of 200 before the layer that joins their driver, four of them 220 (worst 235.1), eight at address gates
   inside `syn_state`, `syn_work` and `cos_syn`; sign-off's antenna item, which reads the kit's deck, passes. No
