@@ -33,8 +33,8 @@ before `eco_stream` reused by content): its final database reads +0.065 ns setup
 and the macro-path check passes on it (100 paths, 3,353 hops); the whole sign-off run ends in **SIGNOFF FAIL** on
 one item, with setup +0.065 ns and hold +0.031 ns at sign-off: electrical, capacitance in capture mode at slow,
 `fanout7940/X` at 300.3 fF against 300 fF (`runs/s14_signoff.txt`). That buf_1 drives the scan enable of
-`m_axis_tdata[8]`'s register, which the stage had moved from north of the macro to its port while its scan enable stayed on a net north
-of the macro. Commit 90b9222 moves a moved register's scan enable and reset pins to the nearest net of the same
+`m_axis_tdata[8]`'s register, which the stage had moved from north of the macro to its port while its scan
+enable stayed on a net north of the macro. Commit 90b9222 moves a moved register's scan enable and reset pins to the nearest net of the same
 buffer tree; it has not yet been through `make signoff`. The block's signed-off figures therefore remain s13's,
 from the flow without the stage, where the macro-path check fails. The fence that run b16 took through the flow
 (p9b) is not adopted: it ended its useful-skew ECO at -0.445 ns estimated, against -0.042 ns for b7's placement
