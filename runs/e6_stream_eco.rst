@@ -81,5 +81,15 @@ buffer tree (followed up through buffers to its root and down again) whose drive
 register's new place, with fewer than 8 loads. A dry run of the selection on s14's ``eco_pull.odb`` (the script
 stopped before legalizing) moves 18 pins: 13 scan enables to nets of the ``scan_en`` tree 5 to 87 um away, and 5
 resets to nets of the reset tree 87 to 118 um away; ``m_axis_tdata[8]``'s scan enable goes from ``net7940`` to
-``net7892``. The whole stage with this change, and the sizing after it, were running in a scratch build folder
-at the commit of this record; ``make signoff`` has not been run with it.
+``net7892``.
+
+Trial t3: the whole stage with this change, then the sizing, on a copy of s14's ``eco_pull`` database in a scratch
+build folder at 8 threads (not the clean checkout). ``eco_stream``: detailed route clean, routed and extracted
+-0.002 ns (TNS -0.002), hold +0.031 ns. ``eco_size``: +0.063 ns after sizing on the extraction, +0.030 ns routed
+and extracted, hold +0.031 ns. Its capture-mode capacitance, the macro-path check and the rest of sign-off were
+not run on it: ``finish``, ``gds`` and ``make signoff`` with commit 90b9222 in the clean checkout are the next
+step (the stages before ``eco_stream`` are up to date there by content).
+
+s14's own checks (``runs/s14_signoff.txt``) all pass: utilization 57.9%, hold buffers 1.71%, clk skew 0.592 ns at
+slow (latest insertion 3.481 ns), scan shift, four-state and faulty-SRAM MBIST on the final netlist, and the
+macro-path check; the shift-workload run passes power (7.263 mW) and IR.
