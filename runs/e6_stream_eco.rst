@@ -86,9 +86,11 @@ resets to nets of the reset tree 87 to 118 um away; ``m_axis_tdata[8]``'s scan e
 Trial t3: the whole stage with this change, then the sizing, on a copy of s14's ``eco_pull`` database in a scratch
 build folder at 8 threads (not the clean checkout). ``eco_stream``: detailed route clean, routed and extracted
 -0.002 ns (TNS -0.002), hold +0.031 ns. ``eco_size``: +0.063 ns after sizing on the extraction, +0.030 ns routed
-and extracted, hold +0.031 ns. Its capture-mode capacitance, the macro-path check and the rest of sign-off were
-not run on it: ``finish``, ``gds`` and ``make signoff`` with commit 90b9222 in the clean checkout are the next
-step (the stages before ``eco_stream`` are up to date there by content).
+and extracted, hold +0.031 ns. On its ``eco_size`` database with the capture constraints and the stage's own
+extraction, OpenROAD's ``report_check_types -max_slew -max_capacitance -max_fanout -violators`` lists nothing, and
+the macro-path check passes (100 paths, 3,412 hops); these are the flow's readings, not sign-off's. ``finish``,
+``gds`` and ``make signoff`` with commit 90b9222 in the clean checkout are the next step (the stages before
+``eco_stream`` are up to date there by content); sign-off has not read t3.
 
 s14's own checks (``runs/s14_signoff.txt``) all pass: utilization 57.9%, hold buffers 1.71%, clk skew 0.592 ns at
 slow (latest insertion 3.481 ns), scan shift, four-state and faulty-SRAM MBIST on the final netlist, and the

@@ -36,7 +36,8 @@ one item, with setup +0.065 ns and hold +0.031 ns at sign-off: electrical, capac
 `m_axis_tdata[8]`'s register, which the stage had moved from north of the macro to its port while its scan
 enable stayed on a net north of the macro. Commit 90b9222 moves a moved register's scan enable and reset pins to the nearest net of the same
 buffer tree; in a scratch trial from s14's register pull (t3) it routes clean and the sizing after it ends at
-+0.030 ns, hold +0.031 ns, but it has not yet been through `make signoff`. Every own check of s14 passes, the
++0.030 ns, hold +0.031 ns, with no capture-mode capacitance miss and the macro-path check passing in the
+flow's own reading, but it has not yet been through `make signoff`. Every own check of s14 passes, the
 macro-path check among them (clk skew 0.592 ns at slow), and its shift run passes power and IR. The block's signed-off figures therefore remain s13's,
 from the flow without the stage, where the macro-path check fails. The fence that run b16 took through the flow
 (p9b) is not adopted: it ended its useful-skew ECO at -0.445 ns estimated, against -0.042 ns for b7's placement
