@@ -75,3 +75,6 @@ reads a gate of 0.91 um2 on that net and a cumulative Metal2 ratio of about 87; 
 the LEF's figures, which is the likely reason why it repaired nothing there (not shown further). The fix would be
 an ``sg13g2_antennanp`` diode beside each such macro pin, joined below the layer that breaks the rule, on the
 routed database; it was not made. The row stays open in the README.
+
+Run a2: the same script on s14's GDS (the flow with ``eco_stream``, record e6), 4 threads: the same 20 gate
+polygons at the same ratios (worst 235.1), since neither ECO touched those nets.
