@@ -128,9 +128,10 @@ whose cover has not run says so.
      - A port with nothing before its flop fails the port-buffer rule.
      - minor
      - One buffer per port and nothing else.
-     - Electrical check of run s2: open on 5 slew and 8 capacitance pins at slow, which
-       stand in the pending list. The stopped run kept no report, so the port-buffer item's
-       own result was not read.
+     - Electrical check of run s2: open on 5 slew and 8 capacitance pins at slow; the
+       stopped run kept no report, so the port-buffer item's own result was not read. The
+       port ECO adds a ``buf_4`` after each gate that drove a port (record e4); the electrical
+       check of run s15, the port-buffer item among its 37 items, passes.
    * - m7
      - 2100 x 1310 um gives 52%, not 53%, and the south row needs about 2090 um.
      - minor

@@ -95,3 +95,22 @@ the macro-path check passes (100 paths, 3,412 hops); these are the flow's readin
 s14's own checks (``runs/s14_signoff.txt``) all pass: utilization 57.9%, hold buffers 1.71%, clk skew 0.592 ns at
 slow (latest insertion 3.481 ns), scan shift, four-state and faulty-SRAM MBIST on the final netlist, and the
 macro-path check; the shift-workload run passes power (7.263 mW) and IR.
+
+Run s15 (``runs/s15_signoff.txt``): ``make signoff`` in the clean checkout of s13, pulled to commit 2607994, whose
+flow files are those of 90b9222. The stages up to ``eco_pull`` were up to date by content; ``eco_stream`` (1,830 s)
+and ``eco_size`` (950 s) ran, and the ``eco_size`` database is byte-identical to t3's (sha256 f8ff131e...). The
+whole sign-off run ends in SIGNOFF PASS, 29 checks: electrical 37 of 37 items (the capture-mode capacitance item
+among them), setup +0.030 ns (``setup_slack_ns`` 0.029882) and hold +0.031 ns (0.030567) at sign-off, DRC with
+the kit's main rules and LVS pass. The shift-workload run passes power (7.262 mW) and IR. Every own check passes:
+utilization 57.9%, hold buffers 1.71%, clk skew 0.588 ns at slow (latest insertion 3.476 ns, mean 3.162 ns), the
+macro-path check (100 paths, 3,412 hops, none past a macro), scan shift, four-state and faulty-SRAM MBIST on the
+final netlist, with each fault twin failing on its broken input. ``make signoff`` ends with 0 failed steps, and
+``runs/signoff.csv`` is s15's.
+
+Setup at sign-off is 5 ps lower than s13's (+0.035 ns) and 35 ps lower than s14's (+0.065 ns). Sign-off's setup
+report for the functional mode at slow (``timing/func/slow_1p08V_125C/setup.rpt`` of the run folder) puts the
+worst path inside the synthesis lattice's rotator, ``u_rotator.d_low[5]`` to ``sin_d_low[22]`` at +0.0299 ns, then
+``cos_d_low[22]`` at +0.0559 ns; the output stream's paths from ``m_axis_tready``, the worst in s13, are no longer
+first. The sizing (``logs/eco_size.log``) resized 6 cells and reached +0.063 ns on the extraction that it started from,
+above its target of +0.06 ns; once the resized cells were routed and extracted, the flow read +0.030 ns, as
+sign-off does. Where the rotator path lost the 33 ps in that routing was not read further.

@@ -333,6 +333,26 @@ standard-cell area without the macros.
      - 1,292,364 routed
      - 88,852 synthesized; final database byte-identical to b15's
      - 4456f61 (flow files as at 821b017); SIGNOFF PASS, 29 items; one own check fails, macro paths
+   * - s14
+     - ``make signoff`` in s13's checkout with ``eco_stream``, stages up to the register pull reused
+     - +0.065 at sign-off
+     - 0
+     - +0.031 fast
+     - none
+     - 0; sign-off's drc and lvs pass
+     - 1,292,364 routed
+     - not counted
+     - 4b422dd; SIGNOFF FAIL, one electrical item (capture-mode capacitance 300.3 fF); own checks pass
+   * - s15
+     - ``make signoff`` in s13's checkout with ``eco_stream`` and its pin rewiring, stages up to the register pull reused
+     - +0.030 at sign-off and in the flow
+     - 0
+     - +0.031 fast
+     - none
+     - 0; sign-off's drc and lvs pass
+     - 1,292,439 routed
+     - 88,852 synthesized
+     - 2607994 (flow files as at 90b9222); SIGNOFF PASS, 29 items; every own check passes
 
 Records:
 
@@ -384,8 +404,10 @@ Records:
 - a1: antenna ratios decided layer by layer on s13's GDS, ten nets over 200, ``a1_antenna_strict.rst``
 - t1, t2, s14a and s14: the output stream ECO (``eco_stream``), its trials and ``make signoff`` with it in the
   clean checkout of s13, SIGNOFF FAIL on one capacitance item (``s14_signoff.txt``), ``e6_stream_eco.rst``
+- s15: ``make signoff`` in the same checkout with the stage's scan-enable and reset rewiring (commit 90b9222):
+  SIGNOFF PASS, the shift run and every own check pass (``s15_signoff.txt``), ``e6_stream_eco.rst``
 - RTL freeze, ``rtl_freeze.rst``
 
 The layout pictures are drawn by ``flow/layout_image.py``, each unit's cells in its own colour and the macros
-named: ``place.png`` is the placement of run b7 and ``route.png`` the routed layout of run b15 (b7's placement after the
-final, port, useful-skew, register-pull and sizing ECOs).
+named: ``place.png`` is the placement of run b7 and ``route.png`` the routed layout of run s15 (b7's placement after the
+final, port, useful-skew, register-pull, output-stream and sizing ECOs), as ``flow/gds.sh`` drew it in that build.

@@ -8,40 +8,28 @@ eight beams. Configuration is AHB-Lite with shadow banks that switch at frame bo
 block is one flat level, `squall_chn`, in IHP SG13G2 at 120 MHz, with 11 SRAM macros, full scan
 on staggered shift clocks and memory BIST under a TAP.
 
-![Routed layout of run b15, each unit in its own colour](runs/route.png)
+![Routed layout of run s15, each unit in its own colour](runs/route.png)
 
-`make signoff` from a clean checkout (run s13, commit 4456f61) ends the whole sign-off run in **SIGNOFF PASS**
-(29 items) with the functional workload, its shift-workload run passes power and IR, and the project's own checks
-pass but one: the macro-path check finds two driver-to-load hops past `syn_state` among the 100 worst paths
-(pending), so `make signoff` ends with one failed step and that target stays open. The clean build's final
-database is byte-identical to run b15's, from which release 1.1 went out, and its GDS differs only in the
-records' dates. Run b15 is run b11 (release 1.0) after two more ECO stages on the routed database: a register
-pull that moves five setup endpoints' registers next to the gates that drive their D pins, and a sizing stage
-that times each larger cell on the extracted wires (record e5). Functional setup at the slow corner is +0.035 ns
-at sign-off and +0.066 ns in the flow; hold is +0.031 ns at fast. Sign-off's worst path starts at the input
-`m_axis_tready`, whose budget counts from a port register's clock latency: 3.162 ns at sign-off and 3.067 ns in
-the flow, so the flow reads this path at +0.131 ns. The whole sign-off run leaves the kit's extra DRC rules out,
-as a release of this size does; DRC with the main and extra rules passes on b15's GDS in a run of its own (s12,
-16,163 s). Still open: the macro-path check, density, and the antenna ratios that a stricter reading of the kit's rules
-finds at eight SRAM address gates (record a1).
+`make signoff` in a clean checkout (run s15, at commit 2607994) ends in **SIGNOFF PASS** (29 items) with the
+functional workload, its shift-workload run passes power and IR, and every one of the project's own checks
+passes: `make signoff` ends with 0 failed steps (`runs/s15_signoff.txt`). The checkout was cloned with an empty
+build folder for run s13 and built from synthesis; s15 reused by content every stage up to the register pull, and
+ran the output-stream ECO (`eco_stream`, record e6), the sizing, the final database and the GDS again. The stage
+`eco_stream` moves the 13 output-stream registers that stood past `syn_state` from their `m_axis` ports beside the
+ports, with their fan-in, the ready select's detour and their clock leaf, and moves their scan-enable and reset
+pins to the nearest net of the same buffer tree. Functional and MBIST setup at the slow corner is +0.030 ns at
+sign-off and in the flow (worst path inside the synthesis rotator), hold +0.031 ns at fast; clk register skew is
+0.588 ns at slow; the macro-path check passes (100 worst paths, 3,412 hops, none past a macro). The whole sign-off
+run leaves the kit's extra DRC rules out, as a release of this size does; DRC with the main and extra rules on
+s15's GDS (run s16, about 4.5 hours) was still running at this commit and is not recorded here. Still open: DRC with
+the extra rules on the final GDS, density, and the antenna ratios that a stricter reading of the kit's rules finds
+at SRAM address gates (record a1).
 
-**The flow at this commit differs from the one that made the figures below.** Since commit 016281e the flow has a
-stage `eco_stream` between the register pull and the sizing: it moves the 13 output-stream registers that stand
-past `syn_state` from their `m_axis` ports beside the ports, with their fan-in, the ready select's detour and
-their clock leaf (record e6). Run s14 is `make signoff` in s13's clean checkout at commit 4b422dd (every stage
-before `eco_stream` reused by content): its final database reads +0.065 ns setup and +0.031 ns hold in the flow,
-and the macro-path check passes on it (100 paths, 3,353 hops); the whole sign-off run ends in **SIGNOFF FAIL** on
-one item, with setup +0.065 ns and hold +0.031 ns at sign-off: electrical, capacitance in capture mode at slow,
-`fanout7940/X` at 300.3 fF against 300 fF (`runs/s14_signoff.txt`). That buf_1 drives the scan enable of
-`m_axis_tdata[8]`'s register, which the stage had moved from north of the macro to its port while its scan
-enable stayed on a net north of the macro. Commit 90b9222 moves a moved register's scan enable and reset pins to the nearest net of the same
-buffer tree; in a scratch trial from s14's register pull (t3) it routes clean and the sizing after it ends at
-+0.030 ns, hold +0.031 ns, with no capture-mode capacitance miss and the macro-path check passing in the
-flow's own reading, but it has not yet been through `make signoff`. Every own check of s14 passes, the
-macro-path check among them (clk skew 0.592 ns at slow), and its shift run passes power and IR. The block's signed-off figures therefore remain s13's,
-from the flow without the stage, where the macro-path check fails. The fence that run b16 took through the flow
-(p9b) is not adopted: it ended its useful-skew ECO at -0.445 ns estimated, against -0.042 ns for b7's placement
-(record p9).
+Run s14 before it, the same flow without the pin rewiring, ended in SIGNOFF FAIL on one capture-mode capacitance
+item (300.3 fF on a scan-enable net that the stage had left running past the macro, record e6). Run s13, the flow
+before `eco_stream`, ended in SIGNOFF PASS with the macro-path check failing on two hops past `syn_state`. The
+fence that run b16 took through the flow (p9b) is not adopted: it ended its useful-skew ECO at -0.445 ns
+estimated, against -0.042 ns for b7's placement (record p9).
 
 The RTL is frozen; the rotator changed after the freeze with its reason in `runs/rtl_freeze.rst`.
 
@@ -51,45 +39,44 @@ Each figure names the run in `runs/` that made it. Run b7 ran the flow of commit
 the ECO passes of commits a35a5dd and d624139; run b9 is b7 to the capture pass with the final ECO of commit
 9c30c93 (record e3); run b11 is b9's database with the port ECO of commit 6c206c0 and the useful-skew ECO of
 commit 3a5eb3c (record e4); run b14 is b11's with the register pull of commit 92626cc, and run b15 is b14's with
-the sizing of commit 821b017 (record e5). Run s13 is `make signoff` from a clean checkout at commit 4456f61
-(`runs/s13_signoff.txt`): the flow from synthesis, whose final database is byte-identical to b15's, the whole
-sign-off run with `--record` (`runs/signoff.csv`, unchanged from s11's), the shift-workload run and the project's
-own checks; the whole run leaves the kit's extra DRC rules out. The closure run s11 read b15's final database
-with `--record` (`runs/s11_signoff.txt`); the release run r2 read the same database with `--release`
-(`runs/r2_release.txt`), and the release run r3 read s13's final database with `--release` in the same clean
-checkout (`runs/r3_release.txt`, release 1.2). The extra rules ran on b7's GDS (s6), on b11's
-GDS (s10, `runs/s10_drc.txt`) and on b15's GDS (s12, `runs/s12_drc.txt`), and pass on all three.
+the sizing of commit 821b017 (record e5). Run s13 is `make signoff` from a clean checkout at commit 4456f61, whose
+final database is byte-identical to b15's. Run s15 is `make signoff` in the same checkout at commit 2607994
+(`runs/s15_signoff.txt`): the flow with `eco_stream` (commit 90b9222) from the register pull on, the whole
+sign-off run with `--record` (`runs/signoff.csv` is s15's), the shift-workload run and the project's own checks;
+the whole run leaves the kit's extra DRC rules out. The release run r3 read s13's final database with `--release`
+(`runs/r3_release.txt`, release 1.2); no release run has read s15's yet. The extra rules ran on b7's GDS (s6), on
+b11's GDS (s10, `runs/s10_drc.txt`) and on b15's GDS (s12, `runs/s12_drc.txt`), and pass on all three.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk, func and mbist setup after routing | 0 ns, OCV 5%, 0.25 ns uncertainty | +0.035 ns at sign-off (`m_axis_tready` to `m_axis_tdata[9]_reg`), the same in mbist; +0.066 ns in the flow (b11: -0.149 ns, 3 endpoints; b9: -0.522 ns; b7: -0.671 ns) | s13 (and s11 on b15) |
-| hold, every mode and corner | 0 ns, 50 ps uncertainty | every hold item passes; +0.031 ns at fast | s13 |
-| slew, capacitance, fanout | Liberty limits | every mode and corner passes, 37 of 37 electrical items | s13 |
-| a buffer at each port that switches | sign-off electrical item | passes: a `buf_4` after each `scan_out` gate | s13 |
-| clk register skew at slow | 0.60 ns | 0.587 ns (0.269 ns at fast), with the useful skew and the register pull | s13 (check-layout) |
-| clock-pin slew at typical, port-register skew | 150 ps; sign-off clocks item | clocks item passes, 32 of 32 | s13 |
-| clk insertion at slow | 4.5 ns (project), aim under 3 ns | latest 3.476 ns, mean 3.162 ns | s13 (check-layout) |
-| detailed routing | no violation | 0, antennas 0 | b15, s13 |
+| clk, func and mbist setup after routing | 0 ns, OCV 5%, 0.25 ns uncertainty | +0.030 ns at sign-off in func and mbist (`u_syn_lattice.u_rotator.d_low[5]` to `sin_d_low[22]`), the same in the flow (s13: +0.035 ns; b11: -0.149 ns; b9: -0.522 ns; b7: -0.671 ns) | s15 |
+| hold, every mode and corner | 0 ns, 50 ps uncertainty | every hold item passes; +0.031 ns at fast | s15 |
+| slew, capacitance, fanout | Liberty limits | every mode and corner passes, 37 of 37 electrical items (s14 missed one, capacitance in capture mode) | s15 |
+| a buffer at each port that switches | sign-off electrical item | passes: a `buf_4` after each `scan_out` gate | s15 |
+| clk register skew at slow | 0.60 ns | 0.588 ns (0.269 ns at fast), with the useful skew, the register pull and the output-stream move | s15 (check-layout) |
+| clock-pin slew at typical, port-register skew | 150 ps; sign-off clocks item | clocks item passes, 32 of 32 | s15 |
+| clk insertion at slow | 4.5 ns (project), aim under 3 ns | latest 3.476 ns, mean 3.162 ns | s15 (check-layout) |
+| detailed routing | no violation | 0; the router's antenna check 0 | s15 (eco_stream and eco_size logs), s13 |
 | release run | SIGNOFF PASS | SIGNOFF PASS: 30 items pass, record 17 of 17 (the kit's extra DRC rules left out, as a release does at this size) | r3 on s13's clean build (r2 on b15 alike) |
-| whole sign-off run from a clean checkout | SIGNOFF PASS | SIGNOFF PASS: 29 items pass (the kit's extra DRC rules left out); `make signoff` ends with one failed step, the macro-path check | s13 |
-| gate-level bench | every run on both netlists | 20 of 20 pass | s13 |
-| rtl comparison with the RTL | pass | passes, 7 of 7 | s13 |
-| static IR at 1.25 times the power | 2% per rail | ir passes; 1.032% VDD and 1.025% VSS at 1.25 times the functional power of 79.5 mW | s13 |
-| DRC, LVS | clean | LVS 14 of 14 and DRC with the kit's main rules pass on the clean build's GDS (s13); DRC with the main and extra rules passes on b15's GDS (s12, 4.5 hours), whose records differ from the clean build's only in their dates, as on b11's (s10) and b7's (s6); density not checked | s13, s12 |
-| no datapath net past a macro | 100 worst paths | fails with two hops past syn_state on paths with +0.131 and +0.235 ns in the flow's timing; sign-off's worst setup path runs through the first of them | s13 |
-| hold buffers | under 8% of cell area | 1.71% | s13 (check-layout) |
-| utilization | 53% at 1.6:1 | 53.6% placed, 57.9% routed | b7, s13 |
+| whole sign-off run from a clean checkout | SIGNOFF PASS | SIGNOFF PASS: 29 items pass (the kit's extra DRC rules left out); `make signoff` ends with 0 failed steps | s15 |
+| gate-level bench | every run on both netlists | 20 of 20 pass | s15 |
+| rtl comparison with the RTL | pass | passes, 7 of 7 | s15 |
+| static IR at 1.25 times the power | 2% per rail | ir passes; 1.032% VDD and 1.025% VSS at 1.25 times the functional power of 79.5 mW | s15 |
+| DRC, LVS | clean | LVS 14 of 14 and DRC with the kit's main rules pass on s15's GDS; DRC with the main and extra rules passes on b15's GDS (s12, 4.5 hours), as on b11's (s10) and b7's (s6); on s15's GDS it was running at this commit (s16); density not checked | s15, s12 |
+| no datapath net past a macro | 100 worst paths | passes: 100 paths, 3,412 driver-to-load hops, none past a macro (s13 failed with two hops past syn_state) | s15 |
+| hold buffers | under 8% of cell area | 1.71% | s15 (check-layout) |
+| utilization | 53% at 1.6:1 | 53.6% placed, 57.9% routed | b7, s15 |
 | cells | 31,000 planned, corrected to 59,000 before wire buffering | 64,692 placed | b7 |
 | die | at most 3,840,000 um2, aspect 1.58 to 1.62 | 2469.60 x 1553.58 um, 3,836,721 um2, 1.590 | b15 |
-| scan groups | at most 30% each | 23.9, 25.9, 22.7, 27.5% | s13 |
-| scan shift, four-state and faulty-SRAM MBIST on the final netlist | pass | pass: all eight chains flush at their reported lengths (1,071 to 1,297), four-state, faulty-SRAM MBIST and their faults | s13 |
-| throughput | 8 cycles per sample | 8 | s13 |
-| bench, coverage, mutants | all runs, 90%, 85% and 70% | pass: bench 15 of 15, coverage 3 of 3, mutants 2 of 2 with five survivors; survivor 30 is caught by a pipelined AHB master since v4; the faulty-SRAM test catches 90 and 100, and the scan shift simulation 21, when run on them by hand; 11 and 107 change no port (record v1) | v4, s13 |
-| peak charge per shift edge | staggered groups | 388.1 pC worst staggered edge against 1,175.6 pC with all four groups on one edge | w1 on b15; s13's shift run gives the same file |
-| static IR, shift workload | 2% per rail | power and ir pass at 7.263 mW over the 400 shift cycles; 0.098% VDD and 0.100% VSS at 1.25 times | s13's shift run |
+| scan groups | at most 30% each | 23.9, 25.9, 22.7, 27.5% | s15 |
+| scan shift, four-state and faulty-SRAM MBIST on the final netlist | pass | pass: all eight chains flush at their reported lengths (1,071 to 1,297), four-state, faulty-SRAM MBIST and their faults | s15 |
+| throughput | 8 cycles per sample | 8 | s15 |
+| bench, coverage, mutants | all runs, 90%, 85% and 70% | pass: bench 15 of 15, coverage 3 of 3, mutants 2 of 2 with five survivors; survivor 30 is caught by a pipelined AHB master since v4; the faulty-SRAM test catches 90 and 100, and the scan shift simulation 21, when run on them by hand; 11 and 107 change no port (record v1) | v4, s15 |
+| peak charge per shift edge | staggered groups | 388.1 pC worst staggered edge against 1,175.6 pC with all four groups on one edge | w1 on b15; s13's shift run gives the same file; not made from s15's |
+| static IR, shift workload | 2% per rail | power and ir pass at 7.262 mW over the 400 shift cycles; 0.098% VDD and 0.100% VSS at 1.25 times | s15's shift run |
 | hand-off timing models | within a few ps of the netlist | within 1.0 ps for setup and for hold at inputs on 266 slacks a corner; hold at outputs up to 12.1 ps optimistic at slow; the check fails on a model written with the driving cell (-245.6 ps) | h1 on b4, b7, b11, b15 |
 | reconstruction error | within 16 LSB | 16 LSB max, 74.3 dB SNR | model report |
-| CI from a fresh clone, empty HOME | pass | 13 of 13 steps in 1,327 s; the CI run of the previous landing (12612cc) passed in 1,391 s | ci2 at d68c549 |
+| CI from a fresh clone, empty HOME | pass | 13 of 13 steps in 1,327 s; the CI run of the previous landing (2607994) passed in 1,358 s | ci2 at d68c549 |
 
 The model figures come from `python3 model/report.py` (see `doc/model.rst`). The flow extracts as sign-off
 does. This README comes from the commit that carries it. The hand-off views and their model check were made
@@ -102,40 +89,37 @@ committed IR maps, their table and the shift charge table again byte for byte (r
 Closed:
 - Specification, interface, review table, test notes and integration notes (`doc/`), reference model, RTL
   and the testbench, with coverage and mutants in CI; CI passes from a fresh clone (record ci1, runs ci1 and ci2).
-- `make signoff` from a clean checkout (s13): the whole sign-off run ends in SIGNOFF PASS, the shift-workload
-  run passes power and IR, and every own check passes but the macro-path check (open, below). The clean
-  build's final database is byte-identical to b15's.
+- `make signoff` in a clean checkout (s15): the whole sign-off run ends in SIGNOFF PASS, the shift-workload run
+  passes power and IR, and every own check passes, the macro-path check among them.
+- The macro-path check: the stage `eco_stream` moves the output-stream registers that stood past `syn_state`
+  beside their ports (record e6); no hop among the 100 worst paths passes a macro (s15). Two placement attempts
+  before it missed on setup (p9a, and p9b's fence through the flow as b16, record p9).
 - The synthesis side's floorplan along its data flow and the `clk` entry mid-south (record b5).
-- Functional and MBIST setup at the slow corner: +0.035 ns at sign-off, after the register pull and the sizing
-  on the extraction (record e5; s13).
-- clk register skew: the functional ECO balances the tree on the extraction (record k1); 0.587 ns with the
-  useful skew and the register pull, within 0.60 ns (s13).
-- Electrical: every slew, capacitance and fanout item in every mode, and a buffer at every output port that a
-  gate drove (the port ECO, record e4; s13).
+- Functional and MBIST setup at the slow corner: +0.030 ns at sign-off (s15).
+- clk register skew: the functional ECO balances the tree on the extraction (record k1); 0.588 ns with the
+  useful skew, the register pull and the output-stream move, within 0.60 ns (s15).
+- Electrical: every slew, capacitance and fanout item in every mode, the scan-enable nets of the moved
+  registers among them, and a buffer at every output port that a gate drove (records e4 and e6; s15).
 - The ECO's routing of what it changes: resized, added and moved cells get room in their rows, short nets take
-  local guides and long ones the incremental global route (records e3, e4, e5).
+  local guides and long ones the incremental global route (records e3, e4, e5, e6).
 - The gate-level shift failure on b5: a bench expectation, fixed in the bench (record g2).
 - The `rtl` check: synthesis keeps every RTL flop (record r1).
-- Clock-pin slew and port-register skew: the sign-off clocks item passes (s13).
-- Scan, the faulty-SRAM MBIST test on RTL and the final netlist, peak charge per shift edge (record w1), IR
-  maps (record i2), hand-off views with timing models and their check (record h1), all made again from the
-  clean checkout of s13.
+- Clock-pin slew and port-register skew: the sign-off clocks item passes (s15).
+- Scan, the faulty-SRAM MBIST test on RTL and the final netlist (s15), peak charge per shift edge (record w1), IR
+  maps (record i2), hand-off views with timing models and their check (record h1), the last three made again
+  from the clean checkout of s13, not yet from s15.
 - Mutant survivor 30: a pipelined AHB master in the bench catches it (record v1, run v4).
 - Release 1.2 from the release run r3 on the clean build of s13, SIGNOFF PASS (`doc/release.rst`); release 1.1
   went out from r2 on b15, and release 1.0 unsigned from b11.
 
 Open:
-- The macro-path check: two hops past `syn_state` (pending), on b15 and on the clean build of s13. They lie on the
-  paths from `m_axis_tready` through the output stream's select fan-out to `m_axis_tdata`. The cause is
-  placement: 13 of the 20 output registers and their select gates stand north of the macro, their pins and the
-  rest of the stream south of it (record p9). Two placement attempts missed on setup (p9a at global route; p9b's
-  fence through the flow as b16, record p9). The third, the ECO stage `eco_stream` (record e6), removes the hops
-  with setup and hold met (s14), but left one capacitance miss in capture mode on a scan-enable net; the stage's
-  fix (commit 90b9222) still needs `make signoff` from the register pull on.
-- Antenna ratios decided layer by layer (`make antenna-strict`, record a1): on s13's GDS, 10 nets exceed the
-  ratio of 200 before the layer that joins their driver, four of them 220 (worst 235.1), eight at address gates
-  inside `syn_state`, `syn_work` and `cos_syn`; sign-off's antenna item, which reads the kit's deck, passes. No
-  diode was added yet.
+- DRC with the kit's extra rules on s15's GDS (s16): running at this commit, not recorded. It passed on the GDS of
+  b15 (s12), which s15 changes only by the output-stream move and the sizing.
+- No release run has read s15's final database yet; release 1.2 is s13's.
+- Antenna ratios decided layer by layer (`make antenna-strict`, record a1): on s13's and s14's GDS, 10 nets exceed
+  the ratio of 200 before the layer that joins their driver, four of them 220 (worst 235.1), eight at address
+  gates inside `syn_state`, `syn_work` and `cos_syn`; sign-off's antenna item, which reads the kit's deck,
+  passes. No diode is in the flow yet; s15's GDS was not read by this check.
 - Density was not checked; metal fill is left to the chip.
 - Mutant survivors 11 and 107 (registers without reset that are loaded before any use) change no port, and no
   test catches them (record v1).
