@@ -78,3 +78,36 @@ routed database; it was not made. The row stays open in the README.
 
 Run a2: the same script on s14's GDS (the flow with ``eco_stream``, record e6), 4 threads: the same 20 gate
 polygons at the same ratios (worst 235.1), since neither ECO touched those nets.
+
+Diode trials a3 to a6
+---------------------
+
+``flow/eco_antenna.tcl`` adds an ``sg13g2_antennanp`` at the pins of the gates that the strict check lists
+(``flow/antenna_gates.txt``, run a2's table), on the routed database of the sizing, and routes the changed nets
+again as the other ECO stages do. The trials ran by hand in scratch build folders, each from the ``eco_size``
+database of s15's clean build (a3 and a4 from trial t3's, which is byte-identical to it), with ``finish``, the GDS
+and ``scripts/antenna_strict.sh`` (4 threads) after the stage. None of them is in the flow.
+
+- a3, 4 threads: a diode at each of the 296 SRAM address pins, placed outside the macro's 20 um halo at the
+  pin's place. The rows there are 92 to 100% full (138 to 157 um of cells in each 150 um of row below
+  ``syn_state``'s pins), and the legalizer moved 237 of the diodes more than 48 um from their pins, up to 100 um.
+  Stopped before routing.
+- a4, 4 threads: diodes only at the listed gates, at the input pins nearest to each gate along x (with the other
+  pin of each address pair), and legalized: 15 diodes, 35 to 98 um from their pins; two gates, under a flop and
+  under ``u_route``, lie nearest to clock pins and were left. Routed clean, setup +0.030 ns and hold +0.031 ns
+  as before. Strict check: 12 gate polygons (6 nets) left of 20, 4 above 220, worst 235.1: the gates of
+  ``cos_syn`` (232.5 and 227.0), ``syn_work``'s 212.0 and ``fanout6959``'s 200.0 are cleared, the three of
+  ``syn_state`` (235.1, 231.3, 216.0) and ``syn_work``'s 201.3 are not, at the same ratios.
+- a5, 8 threads: as a4, with each diode put into the nearest of 12 rows by its pin that had room once their
+  cells moved aside (85 cells moved by up to 60 um): 15 diodes 24 to 57 um from their pins, 209 nets routed
+  again, clean, setup +0.029 ns and hold +0.031 ns. Strict check: the same 12 polygons at the same ratios.
+  The final DEF shows ``syn_state``'s ``B_ADDR[2]`` and ``B_ADDR[5]`` diodes joined to their pins on Metal2 and
+  Metal3, so the diodes were joined below the first layer that broke the rule, and the gates were not on those
+  nets.
+- The gates' own pins, traced in the macros' layouts (``scripts/gate_pins.py``: poly, contacts, Metal1 to Metal4
+  and their vias joined by KLayout, the net named by its pin label): ``syn_state``'s gates at x 2062.6 and
+  2086.6 um are on ``B_ADDR[7]``, ``B_ADDR[6]`` and ``B_ADDR[4]``, up to 25 um along the edge from the pins that
+  a4 and a5 chose; ``cos_syn``'s on ``A_BIST_ADDR[5]`` and ``A_ADDR[5]``, which a4 and a5 had among theirs;
+  ``syn_work``'s on ``B_ADDR[5]`` and ``B_ADDR[7]``; ``u_route``'s on ``A_ADDR[0]``, not on the clock pin; the
+  flop's on its ``CLK``, a clock net; ``fanout6959``'s on its ``A``.
+- a6, 8 threads: the stage with that tracing, 9 diodes (the flop's clock pin left). Running at this commit.

@@ -119,7 +119,10 @@ Open:
 - Antenna ratios decided layer by layer (`make antenna-strict`, record a1): on s13's and s14's GDS, 10 nets exceed
   the ratio of 200 before the layer that joins their driver, four of them 220 (worst 235.1), eight at address
   gates inside `syn_state`, `syn_work` and `cos_syn`; sign-off's antenna item, which reads the kit's deck,
-  passes. No diode is in the flow yet; s15's GDS was not read by this check.
+  passes. s15's GDS was not read by this check. `flow/eco_antenna.tcl` adds diodes at the listed gates' pins
+  on the routed database; it is not in the flow yet. Its trials a4 and a5 on s15's sizing result cleared four of
+  the ten nets and missed the rest, whose gates they had mapped to the wrong pins; the stage now traces each gate
+  to its pin in the cell's layout (trial a6 running at this commit; record a1).
 - Density was not checked; metal fill is left to the chip.
 - Mutant survivors 11 and 107 (registers without reset that are loaded before any use) change no port, and no
   test catches them (record v1).
