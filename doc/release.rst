@@ -1,6 +1,39 @@
 Squall-CHN release notes
 ========================
 
+Release 1.3
+-----------
+
+Release 1.3 is the final database of run s15: ``make signoff`` in the clean checkout of run s13 (cloned with an
+empty build folder and built from synthesis), pulled to commit 2607994, whose stages up to the register pull were
+up to date by content and whose output-stream ECO (``eco_stream``), sizing, final database and GDS ran again. The
+release run r4 is ``signoff run signoff/squall_chn.toml --release`` on it, in the same checkout at commit 9a376f3;
+its summary is in ``runs/r4_release.txt``.
+
+The release run ends in SIGNOFF PASS, with 30 items passed and the record's 17 figures matched. The whole
+sign-off run of ``make signoff`` (s15) ends in SIGNOFF PASS, its shift-workload run passes power and IR, and every
+one of the project's own checks passes, so ``make signoff`` ends with 0 failed steps (``runs/s15_signoff.txt``).
+Functional and MBIST setup at the slow corner is +0.030 ns at sign-off, hold +0.031 ns at fast, clk register
+skew 0.588 ns at slow. Changes from release 1.2:
+
+- The 13 output-stream registers that stood north of ``syn_state`` while their ``m_axis`` pins lie south of it
+  move beside their ports with their fan-in, the ready select's detour and their clock leaf, and their scan-enable
+  and reset pins move to the nearest net of the same buffer tree (record e6). No driver-to-load hop among the 100
+  worst paths passes a macro any more (``make check-macro-paths``: 3,412 hops).
+- The pins, macros, grid and outline are those of release 1.2; the RTL is unchanged.
+- The IR maps and the shift charge table were made again from s15's run folders: the same drops to 0.001% and
+  the same worst staggered shift edge, 388.1 pC. The hand-off views were made again from s15's final database;
+  their timing models read within 1.0 ps of the netlist for setup (record h1).
+
+What is still open:
+
+- DRC with the kit's main and extra rules on s15's GDS (run s16) was still running when this release was
+  tagged. It passed on b15's GDS (s12), which s15 changes by the output-stream move and the sizing.
+- Antenna ratios decided layer by layer, on s13's and s14's GDS: ten nets over 200, four over 220 (worst 235.1),
+  at SRAM address gates, a buffer input and a flop's clock pin (record a1); sign-off's antenna item passes. The
+  diode stage ``flow/eco_antenna.tcl`` is on trial and not in the flow.
+- Density was not checked; metal fill is left to the chip.
+
 Release 1.2
 -----------
 

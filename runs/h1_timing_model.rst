@@ -209,3 +209,12 @@ at both corners, the four mode constraints, the LEF abstract and a model a corne
 database the clean build reproduces byte for byte: 266 slacks a corner, setup and input hold within 1.0 ps, hold
 at the outputs up to 12.1 ps optimistic at slow and 2.7 ps at fast, 0 failures; the model written with the
 driving cell fails at ``m_axis_tdata[15]`` by -245.6 ps in setup; the abstract check finds the 166 signal pins.
+
+On run s15
+----------
+
+``make handoff``, ``make check-model`` and ``make check-model-fault`` in the same checkout after s15's ``make
+signoff`` (commit 9a376f3; the final database with the output-stream move) built every view again and read: 266
+slacks a corner, setup within 1.0 ps and input hold within 0.0 ps, hold at the outputs up to 12.1 ps optimistic at
+slow and 2.7 ps at fast, 0 failures; the model written with the driving cell fails at ``m_axis_tdata[15]`` by
+-245.6 ps in setup, as it must; the abstract check finds the 166 signal pins with 0 failures.

@@ -405,7 +405,10 @@ Records:
 - t1, t2, s14a and s14: the output stream ECO (``eco_stream``), its trials and ``make signoff`` with it in the
   clean checkout of s13, SIGNOFF FAIL on one capacitance item (``s14_signoff.txt``), ``e6_stream_eco.rst``
 - s15: ``make signoff`` in the same checkout with the stage's scan-enable and reset rewiring (commit 90b9222):
-  SIGNOFF PASS, the shift run and every own check pass (``s15_signoff.txt``), ``e6_stream_eco.rst``
+  SIGNOFF PASS, the shift run and every own check pass (``s15_signoff.txt``), ``e6_stream_eco.rst``; the hand-off
+  views and their model check on it, ``h1_timing_model.rst``
+- r4: the release run on s15's final database, SIGNOFF PASS, release 1.3, ``r4_release.txt``
+- a3 to a6: antenna diode trials on s15's sizing result, ``a1_antenna_strict.rst``
 - RTL freeze, ``rtl_freeze.rst``
 
 The layout pictures are drawn by ``flow/layout_image.py``, each unit's cells in its own colour and the macros

@@ -43,8 +43,8 @@ the sizing of commit 821b017 (record e5). Run s13 is `make signoff` from a clean
 final database is byte-identical to b15's. Run s15 is `make signoff` in the same checkout at commit 2607994
 (`runs/s15_signoff.txt`): the flow with `eco_stream` (commit 90b9222) from the register pull on, the whole
 sign-off run with `--record` (`runs/signoff.csv` is s15's), the shift-workload run and the project's own checks;
-the whole run leaves the kit's extra DRC rules out. The release run r3 read s13's final database with `--release`
-(`runs/r3_release.txt`, release 1.2); no release run has read s15's yet. The extra rules ran on b7's GDS (s6), on
+the whole run leaves the kit's extra DRC rules out. The release run r4 read s15's final database with `--release`
+in the same checkout at commit 9a376f3 (`runs/r4_release.txt`, release 1.3). The extra rules ran on b7's GDS (s6), on
 b11's GDS (s10, `runs/s10_drc.txt`) and on b15's GDS (s12, `runs/s12_drc.txt`), and pass on all three.
 
 | Target | Specification | Measured | Run |
@@ -57,7 +57,7 @@ b11's GDS (s10, `runs/s10_drc.txt`) and on b15's GDS (s12, `runs/s12_drc.txt`), 
 | clock-pin slew at typical, port-register skew | 150 ps; sign-off clocks item | clocks item passes, 32 of 32 | s15 |
 | clk insertion at slow | 4.5 ns (project), aim under 3 ns | latest 3.476 ns, mean 3.162 ns | s15 (check-layout) |
 | detailed routing | no violation | 0; the router's antenna check 0 | s15 (eco_stream and eco_size logs), s13 |
-| release run | SIGNOFF PASS | SIGNOFF PASS: 30 items pass, record 17 of 17 (the kit's extra DRC rules left out, as a release does at this size) | r3 on s13's clean build (r2 on b15 alike) |
+| release run | SIGNOFF PASS | SIGNOFF PASS: 30 items pass, record 17 of 17 (the kit's extra DRC rules left out, as a release does at this size) | r4 on s15 (r3 on s13, r2 on b15 alike) |
 | whole sign-off run from a clean checkout | SIGNOFF PASS | SIGNOFF PASS: 29 items pass (the kit's extra DRC rules left out); `make signoff` ends with 0 failed steps | s15 |
 | gate-level bench | every run on both netlists | 20 of 20 pass | s15 |
 | rtl comparison with the RTL | pass | passes, 7 of 7 | s15 |
@@ -72,17 +72,18 @@ b11's GDS (s10, `runs/s10_drc.txt`) and on b15's GDS (s12, `runs/s12_drc.txt`), 
 | scan shift, four-state and faulty-SRAM MBIST on the final netlist | pass | pass: all eight chains flush at their reported lengths (1,071 to 1,297), four-state, faulty-SRAM MBIST and their faults | s15 |
 | throughput | 8 cycles per sample | 8 | s15 |
 | bench, coverage, mutants | all runs, 90%, 85% and 70% | pass: bench 15 of 15, coverage 3 of 3, mutants 2 of 2 with five survivors; survivor 30 is caught by a pipelined AHB master since v4; the faulty-SRAM test catches 90 and 100, and the scan shift simulation 21, when run on them by hand; 11 and 107 change no port (record v1) | v4, s15 |
-| peak charge per shift edge | staggered groups | 388.1 pC worst staggered edge against 1,175.6 pC with all four groups on one edge | w1 on b15; s13's shift run gives the same file; not made from s15's |
+| peak charge per shift edge | staggered groups | 388.1 pC worst staggered edge against 1,175.6 pC with all four groups on one edge | w1 on b15; the same from s15's shift run |
 | static IR, shift workload | 2% per rail | power and ir pass at 7.262 mW over the 400 shift cycles; 0.098% VDD and 0.100% VSS at 1.25 times | s15's shift run |
-| hand-off timing models | within a few ps of the netlist | within 1.0 ps for setup and for hold at inputs on 266 slacks a corner; hold at outputs up to 12.1 ps optimistic at slow; the check fails on a model written with the driving cell (-245.6 ps) | h1 on b4, b7, b11, b15 |
+| hand-off timing models | within a few ps of the netlist | within 1.0 ps for setup and for hold at inputs on 266 slacks a corner; hold at outputs up to 12.1 ps optimistic at slow; the check fails on a model written with the driving cell (-245.6 ps) | h1 on b4, b7, b11, b15, s13, s15 |
 | reconstruction error | within 16 LSB | 16 LSB max, 74.3 dB SNR | model report |
 | CI from a fresh clone, empty HOME | pass | 13 of 13 steps in 1,327 s; the CI run of the previous landing (2607994) passed in 1,358 s | ci2 at d68c549 |
 
 The model figures come from `python3 model/report.py` (see `doc/model.rst`). The flow extracts as sign-off
 does. This README comes from the commit that carries it. The hand-off views and their model check were made
-again by `make handoff`, `make check-model` and `make check-model-fault` in s13's clean checkout after its
-`make signoff` (record h1); `make ir-maps` and `make shift-peak` there, from s13's run folders, wrote the
-committed IR maps, their table and the shift charge table again byte for byte (records i2 and w1).
+again by `make handoff`, `make check-model` and `make check-model-fault` in the clean checkout after s15's
+`make signoff` (record h1); `make ir-maps` and `make shift-peak` there, from s15's run folders, wrote the
+committed IR maps, their table and the shift charge table (records i2 and w1), which differ from s13's by a
+node name, 0.001 mW and 0.1 pC.
 
 ## Closed and open
 
@@ -105,17 +106,16 @@ Closed:
 - The gate-level shift failure on b5: a bench expectation, fixed in the bench (record g2).
 - The `rtl` check: synthesis keeps every RTL flop (record r1).
 - Clock-pin slew and port-register skew: the sign-off clocks item passes (s15).
-- Scan, the faulty-SRAM MBIST test on RTL and the final netlist (s15), peak charge per shift edge (record w1), IR
-  maps (record i2), hand-off views with timing models and their check (record h1), the last three made again
-  from the clean checkout of s13, not yet from s15.
+- Scan, the faulty-SRAM MBIST test on RTL and the final netlist, peak charge per shift edge (record w1), IR
+  maps (record i2), hand-off views with timing models and their check (record h1), all made again from s15.
 - Mutant survivor 30: a pipelined AHB master in the bench catches it (record v1, run v4).
-- Release 1.2 from the release run r3 on the clean build of s13, SIGNOFF PASS (`doc/release.rst`); release 1.1
-  went out from r2 on b15, and release 1.0 unsigned from b11.
+- Release 1.3 from the release run r4 on s15's final database, SIGNOFF PASS, 30 items and the record's 17
+  figures (`runs/r4_release.txt`, `doc/release.rst`); release 1.2 went out from r3 on s13, 1.1 from r2 on b15,
+  and 1.0 unsigned from b11.
 
 Open:
 - DRC with the kit's extra rules on s15's GDS (s16): running at this commit, not recorded. It passed on the GDS of
   b15 (s12), which s15 changes only by the output-stream move and the sizing.
-- No release run has read s15's final database yet; release 1.2 is s13's.
 - Antenna ratios decided layer by layer (`make antenna-strict`, record a1): on s13's and s14's GDS, 10 nets exceed
   the ratio of 200 before the layer that joins their driver, four of them 220 (worst 235.1), eight at address
   gates inside `syn_state`, `syn_work` and `cos_syn`; sign-off's antenna item, which reads the kit's deck,
