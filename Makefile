@@ -59,7 +59,7 @@ report: place
 	@cat $(BUILD)/reports/summary.txt
 
 # CLOCK TREE, ROUTING AND GDS
-.PHONY: cts hold-shift hold-capture route droute eco-func eco-shift eco eco-final eco-ports eco-skew eco-pull eco-size eco-stream finish gds
+.PHONY: cts hold-shift hold-capture route droute eco-func eco-shift eco eco-final eco-ports eco-skew eco-pull eco-size eco-stream eco-antenna finish gds
 
 cts: stitch
 	$(call run_stage,cts,,$(BUILD)/stitch.odb $(SETUP) flow/repair.tcl flow/cts.tcl constraints/func.sdc,$(BUILD)/cts.odb,$(OPENROAD) flow/cts.tcl)
@@ -112,8 +112,13 @@ eco-stream: eco-pull
 eco-size: eco-stream
 	$(call run_stage,eco_size,,$(BUILD)/eco_stream.odb $(SETUP) flow/repair.tcl flow/eco_route.tcl flow/eco_size.tcl constraints/func.sdc,$(BUILD)/eco_size.odb,$(OPENROAD) flow/eco_size.tcl)
 
-finish: eco-size
-	$(call run_stage,finish,,$(BUILD)/eco_size.odb $(SETUP) flow/repair.tcl flow/finish.tcl constraints/func.sdc,$(BUILD)/final.odb,$(OPENROAD) flow/finish.tcl)
+# Antenna diodes at the gates that the strict antenna check lists (flow/antenna_gates.txt), each on the nearest
+# room in the rows by its pin
+eco-antenna: eco-size
+	$(call run_stage,eco_antenna,,$(BUILD)/eco_size.odb $(SETUP) flow/repair.tcl flow/eco_route.tcl flow/eco_antenna.tcl flow/antenna_gates.txt scripts/gate_pins.py constraints/func.sdc,$(BUILD)/eco_antenna.odb,$(OPENROAD) flow/eco_antenna.tcl)
+
+finish: eco-antenna
+	$(call run_stage,finish,,$(BUILD)/eco_antenna.odb $(SETUP) flow/repair.tcl flow/finish.tcl constraints/func.sdc,$(BUILD)/final.odb,$(OPENROAD) flow/finish.tcl)
 
 gds: finish
 	$(call run_stage,gds,,$(BUILD)/final.def flow/gds.sh,$(BUILD)/final.gds,flow/gds.sh $(BUILD))

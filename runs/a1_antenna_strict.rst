@@ -110,4 +110,9 @@ and ``scripts/antenna_strict.sh`` (4 threads) after the stage. None of them is i
   a4 and a5 chose; ``cos_syn``'s on ``A_BIST_ADDR[5]`` and ``A_ADDR[5]``, which a4 and a5 had among theirs;
   ``syn_work``'s on ``B_ADDR[5]`` and ``B_ADDR[7]``; ``u_route``'s on ``A_ADDR[0]``, not on the clock pin; the
   flop's on its ``CLK``, a clock net; ``fanout6959``'s on its ``A``.
-- a6, 8 threads: the stage with that tracing, 9 diodes (the flop's clock pin left). Running at this commit.
+- a6, 8 threads: the stage with that tracing (commit 3ad0ac5), 9 diodes on 9 nets (the flop's clock pin left),
+  24 to 56 um from their pins, 161 nets routed again, clean; routed and extracted, setup +0.032 ns and hold
+  +0.031 ns (the final database reads the same). Strict check on its GDS: 2 gate polygons of 1 net left, the
+  flop's ``CLK`` at 200.7, none above 220; the nine nets with diodes are cleared. The final database is sha256
+  fd9e9194... The stage is in the flow after ``eco_size`` from the commit that adds this line; DRC with the
+  kit's main and extra rules on a6's GDS was started in a run of its own and is not recorded here.

@@ -25,6 +25,10 @@ s15's GDS (run s16, about 4.5 hours) was still running at this commit and is not
 the extra rules on the final GDS, density, and the antenna ratios that a stricter reading of the kit's rules finds
 at SRAM address gates (record a1).
 
+**The flow at this commit differs from the one that made these figures:** it adds the stage `eco_antenna` after
+the sizing, which puts antenna diodes at the gates that the strict antenna check lists (record a1, trial a6);
+`make signoff` with it (s16) had not ended at this commit.
+
 Run s14 before it, the same flow without the pin rewiring, ended in SIGNOFF FAIL on one capture-mode capacitance
 item (300.3 fF on a scan-enable net that the stage had left running past the macro, record e6). Run s13, the flow
 before `eco_stream`, ended in SIGNOFF PASS with the macro-path check failing on two hops past `syn_state`. The
@@ -118,11 +122,11 @@ Open:
   b15 (s12), which s15 changes only by the output-stream move and the sizing.
 - Antenna ratios decided layer by layer (`make antenna-strict`, record a1): on s13's and s14's GDS, 10 nets exceed
   the ratio of 200 before the layer that joins their driver, four of them 220 (worst 235.1), eight at address
-  gates inside `syn_state`, `syn_work` and `cos_syn`; sign-off's antenna item, which reads the kit's deck,
-  passes. s15's GDS was not read by this check. `flow/eco_antenna.tcl` adds diodes at the listed gates' pins
-  on the routed database; it is not in the flow yet. Its trials a4 and a5 on s15's sizing result cleared four of
-  the ten nets and missed the rest, whose gates they had mapped to the wrong pins; the stage now traces each gate
-  to its pin in the cell's layout (trial a6 running at this commit; record a1).
+  gates inside `syn_state`, `syn_work`, `cos_syn` and `u_route`'s macro; sign-off's antenna item, which reads the
+  kit's deck, passes. The flow stage `eco_antenna` (at this commit, after the sizing) traces each listed gate to
+  its pin in the cell's layout and adds a diode there; in trial a6 on s15's sizing result one net is left, a flop's
+  clock pin at 200.7 (under 220), with setup +0.032 ns and hold +0.031 ns in the flow. Sign-off has not read a
+  database with the stage yet (run s16 in progress at this commit).
 - Density was not checked; metal fill is left to the chip.
 - Mutant survivors 11 and 107 (registers without reset that are loaded before any use) change no port, and no
   test catches them (record v1).
@@ -140,7 +144,7 @@ Open:
 | `constraints/` | one SDC per mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `scripts/` | project checks that the sign-off command does not make |
-| `signoff/` | sign-off configurations, locked limits and pending items |
+| `signoff/` | sign-off configurations and locked limits |
 | `runs/` | run table, run records and the layout pictures |
 
 ## Tools
