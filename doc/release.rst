@@ -25,10 +25,11 @@ skew 0.588 ns at slow. Changes from release 1.2:
   the same worst staggered shift edge, 388.1 pC. The hand-off views were made again from s15's final database;
   their timing models read within 1.0 ps of the netlist for setup (record h1).
 
+DRC with the kit's main and extra rules on release 1.3's GDS was still running when the release was tagged; it
+passed after the tag, in a run of its own (s16, ``runs/s16_drc.txt``).
+
 What is still open:
 
-- DRC with the kit's main and extra rules on s15's GDS (run s16) was still running when this release was
-  tagged. It passed on b15's GDS (s12), which s15 changes by the output-stream move and the sizing.
 - Antenna ratios decided layer by layer, on s13's and s14's GDS: ten nets over 200, four over 220 (worst 235.1),
   at SRAM address gates, a buffer input and a flop's clock pin (record a1); sign-off's antenna item passes. The
   diode stage ``flow/eco_antenna.tcl`` is on trial and not in the flow.

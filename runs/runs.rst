@@ -408,6 +408,7 @@ Records:
   SIGNOFF PASS, the shift run and every own check pass (``s15_signoff.txt``), ``e6_stream_eco.rst``; the hand-off
   views and their model check on it, ``h1_timing_model.rst``
 - r4: the release run on s15's final database, SIGNOFF PASS, release 1.3, ``r4_release.txt``
+- s16: DRC with the kit's main and extra rules on s15's GDS, pass (``s16_drc.txt``)
 - a3 to a6: antenna diode trials on s15's sizing result, ``a1_antenna_strict.rst``
 - RTL freeze, ``rtl_freeze.rst``
 

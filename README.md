@@ -20,14 +20,13 @@ ports, with their fan-in, the ready select's detour and their clock leaf, and mo
 pins to the nearest net of the same buffer tree. Functional and MBIST setup at the slow corner is +0.030 ns at
 sign-off and in the flow (worst path inside the synthesis rotator), hold +0.031 ns at fast; clk register skew is
 0.588 ns at slow; the macro-path check passes (100 worst paths, 3,412 hops, none past a macro). The whole sign-off
-run leaves the kit's extra DRC rules out, as a release of this size does; DRC with the main and extra rules on
-s15's GDS (run s16, about 4.5 hours) was still running at this commit and is not recorded here. Still open: DRC with
-the extra rules on the final GDS, density, and the antenna ratios that a stricter reading of the kit's rules finds
-at SRAM address gates (record a1).
+run leaves the kit's extra DRC rules out, as a release of this size does; DRC with the main and extra rules passes
+on s15's GDS in a run of its own (s16, 14,345 s, `runs/s16_drc.txt`). Still open: density, and the antenna ratios
+that a stricter reading of the kit's rules finds at SRAM address gates (record a1).
 
 **The flow at this commit differs from the one that made these figures:** it adds the stage `eco_antenna` after
 the sizing, which puts antenna diodes at the gates that the strict antenna check lists (record a1, trial a6);
-`make signoff` with it (s16) had not ended at this commit.
+`make signoff` with it (s17) had not ended at this commit.
 
 Run s14 before it, the same flow without the pin rewiring, ended in SIGNOFF FAIL on one capture-mode capacitance
 item (300.3 fF on a scan-enable net that the stage had left running past the macro, record e6). Run s13, the flow
@@ -66,7 +65,7 @@ b11's GDS (s10, `runs/s10_drc.txt`) and on b15's GDS (s12, `runs/s12_drc.txt`), 
 | gate-level bench | every run on both netlists | 20 of 20 pass | s15 |
 | rtl comparison with the RTL | pass | passes, 7 of 7 | s15 |
 | static IR at 1.25 times the power | 2% per rail | ir passes; 1.032% VDD and 1.025% VSS at 1.25 times the functional power of 79.5 mW | s15 |
-| DRC, LVS | clean | LVS 14 of 14 and DRC with the kit's main rules pass on s15's GDS; DRC with the main and extra rules passes on b15's GDS (s12, 4.5 hours), as on b11's (s10) and b7's (s6); on s15's GDS it was running at this commit (s16); density not checked | s15, s12 |
+| DRC, LVS | clean | LVS 14 of 14 and DRC with the kit's main rules pass on s15's GDS; DRC with the main and extra rules passes on b15's GDS (s12, 4.5 hours), as on b11's (s10) and b7's (s6); and on s15's GDS (s16, 14,345 s); density not checked | s15, s16 |
 | no datapath net past a macro | 100 worst paths | passes: 100 paths, 3,412 driver-to-load hops, none past a macro (s13 failed with two hops past syn_state) | s15 |
 | hold buffers | under 8% of cell area | 1.71% | s15 (check-layout) |
 | utilization | 53% at 1.6:1 | 53.6% placed, 57.9% routed | b7, s15 |
@@ -96,6 +95,8 @@ Closed:
   and the testbench, with coverage and mutants in CI; CI passes from a fresh clone (record ci1, runs ci1 and ci2).
 - `make signoff` in a clean checkout (s15): the whole sign-off run ends in SIGNOFF PASS, the shift-workload run
   passes power and IR, and every own check passes, the macro-path check among them.
+- DRC with the kit's main and extra rules on s15's GDS (s16, `runs/s16_drc.txt`), and LVS and the main rules in
+  s15's whole run.
 - The macro-path check: the stage `eco_stream` moves the output-stream registers that stood past `syn_state`
   beside their ports (record e6); no hop among the 100 worst paths passes a macro (s15). Two placement attempts
   before it missed on setup (p9a, and p9b's fence through the flow as b16, record p9).
@@ -118,15 +119,13 @@ Closed:
   and 1.0 unsigned from b11.
 
 Open:
-- DRC with the kit's extra rules on s15's GDS (s16): running at this commit, not recorded. It passed on the GDS of
-  b15 (s12), which s15 changes only by the output-stream move and the sizing.
 - Antenna ratios decided layer by layer (`make antenna-strict`, record a1): on s13's and s14's GDS, 10 nets exceed
   the ratio of 200 before the layer that joins their driver, four of them 220 (worst 235.1), eight at address
   gates inside `syn_state`, `syn_work`, `cos_syn` and `u_route`'s macro; sign-off's antenna item, which reads the
   kit's deck, passes. The flow stage `eco_antenna` (at this commit, after the sizing) traces each listed gate to
   its pin in the cell's layout and adds a diode there; in trial a6 on s15's sizing result one net is left, a flop's
   clock pin at 200.7 (under 220), with setup +0.032 ns and hold +0.031 ns in the flow. Sign-off has not read a
-  database with the stage yet (run s16 in progress at this commit).
+  database with the stage yet (run s17 in progress at this commit).
 - Density was not checked; metal fill is left to the chip.
 - Mutant survivors 11 and 107 (registers without reset that are loaded before any use) change no port, and no
   test catches them (record v1).
