@@ -114,5 +114,8 @@ and ``scripts/antenna_strict.sh`` (4 threads) after the stage. None of them is i
   24 to 56 um from their pins, 161 nets routed again, clean; routed and extracted, setup +0.032 ns and hold
   +0.031 ns (the final database reads the same). Strict check on its GDS: 2 gate polygons of 1 net left, the
   flop's ``CLK`` at 200.7, none above 220; the nine nets with diodes are cleared. The final database is sha256
-  fd9e9194... The stage is in the flow after ``eco_size`` from the commit that adds this line; DRC with the
-  kit's main and extra rules on a6's GDS was started in a run of its own and is not recorded here.
+  fd9e9194... The stage is in the flow after ``eco_size`` from commit 7244555; DRC with the kit's main and
+  extra rules on a6's GDS (s18) was started in a run of its own and is not recorded here.
+- s17 (``runs/s17_signoff.txt``): ``make signoff`` with the stage in the clean checkout; its ``eco_antenna`` and
+  final databases are byte-identical to a6's, and its GDS differs from a6's only in the dates of 1,351 library and
+  structure records, so a6's strict check holds for s17's shapes. Sign-off's antenna item passes on it.

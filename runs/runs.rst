@@ -353,6 +353,16 @@ standard-cell area without the macros.
      - 1,292,439 routed
      - 88,852 synthesized
      - 2607994 (flow files as at 90b9222); SIGNOFF PASS, 29 items; every own check passes
+   * - s17
+     - ``make signoff`` in the same checkout with ``eco_antenna``, stages up to the sizing reused
+     - +0.032 at sign-off and in the flow
+     - 0
+     - +0.031 fast
+     - none
+     - 0; sign-off's drc and lvs pass
+     - 1,292,488 routed
+     - 88,852 synthesized
+     - 7244555; SIGNOFF PASS, 29 items; every own check passes; final database byte-identical to trial a6's
 
 Records:
 
@@ -409,9 +419,12 @@ Records:
   views and their model check on it, ``h1_timing_model.rst``
 - r4: the release run on s15's final database, SIGNOFF PASS, release 1.3, ``r4_release.txt``
 - s16: DRC with the kit's main and extra rules on s15's GDS, pass (``s16_drc.txt``)
+- s17: ``make signoff`` with the antenna stage, SIGNOFF PASS, the shift run and every own check pass
+  (``s17_signoff.txt``); s18: DRC with the main and extra rules on trial a6's GDS, whose shapes are s17's, running
+  at this commit
 - a3 to a6: antenna diode trials on s15's sizing result, ``a1_antenna_strict.rst``
 - RTL freeze, ``rtl_freeze.rst``
 
 The layout pictures are drawn by ``flow/layout_image.py``, each unit's cells in its own colour and the macros
-named: ``place.png`` is the placement of run b7 and ``route.png`` the routed layout of run s15 (b7's placement after the
-final, port, useful-skew, register-pull, output-stream and sizing ECOs), as ``flow/gds.sh`` drew it in that build.
+named: ``place.png`` is the placement of run b7 and ``route.png`` the routed layout of run s17 (b7's placement after the
+final, port, useful-skew, register-pull, output-stream, sizing and antenna ECOs), as ``flow/gds.sh`` drew it in that build.
