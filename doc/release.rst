@@ -1,6 +1,32 @@
 Squall-CHN release notes
 ========================
 
+Release 1.4
+-----------
+
+Release 1.4 is the final database of run s17: ``make signoff`` in the same clean checkout at commit 7244555, whose
+stages up to the sizing were up to date by content (release 1.3's) and whose antenna stage (``eco_antenna``),
+final database and GDS ran. The release run r5 is ``signoff run signoff/squall_chn.toml --release`` on it, in the
+same checkout at commit 81d994c; its summary is in ``runs/r5_release.txt``.
+
+The release run ends in SIGNOFF PASS, with 30 items passed and the record's 17 figures matched. ``make signoff``
+(s17) ends with 0 failed steps: SIGNOFF PASS with 29 items, the shift-workload run passing power and IR, and every
+own check passing (``runs/s17_signoff.txt``). Functional and MBIST setup at the slow corner is +0.032 ns at
+sign-off, hold +0.031 ns at fast, clk register skew 0.588 ns at slow. Changes from release 1.3:
+
+- Nine antenna diodes at the pins of gates that break the antenna ratio when it is decided layer by layer, each
+  gate traced to its pin in the cell's layout (record a1): of the ten nets over 200 in that reading, one is left,
+  a flop's clock pin at 200.7. Sign-off's antenna item passes, as before.
+- The hand-off views, their model check, the IR maps and the shift charge table were made again from s17 and read
+  as release 1.3's within 0.1 pC and 0.001 mW.
+
+What is still open:
+
+- DRC with the kit's main and extra rules on this GDS's shapes (run s18, on trial a6's GDS, whose records differ
+  from s17's only in their dates) was still running when this release was tagged. The extra rules passed on
+  release 1.3's GDS (s16).
+- Density was not checked; metal fill is left to the chip.
+
 Release 1.3
 -----------
 

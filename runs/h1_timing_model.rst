@@ -218,3 +218,11 @@ signoff`` (commit 9a376f3; the final database with the output-stream move) built
 slacks a corner, setup within 1.0 ps and input hold within 0.0 ps, hold at the outputs up to 12.1 ps optimistic at
 slow and 2.7 ps at fast, 0 failures; the model written with the driving cell fails at ``m_axis_tdata[15]`` by
 -245.6 ps in setup, as it must; the abstract check finds the 166 signal pins with 0 failures.
+
+On run s17
+----------
+
+The same three targets after s17's ``make signoff`` (commit 81d994c; the final database with the antenna diodes):
+266 slacks a corner, setup within 1.0 ps and input hold within 0.0 ps, hold at the outputs up to 12.1 ps optimistic
+at slow and 2.7 ps at fast, 0 failures; the model written with the driving cell fails at ``m_axis_tdata[15]`` by
+-245.6 ps in setup, as it must; the abstract check finds the 166 signal pins with 0 failures.

@@ -419,6 +419,7 @@ Records:
   views and their model check on it, ``h1_timing_model.rst``
 - r4: the release run on s15's final database, SIGNOFF PASS, release 1.3, ``r4_release.txt``
 - s16: DRC with the kit's main and extra rules on s15's GDS, pass (``s16_drc.txt``)
+- r5: the release run on s17's final database, SIGNOFF PASS, release 1.4, ``r5_release.txt``
 - s17: ``make signoff`` with the antenna stage, SIGNOFF PASS, the shift run and every own check pass
   (``s17_signoff.txt``); s18: DRC with the main and extra rules on trial a6's GDS, whose shapes are s17's, running
   at this commit

@@ -49,7 +49,8 @@ sign-off run, the shift-workload run and the project's own checks. Run s17 is `m
 7244555 (`runs/s17_signoff.txt`), with the antenna stage after the sizing; its final database is byte-identical to
 trial a6's, and its whole run with `--record` wrote the committed `runs/signoff.csv`. The whole runs leave the
 kit's extra DRC rules out. The release run r4 read s15's final database with `--release` in the same checkout at
-commit 9a376f3 (`runs/r4_release.txt`, release 1.3); no release run has read s17's. The extra rules ran on b7's
+commit 9a376f3 (`runs/r4_release.txt`, release 1.3), and the release run r5 read s17's at commit 81d994c
+(`runs/r5_release.txt`, release 1.4). The extra rules ran on b7's
 GDS (s6), on b11's (s10), on b15's (s12) and on s15's (s16, `runs/s16_drc.txt`), and pass on all four.
 
 | Target | Specification | Measured | Run |
@@ -62,7 +63,7 @@ GDS (s6), on b11's (s10), on b15's (s12) and on s15's (s16, `runs/s16_drc.txt`),
 | clock-pin slew at typical, port-register skew | 150 ps; sign-off clocks item | clocks item passes, 32 of 32 | s17 |
 | clk insertion at slow | 4.5 ns (project), aim under 3 ns | latest 3.476 ns, mean 3.163 ns | s17 (check-layout) |
 | detailed routing | no violation | 0; the router's antenna check 0; sign-off's antenna item passes | s17 (the ECO stages' logs) |
-| release run | SIGNOFF PASS | SIGNOFF PASS: 30 items pass, record 17 of 17 (the kit's extra DRC rules left out, as a release does at this size) | r4 on s15 (r3 on s13, r2 on b15 alike) |
+| release run | SIGNOFF PASS | SIGNOFF PASS: 30 items pass, record 17 of 17 (the kit's extra DRC rules left out, as a release does at this size) | r5 on s17 (r4 on s15, r3 on s13, r2 on b15 alike) |
 | whole sign-off run from a clean checkout | SIGNOFF PASS | SIGNOFF PASS: 29 items pass (the kit's extra DRC rules left out); `make signoff` ends with 0 failed steps | s17 (s15 alike) |
 | gate-level bench | every run on both netlists | 20 of 20 pass | s17 |
 | rtl comparison with the RTL | pass | passes, 7 of 7 | s17 |
@@ -77,16 +78,16 @@ GDS (s6), on b11's (s10), on b15's (s12) and on s15's (s16, `runs/s16_drc.txt`),
 | scan shift, four-state and faulty-SRAM MBIST on the final netlist | pass | pass: all eight chains flush at their reported lengths (1,071 to 1,297), four-state, faulty-SRAM MBIST and their faults | s17 |
 | throughput | 8 cycles per sample | 8 | s17 |
 | bench, coverage, mutants | all runs, 90%, 85% and 70% | pass: bench 15 of 15, coverage 3 of 3, mutants 2 of 2 with five survivors; survivor 30 is caught by a pipelined AHB master since v4; the faulty-SRAM test catches 90 and 100, and the scan shift simulation 21, when run on them by hand; 11 and 107 change no port (record v1) | v4, s17 |
-| peak charge per shift edge | staggered groups | 388.1 pC worst staggered edge against 1,175.6 pC with all four groups on one edge | w1 on b15; the same from s15's shift run |
+| peak charge per shift edge | staggered groups | 388.1 pC worst staggered edge against 1,175.6 pC with all four groups on one edge | w1 on b15; the same from s17's shift run |
 | static IR, shift workload | 2% per rail | power and ir pass at 7.263 mW over the 400 shift cycles; 0.098% VDD and 0.100% VSS at 1.25 times | s17's shift run |
-| hand-off timing models | within a few ps of the netlist | within 1.0 ps for setup and for hold at inputs on 266 slacks a corner; hold at outputs up to 12.1 ps optimistic at slow; the check fails on a model written with the driving cell (-245.6 ps) | h1 on b4, b7, b11, b15, s13, s15 |
+| hand-off timing models | within a few ps of the netlist | within 1.0 ps for setup and for hold at inputs on 266 slacks a corner; hold at outputs up to 12.1 ps optimistic at slow; the check fails on a model written with the driving cell (-245.6 ps) | h1 on b4, b7, b11, b15, s13, s15, s17 |
 | reconstruction error | within 16 LSB | 16 LSB max, 74.3 dB SNR | model report |
 | CI from a fresh clone, empty HOME | pass | 13 of 13 steps in 1,327 s; the CI run of the previous landing (2607994) passed in 1,358 s | ci2 at d68c549 |
 
 The model figures come from `python3 model/report.py` (see `doc/model.rst`). The flow extracts as sign-off
 does. This README comes from the commit that carries it. The hand-off views and their model check were made
-again by `make handoff`, `make check-model` and `make check-model-fault` in the clean checkout after s15's
-`make signoff` (record h1); `make ir-maps` and `make shift-peak` there, from s15's run folders, wrote the
+again by `make handoff`, `make check-model` and `make check-model-fault` in the clean checkout after s17's
+`make signoff` (record h1); `make ir-maps` and `make shift-peak` there, from s17's run folders, wrote the
 committed IR maps, their table and the shift charge table (records i2 and w1), which differ from s13's by a
 node name, 0.001 mW and 0.1 pC.
 
@@ -115,12 +116,11 @@ Closed:
 - The `rtl` check: synthesis keeps every RTL flop (record r1).
 - Clock-pin slew and port-register skew: the sign-off clocks item passes (s17).
 - Scan, the faulty-SRAM MBIST test on RTL and the final netlist, peak charge per shift edge (record w1), IR
-  maps (record i2), hand-off views with timing models and their check (record h1), all made again from s15;
-  the scan, four-state and MBIST tests on s17's final netlist too.
+  maps (record i2), hand-off views with timing models and their check (record h1), all made again from s17.
 - Mutant survivor 30: a pipelined AHB master in the bench catches it (record v1, run v4).
-- Release 1.3 from the release run r4 on s15's final database, SIGNOFF PASS, 30 items and the record's 17
-  figures (`runs/r4_release.txt`, `doc/release.rst`); release 1.2 went out from r3 on s13, 1.1 from r2 on b15,
-  and 1.0 unsigned from b11.
+- Release 1.4 from the release run r5 on s17's final database, SIGNOFF PASS, 30 items and the record's 17
+  figures (`runs/r5_release.txt`, `doc/release.rst`); release 1.3 went out from r4 on s15, 1.2 from r3 on s13,
+  1.1 from r2 on b15, and 1.0 unsigned from b11.
 
 Open:
 - Antenna ratios decided layer by layer (`make antenna-strict`, record a1): on s13's and s14's GDS, 10 nets
@@ -131,8 +131,6 @@ Open:
   which reads the kit's deck, passes on s17.
 - DRC with the kit's extra rules on s17's shapes (run s18, on a6's GDS): running at this commit, not recorded;
   the extra rules passed on s15's GDS (s16), which differs by nine diodes and 161 rerouted nets.
-- The hand-off views, IR maps and shift charge table are s15's; release 1.3 is s15's, and no release run has
-  read s17's final database.
 - Density was not checked; metal fill is left to the chip.
 - Mutant survivors 11 and 107 (registers without reset that are loaded before any use) change no port, and no
   test catches them (record v1).
