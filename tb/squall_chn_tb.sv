@@ -1518,6 +1518,64 @@ module squall_chn_tb;
     end
   endtask
 
+  // All three resets held for the longest minimum length and released at one instant, as at power-on
+  // The release comes just after a rising edge of hclk, and the access starts with it, so its
+  // address phase is the first hclk cycle. CLK_ALIVE comes through two hclk flops, so in that cycle
+  // the slave still sees the clk domain in reset.
+  task automatic first_access_after_all_resets(input logic [15:0] address, input bit write, input logic [31:0] wdata,
+                                               input int expected_response, input logic [31:0] expected_rdata);
+    logic [31:0] rdata;
+    int response;
+    int waits;
+    @(posedge hclk);
+    #(DRIVE_DELAY);
+    u_tap.tms = 1;
+    rst_n = 0;
+    hresetn = 0;
+    trst_n = 0;
+    bank_now = 0;
+    u_model.delay_next = 2;
+    new_epoch(0);
+    repeat (15) @(posedge hclk);
+    #(DRIVE_DELAY);
+    rst_n = 1;
+    hresetn = 1;
+    trst_n = 1;
+    u_ahb.transfer_at_once(address, write, wdata, rdata, response, waits);
+    $display("[%0t] %s of %h in the first hclk cycle after all three resets answered %0d after %0d waits",
+             $realtime, write ? "write" : "read", address, response, waits);
+    check(response == expected_response, $sformatf("%s of %h in the first cycle after all three resets answered %0d, expected %0d",
+                                                   write ? "write" : "read", address, response, expected_response));
+    if (expected_response == OKAY) check(waits == 0, $sformatf("hclk register %h waited %0d cycles after all three resets", address, waits));
+    if (!write && expected_response == OKAY && response == OKAY) begin
+      check(rdata == expected_rdata, $sformatf("read of %h in the first cycle after all three resets gave %h, expected %h", address, rdata, expected_rdata));
+    end
+
+    // NOTHING CHANGED ON THE CLK SIDE
+    wait_clk_alive();
+    read_expect(CTRL, 32'd2, '1, OKAY);
+    read_expect(BANK, 32'd0, '1, OKAY);
+    read_table(ROUTE + 16'(512 + 4 * 100));
+  endtask
+
+  task automatic release_all_together();
+    first_access_after_all_resets(ID, 0, 32'h0, OKAY, ID_VALUE);
+    first_access_after_all_resets(HSTATUS, 0, 32'h0, OKAY, 32'h0);
+    first_access_after_all_resets(ID, 1, 32'h1234_5678, ERROR, 32'h0);
+    read_expect(ID, ID_VALUE, '1, OKAY);
+    first_access_after_all_resets(CTRL, 1, 32'd5, ERROR, 32'h0);
+    first_access_after_all_resets(CTRL, 0, 32'h0, ERROR, 32'h0);
+    first_access_after_all_resets(ROUTE + 16'(512 + 4 * 100), 1, 32'h0000_D064, ERROR, 32'h0);
+    first_access_after_all_resets(ROUTE + 16'(512 + 4 * 100), 0, 32'h0, ERROR, 32'h0);
+
+    // SLAVE AND TAP IN SERVICE AFTERWARDS
+    write_expect(CTRL, 32'd4, OKAY);
+    read_expect(CTRL, 32'd4, '1, OKAY);
+    write_expect(ROUTE + 16'(512 + 4 * 100), 32'h0000_D064, OKAY);
+    read_table(ROUTE + 16'(512 + 4 * 100));
+    tap_after_reset(0);
+  endtask
+
   task automatic run_reset_sweep();
     power_on();
     for (int i = 0; i < 128; i++) write_expect(ROUTE + 16'(512 + 4 * i), 32'h0000_0100 + i, OKAY);
@@ -1548,6 +1606,7 @@ module squall_chn_tb;
     read_expect(CTRL, 6, '1, OKAY);
     for (int i = 0; i < 128; i += 7) read_table(ROUTE + 16'(512 + 4 * i));
     sweep_trst_n(8);
+    release_all_together();
   endtask
 
   // RUN SELECTION AND WATCHDOG
