@@ -9,56 +9,83 @@ rail on TopMetal1, three on the north edge and three on the south, where the chi
 lands. The block uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for its grid, and
 leaves TopMetal2 to the chip.
 
-The layout figures below are from the final database of run b7, which keeps the floorplan of
-run b5. Run b15, the database of release 1.1, is b7's routed database after five ECO stages that
-move no pin, macro or strap: a final ECO (sizing and four buffers, record e3), a buffer at each
-``scan_out`` port, useful skew on the lattice engines' clocks (record e4), five setup endpoints'
-registers moved next to their D drivers and four cells resized on the extraction (record e5).
-Its pins, grid and outline read as b7's; its clock figures, IR (sign-off run s11) and
-timing-model check are its own, and its hand-off views come from ``make handoff`` on b15. The
-release run r2 on b15 ends in SIGNOFF PASS, on a build made stage by stage; ``make signoff``
-from a clean checkout has not yet run to its end. Every figure names its run.
-Coordinates are die micrometres from the south-west corner of the block in R0, x east and y
-north.
+We hand off release 1.4, the final database of run s17. Run s17 is ``make signoff`` in a clean
+checkout at commit 7244555. It ended in SIGNOFF PASS with 29 items, its shift-workload run
+passed power and IR, and every one of our own checks passed. Run s15, the same flow without the
+antenna stage, ended the same way. The release run r5 on s17's database ended in SIGNOFF PASS
+with 30 items and all 17 recorded figures matched. The whole runs leave the kit's extra DRC
+rules out. Those rules passed on s15's GDS in a run of their own (s16), and the same run on
+s17's shapes (s18) was still running when release 1.4 was made. Every figure below names its
+run. Coordinates are die micrometres from the south-west corner of the block in R0, x east and
+y north.
+
+Final database
+--------------
+
+The flow runs synthesis, floorplan, scan insertion, power grid, placement, scan stitching, clock
+tree, hold repair in shift and in capture, global and detailed routing, then the ECO stages
+below, then ``finish`` and ``gds``. Each ECO stage works on the routed database, routes again
+only the nets that it changed and reads them extracted as sign-off does. No ECO stage moves a
+pin, a macro or a strap. The final database of s17 went through these ECO stages, in this
+order:
+
+=================  ==================================================================  ==========
+Stage              Change                                                              Record
+=================  ==================================================================  ==========
+``eco-func``       functional slew and capacitance, clock branch balancing, setup by   e1, k1
+                   sizing, a leaf buffer at each slow clock pin, then hold
+``eco-shift``      hold in shift, on the scan-in branches only                         e1
+``eco``            hold in capture, and slew on the nets that every mode holds         e1
+                   constant, repaired with the case analysis lifted
+``eco-final``      capacitance and fanout left by the mode passes, setup by sizing,    e3
+                   then hold
+``eco-ports``      a ``buf_4`` after each gate that drives an output port, and the     e4
+                   capture mode's capacitance pins
+``eco-skew``       useful skew at the remaining setup endpoints, within the            e4
+                   specification's ``clk`` skew
+``eco-pull``       the registers of the remaining setup endpoints moved beside the     e5
+                   gates that drive their D pins
+``eco-stream``     the 13 output-stream registers that stood past ``syn_state`` moved  e6
+                   beside their ports, with their fan-in, detours and clock leaf, and
+                   their scan-enable and reset pins moved to the nearest net of their
+                   tree
+``eco-size``       setup sizing, each size timed on the extracted wires of the move    e5, e6
+``eco-antenna``    an antenna diode at each gate pin that the strict antenna check     a1
+                   lists (nine diodes, one clock pin left at a ratio of 200.7)
+=================  ==================================================================  ==========
+
+In s17's checkout every stage up to ``eco-size`` was up to date by content from the earlier
+runs s13 and s15 there, so s17 itself ran ``eco-antenna``, ``finish`` and ``gds``. The clean
+build's power grid database is byte-identical to run b7's (record p9), so the floorplan, pins
+and grid below are b7's, read on b7's final database.
 
 Outline
 -------
 
 The core was sized at RTL freeze from the placed cell area of run p8, the macro area and 53%
-utilization at an aspect ratio of 1.6. The floorplan now holds that outline as a fixed size,
+utilization at an aspect ratio of 1.6. The floorplan holds that outline as a fixed size,
 because synthesis that keeps every RTL flop adds 2% of cell area and would have grown the die
 past the area limit. The die adds 21 sites (10.08 um) on the west and east and 3 rows
 (11.34 um) on the north and south for the pins and the supply taps.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Run b7
-     - Limit
-   * - die
-     - 2469.60 x 1553.58 um
-     -
-   * - core
-     - 2449.44 x 1530.90 um
-     -
-   * - die area
-     - 3,836,721 um2
-     - at most 3,840,000 um2
-   * - die aspect, width / height
-     - 1.590
-     - 1.58 to 1.62
+===========================  ====================  =============  =====================
+Figure                       Floorplan             Run s17        Limit
+===========================  ====================  =============  =====================
+die                          2469.60 x 1553.58 um
+core                         2449.44 x 1530.90 um  3,749,848 um2
+die area                     3,836,721 um2         3.83672e6 um2  at most 3,840,000 um2
+die aspect, width / height   1.590                 1.58962        1.58 to 1.62
+===========================  ====================  =============  =====================
 
 The die is 3,279 um2 under the area limit, less than one row across its width (9,335 um2), so
-the outline cannot grow in height without losing width. On the final database of run b7 the
-cells (1,291,581 um2) and the macros (878,581 um2) fill 57.9% of the core.
+the outline cannot grow in height without losing width. On s17's final database the cells
+(1,292,488 um2) and the macros (878,581 um2) fill 57.9% of the core.
 
 Pins
 ----
 
 Signal pins sit on the die edge, 0.3 um wide and 1.0 um deep, on the layer whose preferred
-direction runs into the block. The places below are pin centres, read from the final database
-of run b7, and they are those of run b5:
+direction runs into the block. The places below are pin centres:
 
 =====  =========  ====================================================  =========================
 Side   Layer      Ports                                                 Place
@@ -73,20 +100,18 @@ south  Metal4     ``clk``                                               x 1289.2
 north  TopMetal1  supply taps only
 =====  =========  ====================================================  =========================
 
-Each stream's pins face the middle of its lattice channel, bit 0 at the south end. The
-synthesis channel is 330 um wide in the floorplan of run b5, so the output stream sits 25.2 um
-further north than in run b4. On the south edge the order from the west is ``rst_n``, ``hclk``,
-``hresetn``, ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``, ``test_mode``, ``scan_en``,
-``scan_in[7:0]``, ``scan_out[7:0]``, then the AHB-Lite ports. The zone is narrower than in
-run b4, because the regroup buffers moved 16 um west to make room for ``cos_syn`` on the south
-edge. ``clk`` enters alone in the 20 um gap between ``rg_buf0`` and ``cos_syn`` (see Clocks).
+Each stream's pins face the middle of its lattice channel, bit 0 at the south end. On the south
+edge the order from the west is ``rst_n``, ``hclk``, ``hresetn``, ``tck``, ``trst_n``, ``tms``,
+``tdi``, ``tdo``, ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``, then the
+AHB-Lite ports. ``clk`` enters alone in the 20 um gap between ``rg_buf0`` and ``cos_syn`` (see
+Clocks). The abstract of s17 carries 166 signal pins (record h1).
 
 Supply taps
 -----------
 
 Each rail has six taps on TopMetal1, each 6 um wide and 10 um deep, at the north edge (y
 1543.58 to 1553.58 um) and the south edge (y 0 to 10 um). Each tap is the end of one of the
-grid's TopMetal1 straps. In run b7 the tap centres are the same as in runs b4 and b5:
+grid's TopMetal1 straps. The tap centres:
 
 .. list-table::
    :header-rows: 1
@@ -114,7 +139,7 @@ test modes.
 
    * - Clock
      - Period
-     - Entry point (run b7)
+     - Entry point
      - Reaches
    * - ``clk``
      - 8.333 ns
@@ -130,63 +155,33 @@ test modes.
      - TAP, shift-phase ring, scan flops in test mode
 
 ``clk`` enters near the middle of the south edge, where its tree is shortest, and the clock
-mux that selects ``tck`` in test mode is placed beside the pin. In run b4 ``clk`` entered in
-the south-west pin zone, and its tree crossed the die to the far corner.
+mux that selects ``tck`` in test mode is placed beside the pin.
 
 Insertion delay is the latest clock arrival at a register, over the registers of one clock in
 functional mode. The mean arrival is the block's clock latency, from which the port budgets
-count. The figures below are from the final database of run b15, extracted as at sign-off
-(``make check-layout``).
+count. Our layout check (``make check-layout``) reads both on the final database, extracted as
+at sign-off. The ``clk`` skew limit is the specification's, and the other limits are the
+check's.
 
-.. list-table::
-   :header-rows: 1
+========  ===  ============  ==========  ============  ==========  ===============  ============  ==========
+Clock     Run  Slow, latest  Slow, mean  Fast, latest  Fast, mean  Insertion limit  Skew at slow  Skew limit
+========  ===  ============  ==========  ============  ==========  ===============  ============  ==========
+``clk``   s17  3.476 ns      3.163 ns    1.452 ns      1.309 ns    4.5 ns           0.588 ns      0.60 ns
+``hclk``  s13  0.856 ns      0.848 ns    0.364 ns      0.357 ns    4.5 ns           0.028 ns      1.0 ns
+``tck``   s13  2.999 ns      2.841 ns    1.273 ns      1.224 ns    5.0 ns           0.171 ns      2.0 ns
+========  ===  ============  ==========  ============  ==========  ===============  ============  ==========
 
-   * - Clock
-     - Slow, latest
-     - Slow, mean
-     - Fast, latest
-     - Fast, mean
-     - Insertion limit
-     - Skew at slow
-     - Skew limit
-   * - ``clk``
-     - 3.476 ns
-     - 3.162 ns
-     - 1.452 ns
-     - 1.309 ns
-     - 4.5 ns
-     - 0.587 ns
-     - 0.60 ns
-   * - ``hclk``
-     - 0.856 ns
-     - 0.848 ns
-     - 0.364 ns
-     - 0.357 ns
-     - 4.5 ns
-     - 0.028 ns
-     - 1.0 ns
-   * - ``tck``
-     - 2.999 ns
-     - 2.841 ns
-     - 1.273 ns
-     - 1.224 ns
-     - 5.0 ns
-     - 0.171 ns
-     - 2.0 ns
-
-The ``clk`` figures cover 9,325 registers, more than the 8,707 of run b5, because synthesis
-now keeps every RTL flop. Run b5 read 0.746 ns of ``clk`` skew on its final database, over the
-limit. In run b7 the functional ECO balances the tree on the extraction ahead of the setup
-sizing (record k1). It delayed six early branches by one cell each and took the skew at slow
-from 0.539 ns to 0.447 ns, and b9 read 0.464 ns after the later ECO passes. In run b11 the
-useful-skew ECO delays the clocks of 25 rotator and result registers by a cell each and hangs 30
-launch registers one to three buffer levels higher in their branches, within the limit (record
-e4), so the skew was 0.540 ns at slow on b11. In run b15 the register pull moves three of those
-registers with their delay cells, and the legalizer leaves ``cos_a_low[24]_reg`` apart from its
-own, which now drives a 19 fF wire: that register becomes the latest, and the skew is 0.587 ns
-at slow and 0.269 ns at fast (record e5). The ``tck`` figures cover the TAP and the shift-phase ring (67
-registers), whose branch is delayed to match the core's arrival. The arrival of ``tck`` at the
-scan flops in the test modes is not measured by the check.
+The record of s17 keeps the check's ``clk`` lines only. Its check passed, which holds ``hclk``
+and ``tck`` to the limits above as well, but their figures are those of s13, the same checkout
+before the output-stream move and the antenna diodes. The ``clk`` figures cover 9,325
+registers, with a skew of 0.269 ns at fast. The functional ECO pass balances the tree's early
+branches (record k1), and the useful-skew stage delays the clocks of some rotator and result
+registers within the 0.60 ns (record e4). The latest register is
+``u_syn_lattice.u_rotator.cos_a_low[24]_reg``. The register pull moved it with its delay cell,
+which now drives a 19 fF wire to it (record e5).
+The ``tck`` figures cover the TAP and the shift-phase ring (67 registers), whose branch is
+delayed to match the core's arrival. The arrival of ``tck`` at the scan flops in the test modes
+is not measured by the check.
 
 Resets
 ------
@@ -238,49 +233,19 @@ counted from the mean arrival of that clock at the block's registers. The minimu
 directions is 0 ns. Every input is driven by an ``sg13g2_buf_4`` and every output loaded with
 20 fF.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Ports
-     - Clock
-     - Chip, inputs
-     - Chip, outputs
-   * - ``s_axis_tdata``, ``s_axis_tid``, ``s_axis_tvalid``
-     - ``clk``
-     - 5.4 ns
-     -
-   * - ``s_axis_tready``
-     - ``clk``
-     -
-     - 5.4 ns
-   * - ``m_axis_tready``
-     - ``clk``
-     - 3.7 ns
-     -
-   * - ``m_axis_tdata``, ``m_axis_tid``, ``m_axis_tvalid``
-     - ``clk``
-     -
-     - 3.7 ns
-   * - AHB-Lite inputs and ``hresetn``
-     - ``hclk``
-     - 6.7 ns
-     -
-   * - ``hreadyout``, ``hresp``, ``hrdata``
-     - ``hclk``
-     -
-     - 6.7 ns
-   * - ``tms``, ``tdi``, ``test_mode``, ``scan_en``, ``scan_in``
-     - ``tck``
-     - 20 ns
-     -
-   * - ``tdo``, ``scan_out``
-     - ``tck``
-     -
-     - 20 ns
-   * - ``rst_n``, ``trst_n``
-     - none
-     - 8.0 ns to the first flop, no hold check
-     -
+=========================================================  ========  =======================================  =============
+Ports                                                      Clock     Chip, inputs                             Chip, outputs
+=========================================================  ========  =======================================  =============
+``s_axis_tdata``, ``s_axis_tid``, ``s_axis_tvalid``        ``clk``   5.4 ns
+``s_axis_tready``                                          ``clk``                                            5.4 ns
+``m_axis_tready``                                          ``clk``   3.7 ns
+``m_axis_tdata``, ``m_axis_tid``, ``m_axis_tvalid``        ``clk``                                            3.7 ns
+AHB-Lite inputs and ``hresetn``                            ``hclk``  6.7 ns
+``hreadyout``, ``hresp``, ``hrdata``                       ``hclk``                                           6.7 ns
+``tms``, ``tdi``, ``test_mode``, ``scan_en``, ``scan_in``  ``tck``   20 ns
+``tdo``, ``scan_out``                                      ``tck``                                            20 ns
+``rst_n``, ``trst_n``                                      none      8.0 ns to the first flop, no hold check
+=========================================================  ========  =======================================  =============
 
 In functional and MBIST modes ``test_mode``, ``scan_en`` and ``scan_in`` are held at 0 by the
 constraints, so the chip must tie or drive them low there. In shift and capture every port is
@@ -299,8 +264,8 @@ own eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, with ``test_mod
   devices with the same code.
 - In shift, each ``tck`` edge clocks one of the four groups of an instance. Two instances on
   one ``tck`` shift on the same edges, so their shift currents add. The worst edge of one
-  instance draws 388.1 pC on run b15 (run w1, Squall-CHN test notes, Supply charge per
-  shift edge), so two instances draw about 776 pC on it.
+  instance draws 388.1 pC (record w1 from s17's shift run, Squall-CHN test notes, Supply
+  charge per shift edge), so two instances draw about 776 pC on it.
 
 IR drop
 -------
@@ -311,44 +276,35 @@ taps with ideal supplies there, and the chip's own drop down to the taps adds to
 is shared between the two. Sign-off holds the block to the whole 2%, which is 1.6% at each
 workload's own power, and the chip's grid must fit in what the block leaves.
 
-The figures are of run s11, the sign-off on the final database of run b15, and of its shift run, which took
-the same power and IR checks over the 400 shift cycles alone. They are static drops at average power, from
-the IR maps of ``make ir-maps`` (run record IR maps), one map per rail and workload.
+The figures are from the IR maps of s17 (record i2, ``make ir-maps``), one map per rail and
+workload. The functional peak is s17's whole sign-off run, and the shift workload is its
+shift run, which counts the activity over the 400 shift cycles alone. Both are static drops at
+average power, and sign-off's IR item passed on both.
 
-.. list-table::
-   :header-rows: 1
+==================  ========  ================  ==================  ==================
+Workload            Power     Drop, VDD and     Block at 1.25x      Left to the chip,
+                              VSS               power, VDD and VSS  VDD and VSS
+==================  ========  ================  ==================  ==================
+functional peak     79.5 mW   9.90 and 9.84 mV  1.032% and 1.025%   0.968% and 0.975%
+shift cycles alone  7.263 mW  0.94 and 0.96 mV  0.098% and 0.100%   1.902% and 1.900%
+==================  ========  ================  ==================  ==================
 
-   * - Workload (run)
-     - Power
-     - Drop, VDD and VSS
-     - Block at 1.25x power, VDD and VSS
-     - Left to the chip, VDD and VSS
-   * - functional peak (s11)
-     - 79.5 mW
-     - 9.90 and 9.84 mV
-     - 1.032% and 1.025%
-     - 0.968% and 0.975%
-   * - shift cycles alone (shift run on b15)
-     - 7.263 mW
-     - 0.94 and 0.96 mV
-     - 0.098% and 0.100%
-     - 1.902% and 1.900%
-
-The functional peak sets the chip's share: at 1.25 times the block's functional power, the
+The functional peak sets the chip's share. At 1.25 times the block's functional power, the
 chip's drop down to the taps must stay within 0.968% (11.6 mV) on VDD and 0.975% (11.7 mV) on
 VSS. The chip's grid carries the current of both instances, and its drop must be computed
 with both. The worst functional nodes lie at x 1,716 um, y 166 um (VDD) and x 1,305 um, y 185 um
-(VSS), in the cell rows north of the south macro row. Dynamic drop at the shift edges was not analysed.
+(VSS), in the cell rows north of the south macro row. Dynamic drop at the shift edges was not
+analysed.
 
 Left to the chip
 ----------------
 
-- Metal fill and density. The block holds filler cells but no metal fill, and the density
-  rules have not been checked on it (run s3). The chip's fill and density checks must cover
-  the block's area.
-- TopMetal2. The final database of run b15 holds no shape on it (its DEF defines only the
-  TopMetal2 tracks), and ``make handoff`` fails if the final database holds one, so the chip
-  may route over the whole block on TopMetal2, and its supply lands on the taps from there.
+- Metal fill and density. The block holds filler cells but no metal fill, and no run has
+  checked the density rules on it. The chip's fill and density checks must cover the block's
+  area.
+- TopMetal2. ``make handoff`` fails if the final database holds a shape on TopMetal2, and it
+  passed on s17's database, so the chip may route over the whole block on TopMetal2, and its
+  supply lands on the taps from there.
 - Decoupling. The block holds no decoupling cells.
 
 Orientation
@@ -374,9 +330,9 @@ Views
 
 ``make handoff`` writes the views of the final database into ``build/squall_chn/handoff`` and
 reads the abstract back with the kit's technology LEF. The corners are slow (1.08 V, 125 C) and
-fast (1.32 V, -40 C for the cells, -55 C for the SRAMs, the kit's fast SRAM corner). The views
-have been written from the final database of run b15, release 1.1, and its abstract read back
-with 166 signal pins and no failure. Release 1.0 had them from run b11, which was not signed off.
+fast (1.32 V, -40 C for the cells, -55 C for the SRAMs, the kit's fast SRAM corner). We wrote
+the views of release 1.4 from s17's final database, and the abstract read back with 166 signal
+pins and no failure (record h1).
 
 =============================  ===========================  =====================================
 View                           File                         Use
@@ -399,18 +355,17 @@ Liberty, one per corner        ``squall_chn_slow.lib``,     chip synthesis and S
 checksums                      ``SHA256SUMS``               the files above
 =============================  ===========================  =====================================
 
-The timing models of run b15 were timed against its netlist with the SPEF of each corner
-(``make check-model``), and the check passed on 266 slacks per corner. Setup and hold at the
-inputs agree within 1.0 ps. The chip must allow for the following:
+The timing models of s17 were timed against its netlist with the SPEF of each corner (``make
+check-model``, record h1). The check passed on 266 slacks per corner, with setup within 1.0 ps
+and hold at the inputs within 0.0 ps. The chip must allow for the following:
 
 - The models are accurate only with a sharp edge at the clock ports, because their checks and
   clock arcs do not follow the slew there. With ``sg13g2_buf_4`` driving ``clk``, setup at the
-  outputs read 66 ps optimistic and hold at the inputs 50 ps optimistic at slow on run b4 (run
-  h1). This was not measured again on runs b7 to b15. The chip must drive ``clk``, ``hclk`` and ``tck``
-  with a sharp edge, or keep that margin.
+  outputs read 66 ps optimistic and hold at the inputs 50 ps optimistic at slow on run b4
+  (record h1). This was not measured on a later database. The chip must drive ``clk``,
+  ``hclk`` and ``tck`` with a sharp edge, or keep that margin.
 - Hold on a path from a block output reads up to 12.1 ps optimistic at slow and 2.7 ps at fast
-  on run b15, as on b11 (16.7 ps and 5.2 ps on run b4), because the model holds one clock-to-output value
-  per edge, the late one.
+  on s17, because the model holds one clock-to-output value per edge, the late one.
 - The models cover functional mode only, with no derate and no clock uncertainty. The chip's
   derates apply to their clock-to-output arcs but not to their setup and hold values. The test
   modes are timed with the netlist, the SPEF and the mode SDCs.
@@ -418,5 +373,6 @@ inputs agree within 1.0 ps. The chip must allow for the following:
 - The mode SDCs source ``/opt/signoff/sdc.tcl`` for the port budgets, so they read only where
   that file is installed.
 
-The logic netlist of run b15 has not been simulated or proven equivalent. That of run b4 was
-linked in STA (run h1).
+The logic netlist of the views has not itself been simulated or proven equivalent. Sign-off
+s17 proved and simulated the final netlist that it exports from the same database (equiv 6 of
+6, gatesim 20 of 20).

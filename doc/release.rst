@@ -4,10 +4,11 @@ Squall-CHN release notes
 Release 1.4
 -----------
 
-Release 1.4 is the final database of run s17: ``make signoff`` in the same clean checkout at commit 7244555, whose
-stages up to the sizing were up to date by content (release 1.3's) and whose antenna stage (``eco_antenna``),
-final database and GDS ran. The release run r5 is ``signoff run signoff/squall_chn.toml --release`` on it, in the
-same checkout at commit 81d994c; its summary is in ``runs/r5_release.txt``.
+Release 1.4 is the final database of run s17: ``make signoff`` in the clean checkout of run s13, as for release
+1.3, pulled to commit 7244555. Its stages up to the sizing were up to date by content (release 1.3's), and its
+antenna stage (``eco_antenna``), final database and GDS ran. The release run r5 is ``signoff run
+signoff/squall_chn.toml --release`` on it, in the same checkout at commit 81d994c. Its summary is in
+``runs/r5_release.txt``. The release was made at commit 3916818.
 
 The release run ends in SIGNOFF PASS, with 30 items passed and the record's 17 figures matched. ``make signoff``
 (s17) ends with 0 failed steps: SIGNOFF PASS with 29 items, the shift-workload run passing power and IR, and every
@@ -22,10 +23,16 @@ sign-off, hold +0.031 ns at fast, clk register skew 0.588 ns at slow. Changes fr
 
 What is still open:
 
-- DRC with the kit's main and extra rules on this GDS's shapes (run s18, on trial a6's GDS, whose records differ
-  from s17's only in their dates) was still running when this release was tagged. The extra rules passed on
-  release 1.3's GDS (s16).
-- Density was not checked; metal fill is left to the chip.
+- DRC with the kit's main and extra rules on this GDS's shapes was not completed. Run s18, on trial a6's GDS,
+  whose records differ from s17's only in their dates, was stopped with the session before its last deck ended,
+  so it has no result and is not recorded. It will be run on the next release's GDS. The extra rules passed on
+  release 1.3's GDS (s16), which differs from this one by nine diodes and 161 rerouted nets.
+- Antenna ratios decided layer by layer leave one net over 200, a flop's clock pin in ``u_latcoef`` at 200.7
+  (record a1). The diode stage does not reroute clock wiring, and the ratio is under the 220 that the sign-off
+  command's notes let stand. Sign-off's antenna item passes.
+- Density was not checked, because metal fill is left to the chip.
+- Mutant survivors 11 and 107 (registers without reset that are loaded before any use) change no port, and no
+  test catches them (record v1).
 
 Release 1.3
 -----------
@@ -33,8 +40,8 @@ Release 1.3
 Release 1.3 is the final database of run s15: ``make signoff`` in the clean checkout of run s13 (cloned with an
 empty build folder and built from synthesis), pulled to commit 2607994, whose stages up to the register pull were
 up to date by content and whose output-stream ECO (``eco_stream``), sizing, final database and GDS ran again. The
-release run r4 is ``signoff run signoff/squall_chn.toml --release`` on it, in the same checkout at commit 9a376f3;
-its summary is in ``runs/r4_release.txt``.
+release run r4 is ``signoff run signoff/squall_chn.toml --release`` on it, in the same checkout at commit 9a376f3.
+Its summary is in ``runs/r4_release.txt``. The release was made at commit 4b36dd1.
 
 The release run ends in SIGNOFF PASS, with 30 items passed and the record's 17 figures matched. The whole
 sign-off run of ``make signoff`` (s15) ends in SIGNOFF PASS, its shift-workload run passes power and IR, and every
@@ -60,6 +67,7 @@ What is still open:
   at SRAM address gates, a buffer input and a flop's clock pin (record a1); sign-off's antenna item passes. The
   diode stage ``flow/eco_antenna.tcl`` is on trial and not in the flow.
 - Density was not checked; metal fill is left to the chip.
+- Mutant survivors 11 and 107 change no port, and no test catches them (record v1).
 
 Release 1.2
 -----------
@@ -68,8 +76,9 @@ Release 1.2 is the final database of run s13: ``make signoff`` from a clean chec
 4456f61, which built the flow from synthesis to GDS with the build folder empty. That database is
 byte-identical to run b15's, from which release 1.1 went out, and its GDS differs from b15's only
 in the dates of its records. The release run r3 is ``signoff run signoff/squall_chn.toml
---release`` on it, in the same checkout; its summary is in ``runs/r3_release.txt``. The later
-commits up to the tag ``v1.2`` change only documents and run records.
+--release`` on it, in the same checkout; its summary is in ``runs/r3_release.txt``. The release
+was made at commit d68c549, and the later commits up to the tag ``v1.2`` change only documents
+and run records.
 
 The release run ends in SIGNOFF PASS, with 30 items passed and the record's 17 figures matched.
 The whole sign-off run of ``make signoff`` (s13) ends in SIGNOFF PASS too, with the shift-workload
@@ -90,8 +99,10 @@ What is still open:
 - Two driver-to-load hops past the synthesis state macro among the 100 worst paths, on paths with
   +0.131 and +0.235 ns of slack in the flow (``make check-macro-paths``). Sign-off's worst setup
   path (+0.035 ns, ``m_axis_tready`` to ``m_axis_tdata[9]``) runs through the first. A fence of
-  the output stream's own (record p9) is being taken through the flow.
+  the output stream's own (record p9) was being taken through the flow. That run, b16, was
+  later stopped and the fence not adopted. Release 1.3 closes the item with the output-stream ECO.
 - Density was not checked; metal fill is left to the chip.
+- Mutant survivors 11 and 107 change no port, and no test catches them (record v1).
 
 Release 1.1
 -----------
@@ -99,8 +110,8 @@ Release 1.1
 Release 1.1 is the final database of run b15, built by the flow of commit 821b017: release 1.0's
 database (run b11) after the register pull of 92626cc (run b14) and the sizing on the extraction
 of 821b017 (record e5). The release run r2 is ``signoff run signoff/squall_chn.toml --release``
-on that database; its summary is in ``runs/r2_release.txt``. The repository marks it with the
-tag ``v1.1``.
+on that database; its summary is in ``runs/r2_release.txt``. The release was made at commit
+9e910e0, and the repository marks it with the tag ``v1.1``.
 
 The release run ends in SIGNOFF PASS, with 30 items passed and the record's 17 figures
 matched. The project counts the block signed off only once ``make signoff`` from a clean
@@ -134,7 +145,8 @@ Release 1.0 is the final database of run b11, built by the flow of commit 3a5eb3
 routed database (flow of commit 608df61, ECO passes of a35a5dd and d624139), the final ECO of
 9c30c93, the port ECO of 6c206c0 and the useful-skew ECO of 3a5eb3c. The release run r1 is
 ``signoff run signoff/squall_chn.toml --release`` on that database; its summary is in
-``runs/r1_release.txt``. The repository marks it with the tag ``v1.0``.
+``runs/r1_release.txt``. The release was made at commit 31b3297, and the repository marks it
+with the tag ``v1.0``.
 
 **The block is not signed off.** The release run ends in SIGNOFF FAIL: 29 items
 pass, and ``slack`` fails, since a release allows no open item. Functional and MBIST setup at the

@@ -9,14 +9,12 @@ after the group before it, which keeps the current of a shift edge to about a qu
 flops. Each group holds two of the eight chains.
 
 The behaviour at the ports is specified in the Squall-CHN interface (Test access port, Scan),
-and the structure behind it in the Squall-CHN specification (Test). The chain figures below
-are from the stitch of run b7. Run b15, the database of release 1.1, is b7's after five ECO
-stages that changed no flop's cell and no chain (records e3, e4 and e5): its chains flush at the
-same lengths, its group shares are the same, and the four-state and faulty-SRAM MBIST tests pass
-on its final netlist (``make signoff``'s own checks on b15). Its useful-skew ECO delays the clocks
-of 25 flops by a cell each and moves 30 flops up their clock branches, and its register pull
-moves five flops next to the gates that drive their D pins. Each kept its hold margin at SCD and
-through Q in shift and capture, and sign-off s11 passes hold in both modes.
+and the structure behind it in the Squall-CHN specification (Test). Release 1.4 is the final
+database of run s17 (``make signoff`` in a clean checkout), and its release run is r5. The
+chains are made by the stitch stage, which s17 took up to date by content from the clean build
+of run s13 in the same checkout. No later stage changes a chain. The ECO stages move some flops
+and their clock and scan-enable pins (records e4, e5 and e6), and every hold item of s17 passes
+in shift and capture at both corners.
 
 Test ports
 ----------
@@ -65,8 +63,8 @@ capture cycles may have written the macros. Every bench run starts this way from
 state. The bench run ``test=shift`` lowers ``test_mode`` first and then applies the three
 resets. In between, the block runs on ``clk`` from the scanned state and may present a valid
 output sample with any tag, so the bench stops checking the output stream when ``test_mode``
-rises and starts again with the resets. The run then passes (run s2, and run g2 on the final
-netlist of run b5).
+rises and starts again with the resets. The run passes in s17 on the RTL and on both
+netlists.
 
 Shift
 -----
@@ -84,16 +82,19 @@ The ring holds its position whenever ``scan_en`` or ``test_mode`` is low. After 
 first shift edge clocks group 0. A shift phase that is a multiple of four ``tck`` cycles ends
 with the ring back at group 0, so every shift phase then starts with group 0 as well.
 
-Loading or unloading every chain takes four ``tck`` cycles per bit of the longest chain. In run
-b7 that is 4 x 1,297 = 5,188 ``tck`` cycles, 259.4 us at 20 MHz. The tester pads the shorter
-chains at their start.
+Loading or unloading every chain takes four ``tck`` cycles per bit of the longest chain. With
+the lengths below that is 4 x 1,297 = 5,188 ``tck`` cycles, 259.4 us at 20 MHz. The tester pads
+the shorter chains at their start.
 
 Chains
 ~~~~~~
 
 There are 8 chains, two per group. Each group is ordered by placement and cut into two halves.
-Each chain ends on a flop that reset clears and that is no synchronizer stage. From the chain
-report of run b7:
+Each chain ends on a flop that reset clears and that is no synchronizer stage. The record of
+s17 keeps no chain report, so the lengths are those of run b7's. The stitch that s17 reuses is
+s13's, and s13's final database is byte-identical to b15's, which was built on b7's routed
+database, so the chains are the same. The scan shift simulation of s17 on its final netlist
+checks every chain against its reported length and passes.
 
 =====  =====  ======
 Chain  Group  Length
@@ -113,7 +114,7 @@ Chain  Group  Length
 
    * - Group
      - Units
-     - Share of 9,423 scan flops
+     - Share of 9,423 scan flops (s13)
    * - 0
      - ``chn_axis_in``, ``chn_ana_lattice``, lattice coefficient bank 0 and the coefficient read
        ports
@@ -129,26 +130,25 @@ Chain  Group  Length
        ``chn_mbist``, lattice coefficient bank 1, reset synchronizers
      - 2,593 (27.5%)
 
-The limit is 30% of the scan flops per group. Run b7 has 616 scan flops more than run b5
-(8,807), because synthesis now keeps every RTL flop. The ``hclk`` flops shift with group 3,
-because in test mode the ``hclk`` mux passes group clock 3. The TAP, ``tdo`` and the
-shift-phase ring are not scanned.
+The limit is 30% of the scan flops per group. The shares are the group check's lines in the
+record of s13, whose stitch s17 reuses, and the same check passes in s17. The ``hclk`` flops
+shift with group 3, because in test mode the ``hclk`` mux passes group clock 3. The TAP,
+``tdo`` and the shift-phase ring are not scanned.
 
 Supply charge per shift edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The staggered groups are there to limit the supply current of a shift edge. The charge of one
-edge of each group comes from the shift workload's sign-off power run on the final database of
-run b15, with its activity counted over the 400 shift cycles of the shift bench
-alone (run w1, typical corner, ``make shift-peak``, ``runs/shift_peak.txt``). The energy of each
-group's clock tree, registers and the logic they feed is divided by its edges, and a staggered
-edge adds the share of the ``tck`` root, the TAP and the ring:
+edge of each group comes from s17's shift-workload power run, whose activity is counted over the
+400 shift cycles of the shift bench alone (record w1, typical corner, ``make shift-peak``). The
+energy of each group's clock tree, registers and the logic they feed is divided by its edges,
+and a staggered edge adds the share of the ``tck`` root, the TAP and the ring:
 
 ==================================  =========  ===============
 Edge                                Registers  Charge per edge
 ==================================  =========  ===============
-group 0                             2,250      378.7 pC
-group 1                             2,443      260.7 pC
+group 0                             2,250      378.6 pC
+group 1                             2,443      260.6 pC
 group 2                             2,146      194.4 pC
 group 3                             2,595      332.4 pC
 ``tck`` root, TAP and ring          67         9.5 pC
@@ -196,8 +196,7 @@ gate the output would be unknown after reset. In functional and MBIST modes the 
 
 Every mode holds ``test_mode`` constant, so the timing repair would leave its net and the
 ``scan_out`` gates alone although their slew is checked. The last ECO pass therefore repairs
-slew and capacitance on the nets held in every mode with the case analysis lifted (in run b7
-it inserted 14 buffers on 21 nets).
+slew and capacitance on the nets held in every mode with the case analysis lifted.
 
 Memory BIST through the TAP
 ---------------------------
@@ -278,30 +277,30 @@ fault on the port B write path or in the bit masks is therefore not found by MBI
 What has been run
 -----------------
 
-======================================================  =========================  ============
-Check                                                   Result                     Run
-======================================================  =========================  ============
-scan shift simulation, every chain on its final         pass, lengths and order    b15
-netlist, one group per ``tck`` cycle 50 ns apart        as in the chain report
-four-state simulation after the three resets, final     pass, ``scan_out`` low     b15
-netlist
-bench ``test=shift``: random shift, capture, leaving    pass on the RTL and in     s11
-test mode, short functional check                       the gate-level runs
-bench ``test=mbist``: all 11 macros, a partial mask, a  pass on the RTL and in     s11
-second start while busy, table access while busy        the gate-level runs
-faulty-SRAM MBIST test, a stuck bit in seven macros     pass, 9 of 9 cases on the  b15, t2 on b4
-and at seven addresses, a masked fault and no fault     RTL and on the final
-                                                        netlist of b15
-supply charge per shift edge, windowed power run        388.1 pC staggered,        w1 on b15
+======================================================  ===========================  ==========
+Check                                                   Result                       Run
+======================================================  ===========================  ==========
+scan shift simulation, every chain on the final         pass, lengths and order as   s17
+netlist, one group per ``tck`` cycle 50 ns apart        in the chain report
+four-state simulation after the three resets, final     pass, no control output      s17
+netlist                                                 unknown
+bench ``test=shift``: random shift, capture, leaving    pass on the RTL and on both  s17
+test mode, short functional check                       netlists
+bench ``test=mbist``: all 11 macros, a partial mask, a  pass on the RTL and on both  s17
+second start while busy, table access while busy        netlists
+faulty-SRAM MBIST test, a stuck bit in seven macros     pass on the RTL and on the   s17
+and at seven addresses, a masked fault and no fault     final netlist, with both
+                                                        fault twins failing as they
+                                                        must
+supply charge per shift edge, windowed power run        388.1 pC staggered,          w1 on s17
                                                         1,175.6 pC on one edge
-shift and capture hold at both corners, extracted as    pass                       s11
-at sign-off
-======================================================  =========================  ============
+shift and capture setup and hold at both corners,       pass, slack 84 of 84         s17
+extracted
+======================================================  ===========================  ==========
 
-The simulations on the final netlist of run b15 are the project's own checks in ``make signoff``,
-run on b15's final database, and the gate-level bench runs are sign-off's (s11, 20 of 20).
-No ATPG has been run, so we have no pattern set and
-no fault coverage figure.
+The simulations on the final netlist are our own checks in ``make signoff``, and the gate-level
+bench runs are sign-off's (gatesim, 20 of 20 in s17, on the synthesized and the final netlist).
+No ATPG has been run, so we have no pattern set and no fault coverage figure.
 
 The faulty-SRAM test checks that MBIST names the failing macro and address. It runs on the RTL
 (``make mbist-fault-sim``, in CI) and on the final netlist (``make mbist-fault-final``, in

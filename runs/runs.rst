@@ -242,6 +242,16 @@ standard-cell area without the macros.
      - 1,292,025 routed
      - as b7
      - b7 to the capture pass, final ECO of 9c30c93 (tries 1 to 4 of the stage not kept, record e3)
+   * - s6
+     - DRC of b7's GDS, the kit's main and extra rules
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - pass, 18,738 s
+     - as b7
+     - as b7
+     - b7's GDS
    * - b10
      - GDS after the port and useful-skew ECOs (try 1 of each stopped or not kept)
      - -0.520 after the port ECO; -0.284 routed and extracted after the useful skew, 3 endpoints, the same at
@@ -283,6 +293,26 @@ standard-cell area without the macros.
      - not read
      - as b12
      - b11 with ``flow/eco_setup.tcl`` (record e4)
+   * - r1
+     - release run on b11's final database, SIGNOFF FAIL (29 items pass, slack fails)
+     - -0.149 at sign-off, 3 endpoints
+     - -0.167
+     - +0.031 fast
+     - none
+     - sign-off's drc (main rules) and lvs pass
+     - as b11
+     - as b11
+     - not recorded, release 1.0 (not signed off)
+   * - s10
+     - DRC of b11's GDS, the kit's main and extra rules
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - pass, 16,795 s
+     - as b11
+     - as b11
+     - b11's GDS
    * - b14
      - register pull on b11's result, GDS
      - -0.001 routed and extracted (``cos_a_low[23]``); ``sin_a_high[20]`` +0.178
@@ -303,6 +333,26 @@ standard-cell area without the macros.
      - 1,292,364 routed
      - b14, 4 cells resized
      - b14 with the sizing of 821b017 (record e5)
+   * - r2
+     - release run on b15's final database, SIGNOFF PASS (30 items, record 17 of 17)
+     - +0.035 at sign-off
+     - 0
+     - +0.031 fast
+     - none
+     - sign-off's drc (main rules) and lvs pass
+     - as b15
+     - as b15
+     - not recorded, release 1.1
+   * - s12
+     - DRC of b15's GDS, the kit's main and extra rules
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - pass, 16,163 s
+     - as b15
+     - as b15
+     - b15's GDS
    * - p9a
      - global route, output registers in the synthesis-engine fence
      - -0.909 at global route, -0.768 after its repair
@@ -333,6 +383,27 @@ standard-cell area without the macros.
      - 1,292,364 routed
      - 88,852 synthesized; final database byte-identical to b15's
      - 4456f61 (flow files as at 821b017); SIGNOFF PASS, 29 items; one own check fails, macro paths
+   * - r3
+     - release run on s13's final database, SIGNOFF PASS (30 items, record 17 of 17)
+     - +0.035 at sign-off
+     - 0
+     - +0.031 fast
+     - none
+     - sign-off's drc (main rules) and lvs pass
+     - as s13
+     - as s13
+     - 4456f61, release 1.2
+   * - b16
+     - useful-skew ECO, stopped in its detailed route at 14 violations
+     - -1.401 routed and extracted, -0.879 after the functional ECO, -0.704 after the final ECO, -0.445 estimated
+       after the useful skew
+     - -4.65 estimated
+     - +0.030 fast after the final ECO
+     - not read
+     - 14 in the useful-skew ECO's detailed route, stopped
+     - not read
+     - not read
+     - the flow with p9b's ``flow/place.tcl``, from s13's ``pdn.odb``, not adopted (record p9)
    * - s14
      - ``make signoff`` in s13's checkout with ``eco_stream``, stages up to the register pull reused
      - +0.065 at sign-off
@@ -353,6 +424,26 @@ standard-cell area without the macros.
      - 1,292,439 routed
      - 88,852 synthesized
      - 2607994 (flow files as at 90b9222); SIGNOFF PASS, 29 items; every own check passes
+   * - r4
+     - release run on s15's final database, SIGNOFF PASS (30 items, record 17 of 17)
+     - +0.030 at sign-off
+     - 0
+     - +0.031 fast
+     - none
+     - sign-off's drc (main rules) and lvs pass
+     - as s15
+     - as s15
+     - 9a376f3, release 1.3
+   * - s16
+     - DRC of s15's GDS, the kit's main and extra rules
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - pass, 14,345 s
+     - as s15
+     - as s15
+     - s15's GDS, in s15's checkout with ``extra_rules = true`` as ``make drc-extra`` writes it
    * - s17
      - ``make signoff`` in the same checkout with ``eco_antenna``, stages up to the sizing reused
      - +0.032 at sign-off and in the flow
@@ -363,6 +454,16 @@ standard-cell area without the macros.
      - 1,292,488 routed
      - 88,852 synthesized
      - 7244555; SIGNOFF PASS, 29 items; every own check passes; final database byte-identical to trial a6's
+   * - r5
+     - release run on s17's final database, SIGNOFF PASS (30 items, record 17 of 17)
+     - +0.032 at sign-off
+     - 0
+     - +0.031 fast
+     - none
+     - sign-off's drc (main rules) and lvs pass
+     - as s17
+     - as s17
+     - 81d994c, release 1.4
 
 Records:
 
@@ -393,10 +494,11 @@ Records:
 - g2: the gate-level shift bench on b5's final netlist, ``g2_gatesim_shift.rst``
 - k1: clock skew balancing in the functional ECO, on b5's routed database, ``k1_clock_balance.rst``
 - b6 to b8: registered rotator operands, the synthesis delay target and clock balancing, ``b7_datapath.rst``
-- s5: the whole sign-off run on b7's final database, the README
+- s5: the whole sign-off run on b7's final database, without a verdict (see Lineage of the final database), and
+  the starting point of ``e3_final_eco.rst``
 - b9 and e3: the final ECO stage on b7's routed database, ``e3_final_eco.rst``
-- s6: DRC with the kit's extra rules on b7's GDS; s7: the whole sign-off run on b9, ``runs/signoff.csv`` and the
-  README
+- s6: DRC with the kit's extra rules on b7's GDS, pass (``s6_drc.txt``)
+- s7: the whole sign-off run on b9, SIGNOFF OPEN on slack and electrical (``s7_signoff.txt``), ``e3_final_eco.rst``
 - b10 to b13, s8, s9 and r1: port buffers and useful skew, the sign-off runs on them (``s9_signoff.txt``) and the
   release run (``r1_release.txt``), ``e4_ports_skew.rst``; s10: DRC with the kit's extra rules on b11's GDS, pass
   (``s10_drc.txt``)
@@ -421,11 +523,140 @@ Records:
 - s16: DRC with the kit's main and extra rules on s15's GDS, pass (``s16_drc.txt``)
 - r5: the release run on s17's final database, SIGNOFF PASS, release 1.4, ``r5_release.txt``
 - s17: ``make signoff`` with the antenna stage, SIGNOFF PASS, the shift run and every own check pass
-  (``s17_signoff.txt``); s18: DRC with the main and extra rules on trial a6's GDS, whose shapes are s17's, running
-  at this commit
+  (``s17_signoff.txt``)
+- s18: DRC with the main and extra rules on trial a6's GDS, whose shapes are s17's, stopped before its last deck
+  ended, no result and no record (see Lineage of the final database)
 - a3 to a6: antenna diode trials on s15's sizing result, ``a1_antenna_strict.rst``
+- v5: bench, coverage and mutants with the accesses in the first ``hclk`` cycle after ``rst_n``, ``hresetn``
+  and ``trst_n`` are released together (review row R5): bench 15 of 15, coverage 3 of 3 (lines 99.063%,
+  branches 96.534%), mutants 2 of 2 (28 of 30 and 17 of 20 caught, the five known survivors)
+- d1: capacitance of the kit's decap cells from its device models in ngspice, ``d1_decap_capacitance.txt``
 - RTL freeze, ``rtl_freeze.rst``
 
 The layout pictures are drawn by ``flow/layout_image.py``, each unit's cells in its own colour and the macros
 named: ``place.png`` is the placement of run b7 and ``route.png`` the routed layout of run s17 (b7's placement after the
 final, port, useful-skew, register-pull, output-stream, sizing and antenna ECOs), as ``flow/gds.sh`` drew it in that build.
+
+Lineage of the final database
+-----------------------------
+
+Every release comes from b7's placement and a chain of ECO stages on it. Each database in the table starts from
+the one in the row above, and the rows of the run table give its commit. Setup is functional at the slow corner,
+at sign-off where a sign-off run read the database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Adds
+     - Sign-off and release runs
+     - Setup (ns)
+     - Release
+   * - b7
+     - the flow to detailed routing with registered rotator operands, and the ECO passes
+     - s5, without a verdict
+     - -0.671
+     - none
+   * - b9
+     - b7 to the capture pass, then the final ECO (record e3)
+     - s7, OPEN on slack and electrical
+     - -0.522
+     - none
+   * - b11
+     - the port ECO and the useful-skew ECO (record e4)
+     - s9 (OPEN on slack) and r1 (FAIL on slack)
+     - -0.149
+     - 1.0, not signed off
+   * - b14
+     - the register pull (record e5)
+     - none
+     - -0.001 in the flow
+     - none
+   * - b15
+     - the sizing on the extraction (record e5)
+     - s11 (FAIL only on the stale pending row of the setup miss) and r2 (PASS)
+     - +0.035
+     - 1.1
+   * - s13
+     - the same stages rebuilt by ``make signoff`` from a clean checkout, byte-identical to b15
+     - s13 (PASS, with the macro-path check failing) and r3 (PASS)
+     - +0.035
+     - 1.2
+   * - s15
+     - ``eco_stream`` with its pin rewiring after the register pull, and the sizing again (record e6)
+     - s15 and r4, both PASS
+     - +0.030
+     - 1.3
+   * - s17
+     - ``eco_antenna`` after the sizing (record a1)
+     - s17 and r5, both PASS
+     - +0.032
+     - 1.4
+
+Run s5 ended every item but DRC, which ran with the kit's extra rules and had not ended when the work stopped,
+so s5 has no verdict and wrote no ``signoff.csv``. Its setup and its three capacitance pins and one fanout pin
+at slow were the starting point of the final ECO.
+
+The clean checkout was cloned at commit 92626cc with an empty build folder and built to GDS over three sessions.
+Each session resumed make at a later commit whose flow files were unchanged, and ``make signoff`` ran there at
+4456f61 as s13. Later runs pulled the same checkout forward and reused by content every stage whose inputs had
+not changed. s14 and s15 reused the stages up to the register pull, and s17 those up to the sizing. s17's final
+database is byte-identical to trial a6's, and its GDS differs from a6's only in the dates of 1,351 library and
+structure records, so a6's strict antenna check holds for s17's shapes. The committed ``signoff.csv`` was written
+by s17's ``--record``.
+
+``eco_stream`` moves the 13 output-stream registers that stood north of ``syn_state``, while their ``m_axis``
+pins lie south of it, beside their ports with their fan-in, the ready select's detour and their clock leaf. Their
+scan-enable and reset pins move to the nearest net of the same buffer tree. ``eco_antenna`` traces each gate that
+the strict antenna check lists to its pin in the cell's layout and puts a diode at that pin. On s13's and s14's
+GDS the strict check found ten nets over 200 (worst 235.1), and on a6's GDS one is left, a flop's clock pin at
+200.7, because the stage does not reroute clock wiring.
+
+Misses on the way
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Miss
+     - What followed
+   * - s13
+     - SIGNOFF PASS, but the macro-path check found two hops past ``syn_state`` (worst path slacks +0.131 and
+       +0.235 ns)
+     - the output-stream ECO, ``eco_stream`` (record e6)
+   * - p9a
+     - output registers placed in the synthesis-engine fence, setup and hold lost at global route
+     - not adopted (record p9)
+   * - b16
+     - p9b's fence of the output stream's own, taken through the flow, ended its useful-skew ECO at -0.445 ns
+       estimated against -0.042 ns for b7's placement at the same point
+     - not adopted (record p9)
+   * - s14
+     - ``eco_stream`` without the pin rewiring, SIGNOFF FAIL on one capture-mode capacitance item, 300.3 fF at a
+       ``buf_1`` whose scan-enable net the stage had left running past the macro to a moved register
+     - the rewiring of commit 90b9222, run in s15 (record e6)
+
+DRC with the extra rules
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The whole sign-off run and the release runs leave the kit's extra DRC rules out, as the sign-off command does for
+a release of over 10,000 cells (``[decks]`` in ``signoff/squall_chn.toml``). ``make drc-extra`` runs the main
+and extra rules on the final GDS in a run of its own. Those runs are s6 on b7's GDS, s10 on b11's, s12 on b15's
+and s16 on s15's, and all four pass. s13's GDS differs from b15's only in record dates, so s12 covers release
+1.2. s16 ended after release 1.3 was made, and covers it.
+
+Run s18, on a6's GDS with s17's shapes, was stopped with the session before its last deck ended. It gave no
+result and has no record, so DRC with the extra rules on s17's shapes is open. It will be run on the next
+release's GDS. s15's GDS, which passed, differs from s17's by nine diodes and 161 rerouted nets.
+
+Views made again from s17
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After s17's ``make signoff``, ``make handoff``, ``make check-model`` and ``make check-model-fault`` ran in the same
+checkout at commit 81d994c (record h1). The model check has run on b4, b7, b9, b11, b15, s13, s15 and s17.
+``make ir-maps`` and ``make shift-peak`` there wrote the committed IR maps, their table and the shift charge
+table from s17's run folders (records i2 and w1). They read as s15's within 0.001 mW and 0.1 pC. Against
+s13's tables, the worst shift-workload node on VDD is another filler cell at the same drop.
+
+The landing CI of commit 2607994 passed in 1,358 s. Its lines are not kept in a record.
