@@ -59,7 +59,7 @@ report: place
 	@cat $(BUILD)/reports/summary.txt
 
 # CLOCK TREE, ROUTING AND GDS
-.PHONY: cts hold-shift hold-capture route droute eco-func eco-shift eco eco-final eco-ports eco-skew eco-pull eco-size eco-stream eco-antenna finish gds
+.PHONY: cts hold-shift hold-capture route droute eco-func eco-shift eco eco-final eco-ports eco-skew eco-pull eco-size eco-stream eco-antenna eco-spare finish gds
 
 cts: stitch
 	$(call run_stage,cts,,$(BUILD)/stitch.odb $(SETUP) flow/repair.tcl flow/cts.tcl constraints/func.sdc,$(BUILD)/cts.odb,$(OPENROAD) flow/cts.tcl)
@@ -117,8 +117,13 @@ eco-size: eco-stream
 eco-antenna: eco-size
 	$(call run_stage,eco_antenna,,$(BUILD)/eco_size.odb $(SETUP) flow/repair.tcl flow/eco_route.tcl flow/eco_antenna.tcl flow/antenna_gates.txt scripts/gate_pins.py constraints/func.sdc,$(BUILD)/eco_antenna.odb,$(OPENROAD) flow/eco_antenna.tcl)
 
-finish: eco-antenna
-	$(call run_stage,finish,,$(BUILD)/eco_antenna.odb $(SETUP) flow/repair.tcl flow/finish.tcl constraints/func.sdc,$(BUILD)/final.odb,$(OPENROAD) flow/finish.tcl)
+# Spare-cell clusters with their tie cells, and decap cells in every other open site, with no cell moved; the tie
+# nets are routed incrementally
+eco-spare: eco-antenna
+	$(call run_stage,eco_spare,,$(BUILD)/eco_antenna.odb $(SETUP) flow/repair.tcl flow/eco_route.tcl flow/eco_spare.tcl constraints/func.sdc,$(BUILD)/eco_spare.odb,$(OPENROAD) flow/eco_spare.tcl)
+
+finish: eco-spare
+	$(call run_stage,finish,,$(BUILD)/eco_spare.odb $(SETUP) flow/repair.tcl flow/finish.tcl constraints/func.sdc,$(BUILD)/final.odb,$(OPENROAD) flow/finish.tcl)
 
 gds: finish
 	$(call run_stage,gds,,$(BUILD)/final.def flow/gds.sh,$(BUILD)/final.gds,flow/gds.sh $(BUILD))
@@ -231,8 +236,8 @@ mbist-status-fault:
 	@echo "mbist-status-fault passed"
 
 # HAND-OFF VIEWS
-# GDS, netlists, SPEF and mode constraints of the final database, its LEF abstract and a timing model for each
-# corner, in $(BUILD)/handoff. They are taken from the final database as it stands, so make gds comes first.
+# GDS, netlists, SPEF and mode constraints of the final database, its LEF abstract, a timing model for each
+# corner and the list of the spare cells, in $(BUILD)/handoff. They are taken from the final database as it stands, so make gds comes first.
 .PHONY: handoff check-model check-model-fault
 HANDOFF = $(BUILD)/handoff
 HANDOFF_INPUTS = $(BUILD)/final.odb $(BUILD)/final.v $(BUILD)/final.gds $(BUILD)/final_slow.spef $(BUILD)/final_fast.spef
@@ -258,6 +263,9 @@ handoff: $(BUILD)/model_func.sdc
 			{ tail -5 $(BUILD)/logs/handoff_$$view.log; echo "handoff: $$view failed"; exit 1; }; \
 		grep -E "^(abstract|logic netlist|timing model):" $(BUILD)/logs/handoff_$$view.log; \
 	done
+	@SPARE_LIST=$(HANDOFF)/squall_chn_spares.txt $(OPENROAD) scripts/check_spares.tcl > $(BUILD)/logs/handoff_spares.log 2>&1 || \
+		{ grep -E "^FAIL" $(BUILD)/logs/handoff_spares.log; tail -3 $(BUILD)/logs/handoff_spares.log; echo "handoff: spare list failed"; exit 1; }
+	@grep -E "^spare (cells|list):" $(BUILD)/logs/handoff_spares.log
 	@cp $(BUILD)/final.gds $(BUILD)/final.v $(BUILD)/final_slow.spef $(BUILD)/final_fast.spef $(HANDOFF)/
 	@for mode in $(MODES); do cp constraints/$$mode.sdc $(HANDOFF)/squall_chn_$$mode.sdc; done
 	@$(OPENROAD) scripts/check_abstract.tcl > $(BUILD)/logs/check_abstract.log 2>&1; \
@@ -298,7 +306,7 @@ check-model-fault: $(BUILD)/check_func.sdc
 	@echo "check-model-fault passed"
 
 # FINAL NETLIST CHECKS
-.PHONY: scan-shift-final four-state-final mbist-fault-final mbist-fault-final-fault check-layout check-layout-fault check-macro-paths signoff
+.PHONY: scan-shift-final four-state-final mbist-fault-final mbist-fault-final-fault check-layout check-layout-fault check-spares check-spares-fault check-macro-paths signoff
 
 scan-shift-final: finish
 	@mkdir -p $(BUILD)/logs
@@ -357,6 +365,30 @@ check-layout-fault: finish
 		{ echo "check-layout failed, but not on utilization"; tail -5 $(BUILD)/logs/check_layout_utilization.log; exit 1; }
 	@echo "check-layout-fault passed"
 
+# Spare cells in their clusters, inputs tied and outputs open, spread as the specification says
+check-spares: finish
+	@mkdir -p $(BUILD)/logs
+	@$(OPENROAD) scripts/check_spares.tcl > $(BUILD)/logs/check_spares.log 2>&1; \
+	status=$$?; grep -E "^(spare cells|reach|FAIL)|passed" $(BUILD)/logs/check_spares.log; exit $$status
+
+# The check must fail on three copies of the final database: a spare input untied, a spare output loaded, and a
+# cluster removed.
+check-spares-fault: finish
+	@mkdir -p $(BUILD)/fault $(BUILD)/logs
+	@FAULT_INPUT=$(BUILD)/final.odb $(OPENROAD) tests/faults/spare_faults.tcl > $(BUILD)/logs/spare_faults.log 2>&1 || { tail -5 $(BUILD)/logs/spare_faults.log; exit 1; }
+	@for fault in untied loaded missing; do \
+		if CHECK_DB=$(BUILD)/fault/spare_$$fault.odb $(OPENROAD) scripts/check_spares.tcl > $(BUILD)/logs/check_spares_$$fault.log 2>&1; then \
+			echo "check-spares passed the design with the $$fault fault"; exit 1; \
+		fi; \
+	done
+	@grep "^FAIL: spare_3_nand2_2_0/B is not tied" $(BUILD)/logs/check_spares_untied.log || \
+		{ echo "check-spares failed, but not on the untied input"; tail -5 $(BUILD)/logs/check_spares_untied.log; exit 1; }
+	@grep "^FAIL: output spare_4_inv_2_0/Y is loaded" $(BUILD)/logs/check_spares_loaded.log || \
+		{ echo "check-spares failed, but not on the loaded output"; tail -5 $(BUILD)/logs/check_spares_loaded.log; exit 1; }
+	@grep "^FAIL: 49 spare clusters, the specification has 50" $(BUILD)/logs/check_spares_missing.log || \
+		{ echo "check-spares failed, but not on the missing cluster"; tail -5 $(BUILD)/logs/check_spares_missing.log; exit 1; }
+	@echo "check-spares-fault passed"
+
 # No net of the 100 worst setup paths at slow runs past a macro between two of its cells (extracted final design).
 check-macro-paths: finish
 	@mkdir -p $(BUILD)/logs
@@ -366,7 +398,7 @@ check-macro-paths: finish
 # SIGN-OFF
 # The whole sign-off run on the GDS with the functional workload, the power and IR checks again with the shift
 # workload, and the project's own checks on the final database and netlist. Every step runs, and any failure fails.
-SIGNOFF_OWN_CHECKS = check-layout check-layout-fault check-macro-paths scan-groups scan-shift-final four-state-final \
+SIGNOFF_OWN_CHECKS = check-layout check-layout-fault check-spares check-spares-fault check-macro-paths scan-groups scan-shift-final four-state-final \
 	mbist-fault-sim mbist-status-fault mbist-fault-final mbist-fault-final-fault
 
 signoff: gds

@@ -722,6 +722,70 @@ with followpins on Metal1. Metal5 straps cross the macros' Metal4 supply bars. T
 empty. Each rail is fed only at its six TopMetal1 taps, three on the north edge and three on
 the south at about 1/6, 1/2 and 5/6 of the width.
 
+Spare and decoupling cells
+--------------------------
+
+A fix found after the base layers are made must be a metal-only change, so the block carries a
+reserve of spare cells spread over the standard-cell rows. Every site that is still open after
+them holds a decoupling cell, so that the charge of each clock edge (about 388 pC at the worst
+staggered shift edge, Test) is drawn first from capacitance beside the switching cells.
+
+Each spare cluster holds the cells that the usual metal-only fixes need:
+
+====================  =====  ===================================================================
+Cell                  Count  Fixes
+====================  =====  ===================================================================
+``sg13g2_sdfrbpq_1``  2      a missing pipeline stage or a register with the wrong enable (the
+                             design's own scan flop, so a spare can replace a functional one)
+``sg13g2_mux2_1``     1      a wrong select or a missing hold path
+``sg13g2_xor2_1``     1      a polarity that depends on a signal, a parity bit
+``sg13g2_a21oi_1``    1      an AND-OR term added to a decode
+``sg13g2_o21ai_1``    1      an OR-AND term added to a decode
+``sg13g2_nand2_2``    2      a missing qualifier or gate
+``sg13g2_nor2_2``     2      a missing qualifier or gate
+``sg13g2_buf_2``      1      a weak or long net, a delay
+``sg13g2_inv_2``      2      a missing inversion, and with the second one a reset value changed
+                             by inverting a register's D and Q
+``sg13g2_tiehi``      1      a constant 1
+====================  =====  ===================================================================
+
+Each spare cell with inputs has a ``sg13g2_tielo`` of its own beside it, 13 in a cluster, so that
+every tie net stays within a few sites. The reserve is about 1% of the standard cells. The routed
+database holds about 69,000 standard cells, and 14 spare cells a cluster give 50 clusters. The
+clusters stand on a square grid of 220 um from half a pitch inside the core, one at each grid
+point that falls on a row, which gives exactly 50 points on this floorplan, and 700 spare cells
+with 650 tie cells. A point on a
+square grid is at most one pitch (220 um, Manhattan) from the nearest grid point. Grid points that
+fall on a macro leave holes, and a cluster's centre moves up to 150 um to find room, so we require
+every point of the rows to be within 350 um of a spare cell of each kind. A wire of that length adds
+about 60 fF (0.17 fF/um in the flow's wire model), which a ``buf_2`` drives in about 0.25 ns at the
+slow corner.
+
+The spare cells are placed after the antenna stage, the last stage that moves a cell, into open
+sites of the routed database. A cluster's centre is the nearest point to its grid point whose
+window of 60 x 40 um has one and a half times the cluster's width open, tie cells included, and
+room for both flops. Its cells go to the
+open sites nearest to that centre, and every cell must stand within 45 um of the cluster's centroid
+(Manhattan). No cell moves, and the only new wires are the tie nets, which are routed incrementally.
+Inserting the reserve at placement would have sent it through every later stage and its timing
+closure again.
+
+Every input of a spare cell is tied low by its own tie cell, and every output is left open. The flops are out of the scan chains, with ``D``, ``SCD`` and ``SCE`` low. ``CLK`` is tied
+low, so the reserve adds no load to any clock tree and never toggles. ``RESET_B`` is tied low, which
+holds each spare flop in reset with ``Q`` at 0, so its state is known in every mode. A fix that uses a
+spare flop joins its ``CLK`` to the nearest leaf of its clock and its ``RESET_B`` to the reset net of
+that domain. A check on the final database holds the reserve to this section: the mix of every
+cluster, the place of every cell, tied inputs, open outputs and the reach.
+
+Decoupling cells fill every open site after the spare cells, ``sg13g2_decap_8`` first, then
+``sg13g2_decap_4``, and the filler takes what remains. A decap cell's supply shapes cover most of
+its Metal1, so a site within 0.2 um of a routed Metal1 shape or Via1 (the router's pin access at the
+edge of a neighbouring cell) takes filler instead, which has Metal1 only in its rails. No area is kept
+free of decap cells. Once the base layers are made an open site serves no fix, the macros' pins and
+the ports are reached on Metal2 to Metal4, above the decap cells, and the clock entry's buffers
+draw the largest currents of the block. A later ECO stage that still moves cells removes the decap
+cells with the fillers, since the kit's LEF classes both as spacers.
+
 Units
 -----
 

@@ -1,7 +1,7 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/repair.tcl
 set ::clock_tree_built 1
-load_checkpoint eco_antenna
+load_checkpoint eco_spare
 source $platform/setRC.tcl
 
 rename_nets_apart
