@@ -28,6 +28,7 @@ units = [
 ]
 grey = 0xc4c4c4
 clock_grey = 0x808080
+spare_colour = 0xe6ff00
 strap_colour = 0xececf4
 macro_fill = 0xf4f4f4
 ink = 0x202020
@@ -261,6 +262,7 @@ macro_layer = new_layer(macro_fill, ink, 2)
 strap_layer = new_layer(strap_colour)
 grey_layer = new_layer(grey)
 clock_layer = new_layer(clock_grey)
+spare_layer = new_layer(spare_colour, ink, 1)
 unit_layers = [new_layer(colour) for _, _, colour in units]
 outline_layer = new_layer(ink, ink, 2, 1)
 text_layer = new_layer(ink)
@@ -270,7 +272,9 @@ outline_layer.insert(die_box)
 for box in straps:
     strap_layer.insert(db.Box(*box))
 for name, (cell_type, box) in cells.items():
-    if name in clock_cells:
+    if name.startswith("spare_"):
+        spare_layer.insert(db.Box(*box))
+    elif name in clock_cells:
         clock_layer.insert(db.Box(*box))
     elif name in unit and name not in fanout_cells:
         unit_layers[unit[name]].insert(db.Box(*box))
@@ -296,7 +300,7 @@ for name, (_, box) in macros.items():
 
 # legend to the right of the die
 entries = [(label, layer) for (_, label, _), layer in zip(units, unit_layers)]
-entries += [("no unit", grey_layer), ("clock tree", clock_layer), ("macro", macro_layer)]
+entries += [("no unit", grey_layer), ("clock tree", clock_layer), ("spare cells", spare_layer), ("macro", macro_layer)]
 size = die_box.height() // 48
 left = die_box.right + 2 * size
 legend_right = left
