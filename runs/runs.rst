@@ -531,6 +531,8 @@ Records:
   and ``trst_n`` are released together (review row R5): bench 15 of 15, coverage 3 of 3 (lines 99.063%,
   branches 96.534%), mutants 2 of 2 (28 of 30 and 17 of 20 caught, the five known survivors)
 - d1: capacitance of the kit's decap cells from its device models in ngspice, ``d1_decap_capacitance.txt``
+- x1 and x2: the spare and decap stage tried on the clean build's detailed-routing database, with shared and with
+  own tie cells, and a sign-off run of the layout checks on x2, ``x1_spare_decap.rst``
 - RTL freeze, ``rtl_freeze.rst``
 
 The layout pictures are drawn by ``flow/layout_image.py``, each unit's cells in its own colour and the macros
