@@ -52,6 +52,8 @@ Stage              Change                                                       
 ``eco-size``       setup sizing, each size timed on the extracted wires of the move    e5, e6
 ``eco-antenna``    an antenna diode at each gate pin that the strict antenna check     a1
                    lists (nine diodes, one clock pin left at a ratio of 200.7)
+``eco-spare``      the spare-cell clusters with a tie cell beside each spare, decap    x1
+                   cells in the other open sites, the tie nets routed
 =================  ==================================================================  ==========
 
 In s17's checkout every stage up to ``eco-size`` was up to date by content from the earlier
@@ -338,8 +340,8 @@ pins and no failure (record h1).
 View                           File                         Use
 =============================  ===========================  =====================================
 GDS                            ``final.gds``                chip assembly, DRC and LVS
-netlist with physical cells    ``final.v``                  chip LVS, with fillers, ties and
-                                                            antenna diodes
+netlist with physical cells    ``final.v``                  chip LVS, with fillers, decap
+                                                            cells, ties and antenna diodes
 netlist without physical       ``final_logic.v``            simulation, equivalence and STA.
 cells                                                       Fill, decap, tap and antenna diode
                                                             cells are left out.
@@ -352,6 +354,8 @@ SDC, one per mode              ``squall_chn_func.sdc``,     chip STA of the bloc
 LEF abstract                   ``squall_chn.lef``           floorplan, placement and routing
 Liberty, one per corner        ``squall_chn_slow.lib``,     chip synthesis and STA with the block
                                ``squall_chn_fast.lib``      as one cell, functional mode
+spare cells                    ``squall_chn_spares.txt``    metal-only fixes: instance, cell,
+                                                            place and cluster of each spare
 checksums                      ``SHA256SUMS``               the files above
 =============================  ===========================  =====================================
 

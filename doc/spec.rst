@@ -728,7 +728,8 @@ Spare and decoupling cells
 A fix found after the base layers are made must be a metal-only change, so the block carries a
 reserve of spare cells spread over the standard-cell rows. Every site that is still open after
 them holds a decoupling cell, so that the charge of each clock edge (about 388 pC at the worst
-staggered shift edge, Test) is drawn first from capacitance beside the switching cells.
+staggered shift edge, Squall-CHN test notes, Supply charge per shift edge) is drawn first from
+capacitance beside the switching cells.
 
 Each spare cluster holds the cells that the usual metal-only fixes need:
 

@@ -135,6 +135,11 @@ record of s13, whose stitch s17 reuses, and the same check passes in s17. The ``
 shift with group 3, because in test mode the ``hclk`` mux passes group clock 3. The TAP,
 ``tdo`` and the shift-phase ring are not scanned.
 
+The 100 spare flops of the spare-cell reserve are not scanned either. Their ``D``, ``SCD``,
+``SCE``, ``CLK`` and ``RESET_B`` are tied low, so they hold 0 in every mode and load no group's
+clock tree (Squall-CHN specification, Spare and decoupling cells). ``make check-spares`` checks
+those ties on the final database.
+
 Supply charge per shift edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
