@@ -61,3 +61,10 @@ a spare or tie cell. The spare flops, whose ``CLK`` is tied low, pass the constr
 sign-off command counts no unclocked register among them. The routing check, LVS and DRC with the
 kit's main rules pass with the decap cells in place. Slack, clocks and the rest were not run on
 this database, since its timing is not closed.
+
+On x2's final netlist the scan shift simulation (all eight chains at their reported lengths), the
+four-state simulation and the faulty-SRAM MBIST test pass, and ``make handoff`` on x2's build wrote
+every view with the spare list (700 spare cells, 650 tie cells). The strict antenna check
+(``scripts/antenna_strict.sh``) on x2's GDS lists 18 gate polygons over 200, worst 235.1, all at
+the SRAM and flop pins that record a1 lists before the antenna stage. None is on a spare or tie
+cell.
