@@ -85,14 +85,24 @@ if {$cell_area > 0.0} {
 # REGISTERS BY CLOCK
 # Flip-flops only, each by the one clock that reaches its clock pin with test_mode held low. Macros are left out by
 # their masters, and clock gates are not edge-triggered registers.
+# The spare flops' clock pins are tied low (Spare and decoupling cells in the specification), and check_spares.tcl
+# checks those ties.
 set clock_pins [dict create clk {} hclk {} tck {}]
 set unclocked {}
 set multiclocked {}
 set other_clocks 0
+set spare_flops 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
     if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} continue
-    set clocks [get_name [get_property $pin clocks]]
+    if {[string match spare_* [get_full_name $cell]]} {
+        incr spare_flops
+        continue
+    }
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks]} {
+        set clocks [get_name $clocks]
+    }
     if {[llength $clocks] == 0} {
         lappend unclocked [get_full_name $cell]
     } elseif {[llength $clocks] > 1} {
@@ -105,7 +115,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 }
 puts "registers by the clock at their clock pin: clk [llength [dict get $clock_pins clk]],\
     hclk [llength [dict get $clock_pins hclk]], tck [llength [dict get $clock_pins tck]], $other_clocks on other clocks,\
-    [llength $unclocked] without a clock, [llength $multiclocked] with more than one"
+    [llength $unclocked] without a clock, [llength $multiclocked] with more than one, $spare_flops spare flops"
 if {[llength $unclocked]} {
     lappend failures "[llength $unclocked] flops have no clock, first [lindex $unclocked 0]"
 }
