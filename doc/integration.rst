@@ -9,13 +9,15 @@ rail on TopMetal1, three on the north edge and three on the south, where the chi
 lands. The block uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for its grid, and
 leaves TopMetal2 to the chip.
 
-We hand off release 1.4, the final database of run s17. Run s17 is ``make signoff`` in a clean
-checkout at commit 7244555. It ended in SIGNOFF PASS with 29 items, its shift-workload run
-passed power and IR, and every one of our own checks passed. Run s15, the same flow without the
-antenna stage, ended the same way. The release run r5 on s17's database ended in SIGNOFF PASS
-with 30 items and all 17 recorded figures matched. The whole runs leave the kit's extra DRC
-rules out. Those rules passed on s15's GDS in a run of their own (s16), and the same run on
-s17's shapes (s18) was still running when release 1.4 was made. Every figure below names its
+These notes describe the database of release 1.5, the final database of run s19: a clean
+checkout built from synthesis at 8 threads, with the stage ``eco_spare`` (spare and decap
+cells) after the stages of release 1.4. Its whole sign-off run ended in SIGNOFF PASS with 30
+items, its shift-workload run passed power and IR, and every one of our own checks passed on
+it, but the last two of those with a corrected script run by hand (record s19). Release 1.5 is
+not made yet: ``make signoff`` with the record, the release run and DRC with the kit's extra rules
+are still to run on this database, and ``make handoff`` and the timing-model check were not run
+on it. Until then release 1.4 (run s17, release run r5) is the signed-off release, and the
+figures below that name s17 or an earlier run are release 1.4's. Every figure below names its
 run. Coordinates are die micrometres from the south-west corner of the block in R0, x east and
 y north.
 
@@ -26,7 +28,7 @@ The flow runs synthesis, floorplan, scan insertion, power grid, placement, scan 
 tree, hold repair in shift and in capture, global and detailed routing, then the ECO stages
 below, then ``finish`` and ``gds``. Each ECO stage works on the routed database, routes again
 only the nets that it changed and reads them extracted as sign-off does. No ECO stage moves a
-pin, a macro or a strap. The final database of s17 went through these ECO stages, in this
+pin, a macro or a strap. The final database of s19 went through these ECO stages, in this
 order:
 
 =================  ==================================================================  ==========
@@ -56,8 +58,7 @@ Stage              Change                                                       
                    cells in the other open sites, the tie nets routed
 =================  ==================================================================  ==========
 
-In s17's checkout every stage up to ``eco-size`` was up to date by content from the earlier
-runs s13 and s15 there, so s17 itself ran ``eco-antenna``, ``finish`` and ``gds``. The clean
+Run s19 ran every stage from synthesis in its own clean checkout. The clean
 build's power grid database is byte-identical to run b7's (record p9), so the floorplan, pins
 and grid below are b7's, read on b7's final database.
 
@@ -71,7 +72,7 @@ past the area limit. The die adds 21 sites (10.08 um) on the west and east and 3
 (11.34 um) on the north and south for the pins and the supply taps.
 
 ===========================  ====================  =============  =====================
-Figure                       Floorplan             Run s17        Limit
+Figure                       Floorplan             Run s19        Limit
 ===========================  ====================  =============  =====================
 die                          2469.60 x 1553.58 um
 core                         2449.44 x 1530.90 um  3,749,848 um2
@@ -80,8 +81,9 @@ die aspect, width / height   1.590                 1.58962        1.58 to 1.62
 ===========================  ====================  =============  =====================
 
 The die is 3,279 um2 under the area limit, less than one row across its width (9,335 um2), so
-the outline cannot grow in height without losing width. On s17's final database the cells
-(1,292,488 um2) and the macros (878,581 um2) fill 57.9% of the core.
+the outline cannot grow in height without losing width. On s19's final database the cells
+(1,309,815 um2, spare and tie cells included, decap and filler cells not) and the macros
+(878,581 um2) fill 58.4% of the core.
 
 Pins
 ----
@@ -128,7 +130,7 @@ grid's TopMetal1 straps. The tap centres:
 No other strap end is a pin, so the grid is fed at these twelve places alone, and the block's
 IR figures assume exactly that. Inside, TopMetal1 straps run north-south in 15 pairs at 1/15
 of the core width (163.30 um), Metal5 strap pairs run east-west every ten rows, and Metal1
-followpins feed the rows. The block holds no decoupling cells.
+followpins feed the rows. Decoupling cells fill the open sites (see Decoupling cells).
 
 Clocks
 ------
@@ -168,14 +170,12 @@ check's.
 ========  ===  ============  ==========  ============  ==========  ===============  ============  ==========
 Clock     Run  Slow, latest  Slow, mean  Fast, latest  Fast, mean  Insertion limit  Skew at slow  Skew limit
 ========  ===  ============  ==========  ============  ==========  ===============  ============  ==========
-``clk``   s17  3.476 ns      3.163 ns    1.452 ns      1.309 ns    4.5 ns           0.588 ns      0.60 ns
-``hclk``  s13  0.856 ns      0.848 ns    0.364 ns      0.357 ns    4.5 ns           0.028 ns      1.0 ns
-``tck``   s13  2.999 ns      2.841 ns    1.273 ns      1.224 ns    5.0 ns           0.171 ns      2.0 ns
+``clk``   s19  3.476 ns      3.162 ns    1.452 ns      1.309 ns    4.5 ns           0.588 ns      0.60 ns
+``hclk``  s19  0.856 ns      0.848 ns    0.364 ns      0.357 ns    4.5 ns           0.028 ns      1.0 ns
+``tck``   s19  2.999 ns      2.841 ns    1.273 ns      1.224 ns    5.0 ns           0.171 ns      2.0 ns
 ========  ===  ============  ==========  ============  ==========  ===============  ============  ==========
 
-The record of s17 keeps the check's ``clk`` lines only. Its check passed, which holds ``hclk``
-and ``tck`` to the limits above as well, but their figures are those of s13, the same checkout
-before the output-stream move and the antenna diodes. The ``clk`` figures cover 9,325
+The figures are those of s19's check with the corrected script (record s19). The ``clk`` figures cover 9,325
 registers, with a skew of 0.269 ns at fast. The functional ECO pass balances the tree's early
 branches (record k1), and the useful-skew stage delays the clocks of some rotator and result
 registers within the 0.60 ns (record e4). The latest register is
@@ -278,25 +278,96 @@ taps with ideal supplies there, and the chip's own drop down to the taps adds to
 is shared between the two. Sign-off holds the block to the whole 2%, which is 1.6% at each
 workload's own power, and the chip's grid must fit in what the block leaves.
 
-The figures are from the IR maps of s17 (record i2, ``make ir-maps``), one map per rail and
-workload. The functional peak is s17's whole sign-off run, and the shift workload is its
+The figures are from the IR maps of s19 (record i2, ``make ir-maps``), one map per rail and
+workload. The functional peak is s19's whole sign-off run, and the shift workload is its
 shift run, which counts the activity over the 400 shift cycles alone. Both are static drops at
 average power, and sign-off's IR item passed on both.
 
-==================  ========  ================  ==================  ==================
-Workload            Power     Drop, VDD and     Block at 1.25x      Left to the chip,
-                              VSS               power, VDD and VSS  VDD and VSS
-==================  ========  ================  ==================  ==================
-functional peak     79.5 mW   9.90 and 9.84 mV  1.032% and 1.025%   0.968% and 0.975%
-shift cycles alone  7.263 mW  0.94 and 0.96 mV  0.098% and 0.100%   1.902% and 1.900%
-==================  ========  ================  ==================  ==================
+==================  ========  =================  ==================  ==================
+Workload            Power     Drop, VDD and      Block at 1.25x      Left to the chip,
+                              VSS                power, VDD and VSS  VDD and VSS
+==================  ========  =================  ==================  ==================
+functional peak     79.6 mW   12.38 and 9.92 mV  1.290% and 1.033%   0.710% and 0.967%
+shift cycles alone  7.339 mW  1.03 and 0.93 mV   0.107% and 0.097%   1.893% and 1.903%
+==================  ========  =================  ==================  ==================
 
 The functional peak sets the chip's share. At 1.25 times the block's functional power, the
-chip's drop down to the taps must stay within 0.968% (11.6 mV) on VDD and 0.975% (11.7 mV) on
+chip's drop down to the taps must stay within 0.710% (8.5 mV) on VDD and 0.967% (11.6 mV) on
 VSS. The chip's grid carries the current of both instances, and its drop must be computed
-with both. The worst functional nodes lie at x 1,716 um, y 166 um (VDD) and x 1,305 um, y 185 um
-(VSS), in the cell rows north of the south macro row. Dynamic drop at the shift edges was not
-analysed.
+with both. The worst functional nodes lie at x 1,712 um, y 575 um (VDD), in a row west of
+``syn_state``, and x 1,716 um, y 162 um (VSS), north of the south macro row. On release 1.4's
+database (s17) the worst VDD node read 9.90 mV (1.032% at 1.25 times) at x 1,716 um, y 166 um.
+The map reports a node only where a cell stands, and the decap cells now fill rows that held no
+cell before, such as the row of the new worst node, while drawing 0.076 mW in all. We have not
+checked whether the rail there dropped as far in release 1.4. Dynamic drop at the shift edges
+was not analysed.
+
+Spare cells
+-----------
+
+The block carries a reserve of 700 spare cells in 50 clusters for metal-only fixes
+(Squall-CHN specification, Spare and decoupling cells). Each cluster holds two
+``sg13g2_sdfrbpq_1``, a ``mux2_1``, an ``xor2_1``, an ``a21oi_1``, an ``o21ai_1``, two
+``nand2_2``, two ``nor2_2``, a ``buf_2``, two ``inv_2`` and a ``tiehi``. Every input of a spare
+cell is tied low by a ``sg13g2_tielo`` beside it (650 tie cells), and every output is open. The
+spare flops are out of the scan chains, with ``CLK``, ``RESET_B``, ``D``, ``SCD`` and ``SCE`` tied
+low, so they load no clock tree and hold ``Q`` at 0. On s19's final database every cell stands
+within 45 um of its cluster's centre, and every point of the rows lies within 334 um
+(Manhattan) of a spare cell of each kind (``make check-spares``).
+
+``make handoff`` lists every spare cell in ``squall_chn_spares.txt`` with its instance, cell,
+place (lower-left corner, die um), orientation and cluster. A fix with a spare cell is made as
+follows:
+
+- Take the nearest spare of the kind from the list. Its instance name gives the cluster, and its
+  tie cell is the ``tielo`` beside it on the net ``spare_<cluster>_tie_<n>``.
+- Cut the inputs that the fix needs from the tie net, and wire them to their new drivers. The tie
+  cell keeps any input that stays tied.
+- Wire the spare's output to its new loads, and cut those loads from their old driver.
+- For a spare flop, join ``CLK`` to the nearest leaf of its clock tree that has fewer than eight
+  sinks (the kit's fanout limit) and ``RESET_B`` to the reset net of that domain. ``SCE`` stays
+  tied low, so the flop is not scanned, unless the fix also splices it into a chain.
+- Only the metal and via layers change. Extract the block again and repeat its timing and the
+  checks of the chip.
+
+Decoupling cells
+----------------
+
+Every open site of the final database that no spare cell takes holds a decap cell, except where
+routed Metal1 comes within 0.2 um, which holds filler (Squall-CHN specification, Spare and
+decoupling cells). On s19's final database:
+
+==================  =======  ============  ==========================  =========================
+Cell                Count    Area          Capacitance per cell,       Capacitance in all,
+                                           slow, typical, fast         slow, typical, fast
+==================  =======  ============  ==========================  =========================
+``sg13g2_decap_8``  91,000     1,155,773 um2      33.77, 35.47, 36.87 fF      3.073, 3.228, 3.355 nF
+``sg13g2_decap_4``  10,672     77,453 um2      17.07, 17.92, 18.62 fF      0.182, 0.191, 0.199 nF
+all                 101,672     1,233,226 um2                                  3.255, 3.419, 3.554 nF
+==================  =======  ============  ==========================  =========================
+
+The capacitance per cell is an estimate from the kit's device models (record d1). It is the
+small-signal capacitance between VDD and VSS of the cell's two MOS capacitors at the corner's
+supply, overlap included, with the kit's models as its cell netlist instantiates them. It leaves
+out the well junction, the wiring and every other cell's capacitance, and the kit's RF variant of
+the same models gives up to 1.7 times as much per cell, so the chip's analysis should treat it as
+a lower bound. The decap cells add 0.076 mW of leakage at typical and 0.019 mW at the slow corner (Liberty), and the
+leakage of s19's shift-workload run rose by 0.076 mW against release 1.4's.
+
+Beside the charge per shift edge of the test notes (record w1), the drop that the charge alone
+would cause if only the decap cells supplied it (dV = Q/C, at typical) is:
+
+==================================  ===============  =====================================
+Edge                                Charge per edge  Drop, decap cells alone (estimate)
+==================================  ===============  =====================================
+staggered, worst (group 0)          388.1 pC          114 mV (9.5% of 1.2 V)
+all four groups on one edge         1,175.6 pC          344 mV (28.7%)
+==================================  ===============  =====================================
+
+Both are estimates. The grid refills the charge during the edge, and the other cells' capacitance
+shares it, so the real drop is smaller. They show that the staggered groups keep one edge's
+charge within about a tenth of the supply on the decap cells alone, where all four groups on one
+edge would take about a third.
 
 Left to the chip
 ----------------
@@ -307,7 +378,8 @@ Left to the chip
 - TopMetal2. ``make handoff`` fails if the final database holds a shape on TopMetal2, and it
   passed on s17's database, so the chip may route over the whole block on TopMetal2, and its
   supply lands on the taps from there.
-- Decoupling. The block holds no decoupling cells.
+- Decoupling beyond the block's own 3.4 nF of decap cells, and the dynamic drop of the shift
+  edges, which no run of ours has analysed.
 
 Orientation
 -----------

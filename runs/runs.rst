@@ -464,6 +464,38 @@ standard-cell area without the macros.
      - as s17
      - as s17
      - 81d994c, release 1.4
+   * - x1
+     - ``eco_spare`` with shared tie cells on the clean build's detailed-routing database
+     - -2.197 (input -2.180)
+     - -74.81
+     - -0.033 fast
+     - none
+     - 0; 224 nets moved by the router
+     - not computed
+     - 700 spares, 200 ties
+     - the stage with shared ties, not committed (34d1ece has own ties)
+   * - x2
+     - as x1 with a tie cell beside each spare, then ``finish``, ``gds`` and the layout checks
+     - -2.181 (input -2.180)
+     - -74.67
+     - -0.033 fast
+     - none
+     - 0; 270 nets moved; sign-off's routing, drc and lvs pass
+     - 1.3068e6 (sign-off)
+     - 700 spares, 650 ties
+     - 34d1ece
+   * - s19
+     - clean checkout from synthesis, ``eco_spare``, ``finish`` and ``gds``; whole sign-off run, shift run and own
+       checks by hand
+     - +0.032 at sign-off and in the flow
+     - 0
+     - +0.030 fast
+     - none
+     - 0, 282 nets moved; sign-off's drc (main rules) and lvs pass
+     - 1,309,815 routed
+     - 88,852 synthesized
+     - 3916818 to the antenna stage, 7f3da7d from ``eco_spare``; SIGNOFF PASS, 30 items; own checks pass with
+       16732af's layout check
 
 Records:
 
@@ -533,11 +565,16 @@ Records:
 - d1: capacitance of the kit's decap cells from its device models in ngspice, ``d1_decap_capacitance.txt``
 - x1 and x2: the spare and decap stage tried on the clean build's detailed-routing database, with shared and with
   own tie cells, and a sign-off run of the layout checks on x2, ``x1_spare_decap.rst``
+- s19: the release 1.5 database (the flow with ``eco_spare``) built from synthesis in a clean checkout, its whole
+  sign-off run SIGNOFF PASS (30 items, record 17 of 17 against s17's figures), its shift run and every own check
+  passing, the layout check with a script corrected after the run, all started by hand and not as one ``make
+  signoff`` (``s19_signoff.txt``); the shift charge table and the IR maps made from it
 - RTL freeze, ``rtl_freeze.rst``
 
 The layout pictures are drawn by ``flow/layout_image.py``, each unit's cells in its own colour and the macros
-named: ``place.png`` is the placement of run b7 and ``route.png`` the routed layout of run s17 (b7's placement after the
-final, port, useful-skew, register-pull, output-stream, sizing and antenna ECOs), as ``flow/gds.sh`` drew it in that build.
+named: ``place.png`` is the placement of run b7 and ``route.png`` the routed layout of run s19 (b7's placement after the
+final, port, useful-skew, register-pull, output-stream, sizing and antenna ECOs and the spare and decap stage, the
+spare cells drawn in a colour of their own), as ``flow/gds.sh`` drew it in that build.
 
 Lineage of the final database
 -----------------------------
