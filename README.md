@@ -8,16 +8,24 @@ eight beams. Configuration is AHB-Lite with shadow banks that switch at frame bo
 block is one flat level, `squall_chn`, in IHP SG13G2 at 120 MHz, with 11 SRAM macros, full scan
 on staggered shift clocks and memory BIST under a TAP.
 
-![Routed layout of run s17, each unit in its own colour](runs/route.png)
+![Routed layout of run s19, each unit in its own colour and the spare cells in yellow](runs/route.png)
 
 The block is signed off, and release 1.4 is the current release. `make signoff` in a clean checkout
 (run s17, commit 7244555) ends in **SIGNOFF PASS** with 29 items, its shift-workload run passes power and IR,
 and every one of the project's own checks passes. The release run r5 (commit 81d994c) on s17's final database
 ends in SIGNOFF PASS with 30 items and the record's 17 figures matched.
 
-The figures below come from s17 at commit 7244555, and the release run's from r5 at commit 81d994c. A row that
-names another run gives that run's commit. How the final database was reached is in the run table in `runs/`
-(section Lineage of the final database), and each release is described in the release notes in `doc/`.
+Release 1.5 adds a spare-cell reserve for metal-only fixes and decap cells in every other open site, in the stage
+`eco_spare` after the antenna stage (records x1 and s19). Its database was built from synthesis in a clean
+checkout (run s19, commits 3916818 and 7f3da7d). The whole sign-off run on it ends in SIGNOFF PASS with 30 items
+(setup +0.032 ns, hold +0.030 ns), its shift run passes power and IR, and every own check passes, the layout check
+with the script of commit 16732af. These runs were started by hand. `make signoff` with the record, the release
+run and DRC with the extra rules on this database are still open, so release 1.5 is not made yet.
+
+The table below gives release 1.4's figures from s17 at commit 7244555, and the release run's from r5 at commit
+81d994c. A row that names another run gives that run's commit. How the final database was reached is in the run
+table in `runs/` (section Lineage of the final database), and each release is described in the release notes in
+`doc/`.
 
 ## Targets and results
 
@@ -50,6 +58,9 @@ names another run gives that run's commit. How the final database was reached is
 | static IR, shift workload | 2% per rail | power and ir pass at 7.263 mW over the 400 shift cycles, 0.098% VDD and 0.100% VSS at 1.25 times | s17's shift run | 7244555 |
 | hand-off timing models | within a few ps of the netlist | setup and input hold within 1.0 ps on 266 slacks a corner, hold at outputs up to 12.1 ps optimistic at slow, and the check fails on a model written with the driving cell (-245.6 ps) | h1 on s17 | 81d994c |
 | reconstruction error | within 16 LSB | 16 LSB max, 74.3 dB SNR | model report | ae860ff |
+| spare cells (release 1.5) | about 1% of the standard cells, every kind within reach (specification) | 700 in 50 clusters (1.00% of 69,676 cells), 650 tie cells, every row point within 334 um of each kind; check-spares and its fault twin pass | s19 | 7f3da7d |
+| decap cells (release 1.5) | every open site clear of routed Metal1 | 91,000 decap_8 and 10,672 decap_4, 1,233,226 um2, 3.42 nF at typical (estimate, record d1) | s19 | 7f3da7d |
+| whole sign-off run on the release 1.5 database | SIGNOFF PASS | SIGNOFF PASS, 30 items, record 17 of 17; shift run, IR (1.290% VDD at 1.25 times) and own checks pass | s19 | 7f3da7d, 16732af |
 | CI from a fresh clone, empty HOME | pass | 13 of 13 steps in 1,327 s | ci2 | d68c549 |
 
 The flow extracts as sign-off does. The hand-off views, their model check, the IR maps and the shift charge
@@ -73,6 +84,10 @@ Closed:
   mends with diodes (record a1).
 - DRC with the kit's main rules and LVS on s17's GDS, and DRC with the main and extra rules on s15's GDS (s16).
 - Scan, the faulty-SRAM MBIST test, IR at both workloads and the hand-off views.
+- The review table's row R5: an access in the first `hclk` cycle after all three resets are released together
+  (run v5).
+- The spare and decap stage (records x1 and s19): routed clean, 282 nets moved by the router, setup and hold
+  within 1 ps of release 1.4's, and sign-off's routing, DRC and LVS pass with the new cells.
 - Mutant survivor 30, which a pipelined AHB master in the bench catches (run v4). Run on them by hand, the
   faulty-SRAM test catches survivors 90 and 100, and the scan shift simulation catches 21 (record v1).
 
@@ -85,6 +100,15 @@ Open:
   session before its last deck ended, so it has no result and is not recorded. It will be run on the next
   release's GDS. The extra rules passed on s15's GDS (s16), which differs from s17's by nine diodes and 161
   rerouted nets.
+- Release 1.5: `make signoff` with `--record` on s19's checkout, the release run, `make handoff` with the model
+  check, and DRC with the kit's main and extra rules (`make drc-extra`) on its GDS have not run. The layout
+  check failed in s19 as first run (the script stopped at the spare flops' tied clock pins) and passes with the
+  script of commit 16732af, run by hand.
+- The worst functional VDD drop rose from 1.032% (s17) to 1.290% at 1.25 times the power (s19), at a row west of
+  `syn_state` that held no cell before the decap cells. It is within sign-off's limit, but the cause was not
+  analysed, and the chip's share of the drop shrinks to 0.710%.
+- Early stages of s19's build folder were run again at 4 threads by a mistaken make from another checkout, and
+  were rebuilt at 8 threads (record s19); whether they came out byte-identical is checked in the run table.
 - Density was not checked, because metal fill is left to the chip.
 - Mutant survivors 11 and 107 are registers without reset that are loaded before any use. They change no port,
   so no test catches them (record v1).
