@@ -92,10 +92,9 @@ Closed:
   faulty-SRAM test catches survivors 90 and 100, and the scan shift simulation catches 21 (record v1).
 
 Open:
-- The strict antenna check (`make antenna-strict`, record a1) leaves one net over the ratio of 200. It is a
-  flop's clock pin in `u_latcoef` at 200.7, read on trial a6's GDS, whose shapes are s17's. The diode stage does
-  not reroute clock wiring, so this net keeps its ratio, which is under the 220 that the sign-off command's notes
-  let stand.
+- The strict antenna check (`make antenna-strict`, record a1) leaves one net over the ratio of 200 on release
+  1.4's shapes, a flop's clock pin in `u_latcoef` at 200.7 (trial a6's GDS), under the 220 that the sign-off
+  command's notes let stand. On release 1.5's GDS (s19) the same check lists no gate at all (record s19).
 - DRC with the kit's extra rules on s17's shapes was not completed. Run s18 on a6's GDS was stopped with the
   session before its last deck ended, so it has no result and is not recorded. It will be run on the next
   release's GDS. The extra rules passed on s15's GDS (s16), which differs from s17's by nine diodes and 161
