@@ -53,7 +53,7 @@ Stage              Change                                                       
                    tree
 ``eco-size``       setup sizing, each size timed on the extracted wires of the move    e5, e6
 ``eco-antenna``    an antenna diode at each gate pin that the strict antenna check     a1
-                   lists (nine diodes, one clock pin left at a ratio of 200.7)
+                   lists (nine diodes; on s19's GDS the strict check lists no gate)
 ``eco-spare``      the spare-cell clusters with a tie cell beside each spare, decap    x1
                    cells in the other open sites, the tie nets routed
 =================  ==================================================================  ==========
