@@ -337,14 +337,14 @@ Every open site of the final database that no spare cell takes holds a decap cel
 routed Metal1 comes within 0.2 um, which holds filler (Squall-CHN specification, Spare and
 decoupling cells). On s19's final database:
 
-==================  =======  ============  ==========================  =========================
-Cell                Count    Area          Capacitance per cell,       Capacitance in all,
-                                           slow, typical, fast         slow, typical, fast
-==================  =======  ============  ==========================  =========================
-``sg13g2_decap_8``  91,000     1,155,773 um2      33.77, 35.47, 36.87 fF      3.073, 3.228, 3.355 nF
-``sg13g2_decap_4``  10,672     77,453 um2      17.07, 17.92, 18.62 fF      0.182, 0.191, 0.199 nF
-all                 101,672     1,233,226 um2                                  3.255, 3.419, 3.554 nF
-==================  =======  ============  ==========================  =========================
+==================  =======  ==========  ======================  ======================
+Cell                Count    Area (um2)  Capacitance per cell,   Capacitance in all,
+                                         slow, typical, fast     slow, typical, fast
+==================  =======  ==========  ======================  ======================
+``sg13g2_decap_8``  91,000   1,155,773   33.77, 35.47, 36.87 fF  3.073, 3.228, 3.355 nF
+``sg13g2_decap_4``  10,672   77,453      17.07, 17.92, 18.62 fF  0.182, 0.191, 0.199 nF
+all                 101,672  1,233,226                           3.255, 3.419, 3.554 nF
+==================  =======  ==========  ======================  ======================
 
 The capacitance per cell is an estimate from the kit's device models (record d1). It is the
 small-signal capacitance between VDD and VSS of the cell's two MOS capacitors at the corner's
