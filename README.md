@@ -106,8 +106,6 @@ Open:
 - The worst functional VDD drop rose from 1.032% (s17) to 1.290% at 1.25 times the power (s19), at a row west of
   `syn_state` that held no cell before the decap cells. It is within sign-off's limit, but the cause was not
   analysed, and the chip's share of the drop shrinks to 0.710%.
-- Early stages of s19's build folder were run again at 4 threads by a mistaken make from another checkout, and
-  were rebuilt at 8 threads (record s19); whether they came out byte-identical is checked in the run table.
 - Density was not checked, because metal fill is left to the chip.
 - Mutant survivors 11 and 107 are registers without reset that are loaded before any use. They change no port,
   so no test catches them (record v1).
