@@ -17,6 +17,10 @@ export PYTHON_EXE ?= python3
 YOSYS ?= yosys
 OPENROAD ?= openroad -no_init -no_splash -exit
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
+# Synthesis reads only these keys of the design file, so a change to its bench runs leaves the layout as it is.
+SYNTH_KEYS = $(shell python3 -c 'import hashlib, json, sys; design = json.load(open(sys.argv[1])); \
+	keys = {key: design.get(key) for key in ("top", "files", "inc", "defines")}; \
+	print(hashlib.sha256(json.dumps(keys, sort_keys=True).encode()).hexdigest())' $(DESIGN_JSON) 2>/dev/null)
 SETUP = flow/setup.tcl
 MODES = func shift capture mbist
 
@@ -40,7 +44,8 @@ endef
 
 synth:
 	@test -f $(DESIGN_JSON) || { echo "synth: $(DESIGN_JSON) is missing"; exit 1; }
-	$(call run_stage,synth,$(CLOCK_PERIOD_NS),$(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl,$(BUILD)/synth.v,$(YOSYS) -c flow/synth.tcl)
+	@test -n "$(SYNTH_KEYS)" || { echo "synth: $(DESIGN_JSON) is unreadable"; exit 1; }
+	$(call run_stage,synth,$(CLOCK_PERIOD_NS) $(SYNTH_KEYS),$(RTL_FILES) flow/synth.tcl,$(BUILD)/synth.v,$(YOSYS) -c flow/synth.tcl)
 
 floorplan: synth
 	$(call run_stage,floorplan,$(CORE_UTILIZATION) $(CELL_AREA_GROWTH),$(BUILD)/synth.v $(SETUP) flow/floorplan.tcl constraints/func.sdc,$(BUILD)/floorplan.odb,$(OPENROAD) flow/floorplan.tcl)

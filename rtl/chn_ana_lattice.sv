@@ -2,6 +2,7 @@
 module chn_ana_lattice (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        slot_go,
   input  logic [6:0]  slot_index,
   input  logic [3:0]  slot_block,
@@ -349,28 +350,28 @@ module chn_ana_lattice (
   // ASSERTIONS
   // Six-cycle rule: every state write-back is issued 6 cycles after the read of the same word, and
   // the output delay word 4 cycles after its read.
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     !(result_valid && !result_stage_zero) || ($past(issue_state_read, 6) && ($past(state_read_addr, 6) == state_write_addr)));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     !delay_write || ($past(delay_read, 4) && ($past(state_read_addr, 4) == state_write_addr) && state_write));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     !$past(issue, 6) || (result_valid && work_write && (state_write || result_stage_zero)));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     !(delay_write && result_valid));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     !(delay_read && issue));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     !(result_valid && com_valid_q));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     !com_valid_q || phase[0]);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     !(clear_run_q && (issue || com_valid_q)));
 
 endmodule

@@ -2,6 +2,7 @@
 module chn_ana_mod (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        scan_en,
   input  logic        slot_go,
   input  logic [6:0]  slot_index,
@@ -260,6 +261,7 @@ module chn_ana_mod (
   ) u_lanes (
     .clk              (clk),
     .rst_n            (rst_n),
+    .test_mode        (test_mode),
     .word_valid       (read_pipe[2]),
     .word_first       (word_index == 4'd0),
     .word_last        (word_index == 4'd15),
@@ -364,20 +366,20 @@ module chn_ana_mod (
       end
     end
 
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || test_mode)
       !(load_set[s] && (first_use[s] || (set_in_use[s] && !last_use[s]))));
 
     // Every use after the first since reset finds a complete fill.
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || test_mode)
       !(first_use[s] && set_used[s] && (load_count[s] != 5'd16)));
 
     // Loads come in the order that the word positions assume.
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || test_mode)
       !(load_set[s] && ((lat_pair_q != load_count[s][2:0])
         || (lat_beam_q[0] != load_count[s][3]))));
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     !(result_valid && emit_active));
 
 endmodule

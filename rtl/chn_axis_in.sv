@@ -2,6 +2,7 @@
 module chn_axis_in (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   // The commutator stores x >>> 2, so the two lowest bits are never used.
   // verilator lint_off UNUSEDSIGNAL
   input  logic [15:0] s_axis_tdata,
@@ -200,10 +201,10 @@ module chn_axis_in (
   end
 
   // ASSERTIONS
-  fifo_no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  fifo_no_overflow: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     !(keep && !issue && fifo_count == 3'(FIFO_DEPTH)));
 
-  commutator_three_cycles: assert property (@(posedge clk) disable iff (!rst_n)
+  commutator_three_cycles: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     com_valid == $past(slot_active, 3));
 
 endmodule

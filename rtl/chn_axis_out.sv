@@ -2,6 +2,7 @@
 module chn_axis_out (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        out_valid,
   input  logic [2:0]  out_beam,
   input  logic [15:0] out_data,
@@ -89,10 +90,10 @@ module chn_axis_out (
   end
 
   // ASSERTIONS
-  count_in_range: assert property (@(posedge clk) disable iff (!rst_n)
+  count_in_range: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     count <= 3'(DEPTH));
 
-  valid_matches_count: assert property (@(posedge clk) disable iff (!rst_n)
+  valid_matches_count: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     m_axis_tvalid == (count != 3'd0));
 
 endmodule

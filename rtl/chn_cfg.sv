@@ -4,7 +4,9 @@ module chn_cfg (
   input  logic        hresetn,
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        clk_alive_h,
+  input  logic        clk_alive_catch,
   input  logic        hsel,
   input  logic [15:0] haddr,
   input  logic [1:0]  htrans,
@@ -60,12 +62,15 @@ module chn_cfg (
   logic [2:0]  refresh_delay;
   logic        copy_bank;
   logic [2:0]  copy_delay;
+  logic        copy_void;
 
   // HCLK SIDE
   chn_cfg_ahb u_ahb (
     .hclk                (hclk),
     .hresetn             (hresetn),
+    .test_mode           (test_mode),
     .clk_alive_h         (clk_alive_h),
+    .clk_alive_catch     (clk_alive_catch),
     .hsel                (hsel),
     .haddr               (haddr),
     .htrans              (htrans),
@@ -92,13 +97,15 @@ module chn_cfg (
     .refresh_bank        (refresh_bank),
     .refresh_delay       (refresh_delay),
     .copy_bank           (copy_bank),
-    .copy_delay          (copy_delay)
+    .copy_delay          (copy_delay),
+    .copy_void           (copy_void)
   );
 
   // CLK SIDE
   chn_cfg_core u_core (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .test_mode           (test_mode),
     .cross_request       (cross_request),
     .cross_target        (cross_target),
     .cross_address       (cross_address),
@@ -116,6 +123,7 @@ module chn_cfg (
     .refresh_delay       (refresh_delay),
     .copy_bank           (copy_bank),
     .copy_delay          (copy_delay),
+    .copy_void           (copy_void),
     .slot_go             (slot_go),
     .slot_index          (slot_index),
     .slot_block          (slot_block),

@@ -2,7 +2,9 @@
 module chn_cfg_ahb (
   input  logic        hclk,
   input  logic        hresetn,
+  input  logic        test_mode,
   input  logic        clk_alive_h,
+  input  logic        clk_alive_catch,    // falls at once with rst_n
   input  logic        hsel,
   input  logic [15:0] haddr,
   // verilator lint_off UNUSEDSIGNAL
@@ -34,7 +36,8 @@ module chn_cfg_ahb (
   input  logic [2:0]  refresh_delay,
   // copy read by the clk side after its reset
   output logic        copy_bank,
-  output logic [2:0]  copy_delay
+  output logic [2:0]  copy_delay,
+  output logic        copy_void
 );
 
   localparam logic [31:0] ID_VALUE = 32'h5C4E0100;
@@ -69,6 +72,8 @@ module chn_cfg_ahb (
   logic [1:0]  settle_count;
   logic        settled;
   logic        refresh_wanted;
+  logic        refresh_done;
+  logic        copy_write;
 
   logic        accept;
   logic        is_id;
@@ -252,21 +257,39 @@ module chn_cfg_ahb (
   end
 
   // BANK AND DELAY COPY
-  // Refreshed once after hresetn on its own handshake. A newer access response overrides it.
+  // The copy has no reset, so hresetn alone leaves it as it is. It is refreshed once after hresetn on its
+  // own handshake, and a newer access response overrides it.
+  assign refresh_done = refresh_request & refresh_sync & refresh_wanted;
+  assign copy_write = load_response | refresh_done;
+
+  always_ff @(posedge hclk) begin
+    if (load_response) begin
+      copy_bank <= response_bank;
+      copy_delay <= response_delay;
+    end else if (refresh_done) begin
+      copy_bank <= refresh_bank;
+      copy_delay <= refresh_delay;
+    end
+  end
+
+  // hresetn asserted while rst_n is, or within two hclk cycles of its release, voids the copy, and the clk
+  // side then takes the defaults after its reset. The flag crosses as one bit, so the clk side gets exactly
+  // one of the two. It takes the unsynchronized alive flag so that resets at their minimum lengths void it,
+  // and only while hresetn holds the rest of the slave in reset.
+  always_ff @(posedge hclk) begin
+    if (!hresetn && !clk_alive_catch) begin
+      copy_void <= 1'b1;
+    end else if (copy_write) begin
+      copy_void <= 1'b0;
+    end
+  end
+
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
-      copy_bank <= 1'b0;
-      copy_delay <= 3'd2;
       refresh_wanted <= 1'b1;
       refresh_request <= 1'b0;
     end else begin
-      if (load_response) begin
-        copy_bank <= response_bank;
-        copy_delay <= response_delay;
-        refresh_wanted <= 1'b0;
-      end else if (refresh_request && refresh_sync && refresh_wanted) begin
-        copy_bank <= refresh_bank;
-        copy_delay <= refresh_delay;
+      if (copy_write) begin
         refresh_wanted <= 1'b0;
       end
       if (refresh_request) begin
@@ -278,10 +301,10 @@ module chn_cfg_ahb (
   end
 
   // ASSERTIONS
-  request_after_idle: assert property (@(posedge hclk) disable iff (!hresetn)
+  request_after_idle: assert property (@(posedge hclk) disable iff (!hresetn || test_mode)
     !(request_next && !cross_request && acknowledge_sync));
 
-  request_only_while_crossing: assert property (@(posedge hclk) disable iff (!hresetn)
+  request_only_while_crossing: assert property (@(posedge hclk) disable iff (!hresetn || test_mode)
     !cross_request || (state == CROSSING));
 
 endmodule

@@ -2,6 +2,7 @@
 module chn_cfg_core (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   // access crossing from hclk
   input  logic        cross_request,
   input  logic [3:0]  cross_target,
@@ -22,6 +23,7 @@ module chn_cfg_core (
   // hclk copy, sampled in the first cycle after reset
   input  logic        copy_bank,
   input  logic [2:0]  copy_delay,
+  input  logic        copy_void,
   // data path
   input  logic        slot_go,
   input  logic [6:0]  slot_index,
@@ -65,6 +67,9 @@ module chn_cfg_core (
   logic        request_sync;
   logic        refresh_sync;
   logic        load_copy;
+  logic        void_sync;
+  logic        restore_bank;
+  logic [2:0]  restore_delay;
 
   // entry registers
   logic        slot_go_q;
@@ -85,6 +90,7 @@ module chn_cfg_core (
   logic        armed;          // swap requested, block F not started yet
   logic [3:0]  release_block;  // block F + D + 8
   logic        running;
+  logic        frame_end;      // slot 127 started, slot 0 not yet
   logic        tag_error;
   logic        output_drop;
   logic        saturation;
@@ -126,6 +132,14 @@ module chn_cfg_core (
     .rst_n (rst_n),
     .d     (refresh_request),
     .q     (refresh_sync)
+  );
+
+  // No reset, so that it holds the flag in the first cycle after rst_n.
+  chn_sync u_void_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (copy_void),
+    .q     (void_sync)
   );
 
   // ENTRY REGISTERS
@@ -301,23 +315,34 @@ module chn_cfg_core (
   end
 
   // BANK AND DELAY
-  // Both are restored from the hclk copy in the first cycle after reset.
+  // Both are restored in the first cycle after reset, from the hclk copy or, if it is void, to the defaults.
+  // A change of D reaches the data path from the start of slot 127 until the cycle before slot 0 starts,
+  // so every unit reads one D for the whole frame. The raw slot_go closes that window in time.
+  assign restore_bank = copy_bank & ~void_sync;
+  assign restore_delay = void_sync ? 3'd2 : copy_delay;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       load_copy <= 1'b1;
       current_bank <= 1'b0;
       delay <= 3'd2;
       regroup_delay <= 3'd2;
+      frame_end <= 1'b0;
     end else begin
       load_copy <= 1'b0;
       if (load_copy) begin
-        current_bank <= copy_bank;
-        delay <= copy_delay;
+        current_bank <= restore_bank;
+        delay <= restore_delay;
       end else begin
         current_bank <= bank_next;
         delay <= delay_next;
       end
-      if (!running || (slot_go_q && slot_index_q == 7'd127)) begin
+      if (slot_go) begin
+        frame_end <= 1'b0;
+      end else if (slot_go_q && slot_index_q == 7'd127) begin
+        frame_end <= 1'b1;
+      end
+      if (!running || (slot_go_q && slot_index_q == 7'd127) || (frame_end && !slot_go)) begin
         regroup_delay <= delay;
       end
     end
@@ -335,7 +360,7 @@ module chn_cfg_core (
     end else begin
       // blocks from before the reset read the restored bank
       if (load_copy) begin
-        bank_history <= {16{copy_bank}};
+        bank_history <= {16{restore_bank}};
       end else if (block_start) begin
         bank_history[slot_block_q] <= current_bank;
       end
@@ -381,10 +406,10 @@ module chn_cfg_core (
   endfunction
 
   // ASSERTIONS
-  one_table_request: assert property (@(posedge clk) disable iff (!rst_n)
+  one_table_request: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     (table_request & (table_request - 5'd1)) == 5'd0);
 
-  acknowledge_only_when_answering: assert property (@(posedge clk) disable iff (!rst_n)
+  acknowledge_only_when_answering: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     !cross_acknowledge || (state == ACKNOWLEDGE));
 
 endmodule

@@ -10,7 +10,8 @@ module chn_clkrst (
   output logic [3:0] group_clk,
   output logic       hclk_root,
   output logic       rst_sync_n,
-  output logic       clk_alive_h
+  output logic       clk_alive_h,
+  output logic       clk_alive_catch
 );
 
   // ROOT CLOCK
@@ -90,15 +91,27 @@ module chn_clkrst (
   assign rst_sync_n = test_mode ? rst_n : reset_sync_n;
 
   // CLK DOMAIN ALIVE ON HCLK
+  // The fall of rst_n clears the first synchronizer at once, so that no pulse is missed. The second one
+  // has no reset and hands the slave a level in step with hclk, since the fall would otherwise reach
+  // several of its state flops as data.
+  logic alive_catch;
   logic alive_sync;
 
   chn_sync u_alive_sync (
     .clk   (hclk_root),
     .rst_n (rst_n),
     .d     (1'b1),
+    .q     (alive_catch)
+  );
+
+  chn_sync u_alive_hclk (
+    .clk   (hclk_root),
+    .rst_n (1'b1),
+    .d     (alive_catch),
     .q     (alive_sync)
   );
 
   assign clk_alive_h = test_mode ? rst_n : alive_sync;
+  assign clk_alive_catch = test_mode ? rst_n : alive_catch;
 
 endmodule

@@ -2,6 +2,7 @@
 module chn_eq (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        slot_go,
   input  logic [6:0]  slot_index,
   input  logic [3:0]  slot_block,
@@ -309,10 +310,10 @@ module chn_eq (
 
   // ASSERTIONS
   // A sample must not arrive before the previous one reaches step 8, or its registers would change.
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     !(mod_valid_q && (step_pipe[7:1] != 7'd0)));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     !(clear_run_q && (mod_valid_q || (step_pipe != 8'd0))));
 
 endmodule

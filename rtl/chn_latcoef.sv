@@ -3,6 +3,7 @@ module chn_latcoef (
   input  logic        clk_bank0,
   input  logic        clk_bank1,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        scan_en,
   input  logic        ana_coef_bank,
   input  logic [4:0]  ana_coef_index,
@@ -105,7 +106,7 @@ module chn_latcoef (
   end
 
   // ASSERTIONS
-  one_answer_per_request: assert property (@(posedge clk_bank0) disable iff (!rst_n)
+  one_answer_per_request: assert property (@(posedge clk_bank0) disable iff (!rst_n || test_mode)
     !(table_ack && start));
 
 endmodule

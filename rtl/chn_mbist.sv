@@ -223,34 +223,41 @@ module chn_mbist (
   end
 
   // RUN STATUS
-  // Status is held static while done is high, until the next run starts.
+  // Status is held static while done is high, until the next run starts. The fields have no reset, since
+  // rst_n would otherwise change them under a TAP capture. rst_n clears done, and the TAP reads the
+  // fields only while done is high.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mbist_busy <= 1'b0;
       mbist_done <= 1'b0;
-      mbist_pass <= 11'd0;
-      mbist_fail_macro <= 4'd0;
-      mbist_fail_addr <= 9'd0;
       failed <= 11'd0;
     end else begin
       if (start) begin
         mbist_busy <= 1'b1;
         mbist_done <= 1'b0;
-        mbist_pass <= 11'd0;
-        mbist_fail_macro <= 4'd0;
-        mbist_fail_addr <= 9'd0;
         failed <= 11'd0;
       end else if (mbist_busy) begin
         failed <= failed | fail_new;
-        if (failed == 11'd0 && fail_new != 11'd0) begin
-          mbist_fail_macro <= fail_lowest;
-          mbist_fail_addr <= address_history[4];
-        end
         if (phase == IDLE) begin
           mbist_busy <= 1'b0;
           mbist_done <= 1'b1;
-          mbist_pass <= mask_q & ~(failed | fail_new);
         end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      mbist_pass <= 11'd0;
+      mbist_fail_macro <= 4'd0;
+      mbist_fail_addr <= 9'd0;
+    end else if (mbist_busy) begin
+      if (failed == 11'd0 && fail_new != 11'd0) begin
+        mbist_fail_macro <= fail_lowest;
+        mbist_fail_addr <= address_history[4];
+      end
+      if (phase == IDLE) begin
+        mbist_pass <= mask_q & ~(failed | fail_new);
       end
     end
   end

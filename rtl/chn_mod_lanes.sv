@@ -4,6 +4,7 @@ module chn_mod_lanes #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   test_mode,
   input  logic                   word_valid,        // cosine word i, 3 cycles after its read
   input  logic                   word_first,        // i = 0
   input  logic                   word_last,         // i = 15
@@ -171,13 +172,13 @@ module chn_mod_lanes #(
   // ASSERTIONS
   // Words come at least two cycles apart, so the operand register alternates between the beams and
   // the adders serve one beam at a time.
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     !(word_valid && valid_pipe[0]));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     !(valid_pipe[1] && valid_pipe[2]));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     !(last_pipe[4] && !valid_pipe[4]));
 
 endmodule

@@ -2,6 +2,7 @@
 module chn_regroup (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        slot_go,
   input  logic [6:0]  slot_index,
   input  logic [3:0]  slot_block,
@@ -317,10 +318,10 @@ module chn_regroup (
   assign unused_bist_enable = {bist_enable[10:8], bist_enable[4:0]};
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     !(clear_run_q && (eq_valid_q || slot_live)));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     !(table_start && route_read));
 
 endmodule

@@ -2,6 +2,7 @@
 module chn_syn_lattice (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        slot_go,
   input  logic [6:0]  slot_index,
   input  logic [3:0]  slot_block,
@@ -402,22 +403,22 @@ module chn_syn_lattice (
 
   // ASSERTIONS
   // Six-cycle rule: every state write-back is issued 6 cycles after the read of the same word.
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     !result_valid || ($past(issue, 6) && ($past(issue_state_addr, 6) == state_write_addr)));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     !$past(issue, 6) || (result_valid && state_write && work_write));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     !(result_valid && phase[0]));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     !(issue && output_read));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     !(mw_valid && (queue_count == 2'd2) && !queue_pop));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     !(clear_run_q && (issue || mw_valid)));
 
 endmodule

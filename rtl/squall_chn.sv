@@ -50,19 +50,21 @@ module squall_chn #(
   logic       hclk_root;
   logic       core_rst_n;
   logic       clk_alive_h;
+  logic       clk_alive_catch;
 
   chn_clkrst u_clkrst (
-    .clk         (clk),
-    .hclk        (hclk),
-    .tck         (tck),
-    .rst_n       (rst_n),
-    .trst_n      (trst_n),
-    .test_mode   (test_mode),
-    .scan_en     (scan_en),
-    .group_clk   (group_clk),
-    .hclk_root   (hclk_root),
-    .rst_sync_n  (core_rst_n),
-    .clk_alive_h (clk_alive_h)
+    .clk              (clk),
+    .hclk             (hclk),
+    .tck              (tck),
+    .rst_n            (rst_n),
+    .trst_n           (trst_n),
+    .test_mode        (test_mode),
+    .scan_en          (scan_en),
+    .group_clk        (group_clk),
+    .hclk_root        (hclk_root),
+    .rst_sync_n       (core_rst_n),
+    .clk_alive_h      (clk_alive_h),
+    .clk_alive_catch  (clk_alive_catch)
   );
 
   // UNIT NETS
@@ -157,6 +159,7 @@ module squall_chn #(
   chn_axis_in u_axis_in (
     .clk           (group_clk[0]),
     .rst_n         (core_rst_n),
+    .test_mode     (test_mode),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tid    (s_axis_tid),
     .s_axis_tvalid (s_axis_tvalid),
@@ -177,6 +180,7 @@ module squall_chn #(
   chn_ana_lattice u_ana_lattice (
     .clk                 (group_clk[0]),
     .rst_n               (core_rst_n),
+    .test_mode           (test_mode),
     .slot_go             (slot_go),
     .slot_index          (slot_index),
     .slot_block          (slot_block),
@@ -212,6 +216,7 @@ module squall_chn #(
   chn_ana_mod u_ana_mod (
     .clk               (group_clk[1]),
     .rst_n             (core_rst_n),
+    .test_mode         (test_mode),
     .scan_en           (scan_en),
     .slot_go           (slot_go),
     .slot_index        (slot_index),
@@ -249,6 +254,7 @@ module squall_chn #(
   chn_eq u_eq (
     .clk                (group_clk[1]),
     .rst_n              (core_rst_n),
+    .test_mode          (test_mode),
     .slot_go            (slot_go),
     .slot_index         (slot_index),
     .slot_block         (slot_block),
@@ -290,6 +296,7 @@ module squall_chn #(
   chn_regroup u_regroup (
     .clk               (group_clk[2]),
     .rst_n             (core_rst_n),
+    .test_mode         (test_mode),
     .slot_go           (slot_go),
     .slot_index        (slot_index),
     .slot_block        (slot_block),
@@ -330,6 +337,7 @@ module squall_chn #(
   chn_syn_mod u_syn_mod (
     .clk               (group_clk[2]),
     .rst_n             (core_rst_n),
+    .test_mode         (test_mode),
     .scan_en           (scan_en),
     .slot_go           (slot_go),
     .slot_index        (slot_index),
@@ -370,6 +378,7 @@ module squall_chn #(
     .clk_bank0      (group_clk[0]),
     .clk_bank1      (group_clk[3]),
     .rst_n          (core_rst_n),
+    .test_mode      (test_mode),
     .scan_en        (scan_en),
     .ana_coef_bank  (ana_coef_bank),
     .ana_coef_index (ana_coef_index),
@@ -390,6 +399,7 @@ module squall_chn #(
   chn_syn_lattice u_syn_lattice (
     .clk                 (group_clk[3]),
     .rst_n               (core_rst_n),
+    .test_mode           (test_mode),
     .slot_go             (slot_go),
     .slot_index          (slot_index),
     .slot_block          (slot_block),
@@ -424,6 +434,7 @@ module squall_chn #(
   chn_axis_out u_axis_out (
     .clk           (group_clk[3]),
     .rst_n         (core_rst_n),
+    .test_mode     (test_mode),
     .out_valid     (out_valid),
     .out_beam      (out_beam),
     .out_data      (out_data),
@@ -439,7 +450,9 @@ module squall_chn #(
     .hresetn             (hresetn),
     .clk                 (group_clk[3]),
     .rst_n               (core_rst_n),
+    .test_mode           (test_mode),
     .clk_alive_h         (clk_alive_h),
+    .clk_alive_catch     (clk_alive_catch),
     .hsel                (hsel),
     .haddr               (haddr),
     .htrans              (htrans),

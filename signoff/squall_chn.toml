@@ -51,14 +51,15 @@ reason = "AHB-Lite inputs that this slave does not need (it serves a burst as si
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg.cross_request_reg", "u_cfg.cross_acknowledge_reg", "u_cfg.refresh_request_reg", "u_cfg.refresh_acknowledge_reg", "mbist_start_req_reg", "mbist_start_ack_reg", "mbist_done_reg", "mbist_busy_reg"]
-reason = "four-phase request and acknowledge of the AHB crossing and of the bank and D refresh, the MBIST start request and acknowledge, and MBIST done and busy into tck, each through a two-flop synchronizer"
+from = ["u_cfg.cross_request_reg", "u_cfg.cross_acknowledge_reg", "u_cfg.refresh_request_reg", "u_cfg.refresh_acknowledge_reg", "u_cfg.copy_void_reg", "mbist_start_req_reg", "mbist_start_ack_reg", "mbist_done_reg", "mbist_busy_reg"]
+reason = "four-phase request and acknowledge of the AHB crossing and of the bank and D refresh, the void flag of the hclk copy, the MBIST start request and acknowledge, and MBIST done and busy into tck, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
+to = ["u_clkrst.u_reset_sync.*", "u_clkrst.u_alive_sync.*"]
 modes = ["func", "mbist"]
-reason = "rst_n is released through two-flop synchronizers on clk and on hclk"
+reason = "rst_n clears a two-flop synchronizer on clk and one on hclk at once, and each releases it two cycles after rst_n ends. The hclk one reaches the AHB slave only through a second two-flop synchronizer, and the void flag of the copy only while hresetn holds the slave in reset"
 
 [[crossing]]
 scheme = "qualified"
@@ -78,12 +79,12 @@ reason = "macro mask, held static while the MBIST start request is high; the clk
 [[crossing]]
 scheme = "static"
 from = ["mbist_pass[*]_reg", "mbist_fail_addr[*]_reg", "mbist_fail_macro[*]_reg"]
-reason = "MBIST status, static from the end of a run, which raises done, until the next start; the TAP reads it after done is seen high through its synchronizer"
+reason = "MBIST status, which has no reset and is static from the end of a run, which raises done, until the next start. rst_n clears done alone, and the TAP reads the status only while it sees done high through its synchronizer"
 
 [[crossing]]
 scheme = "static"
 from = ["u_cfg.copy_bank_reg", "u_cfg.copy_delay[*]_reg"]
-reason = "hclk copy of bank and D, sampled by the clk side only in the first cycle after rst_n ends, while the copy is static"
+reason = "hclk copy of bank and D, which has no reset and is written only by an access response or a refresh. Neither can happen from three hclk cycles after rst_n falls until the clk side answers a new request after its reset, so the copy is static in the first cycle after rst_n ends, the only cycle in which the clk side samples it"
 
 [[crossing]]
 scheme = "other"
