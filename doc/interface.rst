@@ -152,14 +152,17 @@ Input stream
 The input is an AXI4-Stream slave. A transfer happens on a rising edge of ``clk`` with
 ``s_axis_tvalid`` and ``s_axis_tready`` both high. ``s_axis_tready`` is low while ``rst_n`` is
 asserted, during the memory clear that follows it (512 cycles), and while the input FIFO is
-full. It is high otherwise, also while samples are being dropped.
+full. While the FIFO holds 3 samples, ``s_axis_tready`` is low in each cycle that follows a
+cycle in which it was high, since the ready flop cannot see a transfer at that edge. It is high
+otherwise, also while samples are being dropped.
 
 The tag check expects the beams in the order 0 to 7, starting at 0 after reset. A sample whose
 ``s_axis_tid`` equals the expected beam is kept, and the expected beam advances. Any other
-sample is dropped, ``TAG_COUNT`` increments and ``STATUS.TAG_ERROR`` is set. The expected beam
-does not advance, so the input resynchronizes at the next sample of the expected beam. After
-tags 0, 1, 2, 4, 5, 6, 7, 0, 1, 2, 3, 4 the kept samples are those of beams 0, 1, 2, 3, 4, and
-every beam has lost exactly one sample.
+sample is dropped, ``TAG_COUNT`` increments and ``STATUS.TAG_ERROR`` is set. The tag check
+sits ahead of the FIFO, so a dropped sample takes no entry. The expected beam does not
+advance, so the input resynchronizes at the next sample of the expected beam. After tags 0, 1,
+2, 4, 5, 6, 7, 0, 1, 2, 3, 4 the kept samples are those of beams 0, 1, 2, 3, 4, and every beam
+has lost exactly one sample.
 
 The core consumes one kept sample per slot of 8 cycles. The upstream side may send at most one
 sample per 8 cycles on average, and the 4-entry FIFO absorbs the phase between the two.
@@ -254,13 +257,13 @@ takes two. The bank is the top bit of the word address.
    * - 0x2000-0x27FC
      - ``eq_coef``
      - ``{bank, beam, subband}``
-     - offset bit 2 is 0 for ``{q1, q0}`` and 1 for ``{0, q2}``, Q2.14; the upper 16 bits of
-       the second word are not used
+     - offset bit 2 is 0 for ``{q1, q0}`` and 1 for ``{unused, q2}``, Q2.14. The upper 16 bits
+       of the second word are not used and read back as written.
    * - 0x2800-0x2BFC
      - ``route``
      - ``{bank, beam, subband}``
-     - bit 15 enable, bits 6:4 source beam, bits 3:0 source subband; other bits read back as
-       written
+     - bit 15 enable, bits 6:4 source beam, bits 3:0 source subband. Bits 14:7 read back as
+       written, and bits 31:16 read 0.
    * - 0x3000-0x30FC
      - lattice
      - ``{bank, stage[1:0], pair[2:0]}``
@@ -293,6 +296,8 @@ Where requests meet
 - ``trst_n`` and an MBIST start. A start that has reached the ``clk`` domain runs to the end
   with the mask that was loaded. Otherwise it is lost. The mask is kept across ``trst_n`` and
   changes only at Update-DR, so it is unknown until the first Update-DR of MBIST_CTRL.
+- ``rst_n`` and an MBIST start. A start that meets ``rst_n`` either runs after the release or is
+  lost, and busy falls in both cases. After a start that is lost, done reads 0.
 
 Test access port
 ----------------
@@ -304,8 +309,9 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register that captures 0001
 Instruction  Code    Bits   Data register
 ===========  ======  =====  ========================================================================
 IDCODE       0001    32     0x15C4E001, capture only
-MBIST_CTRL   1000    12     bits 10:0 macro mask, bit 11 start. Update-DR with start at 1 starts a
-                            run on the masked macros unless one is running. Capture-DR reads
+MBIST_CTRL   1000    12     bits 10:0 macro mask, bit 11 start. Update-DR loads the mask, and with
+                            start at 1 it starts a run on the masked macros. An Update-DR while
+                            busy is 1 changes nothing, the mask included. Capture-DR reads
                             ``{busy, mask}``.
 MBIST_STAT   1001    26     bit 0 done, bit 1 busy, bits 12:2 pass per macro, bits 16:13 first
                             failing macro, bits 25:17 first failing address. Capture only.

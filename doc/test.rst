@@ -228,8 +228,7 @@ only below 256. The procedure:
    ``rst_n`` released. Traffic should be stopped, since its output is not valid until the core
    is reset after the run. An AHB table access ends with ERROR while MBIST runs.
 2. Select MBIST_CTRL and shift in the mask (bit i selects macro i) with bit 11 at 1. Update-DR
-   starts the run. The bits shifted out show the busy flag, which must be 0. A start while a
-   run is busy is ignored.
+   starts the run. The bits shifted out show the busy flag, which must be 0.
 3. Wait for the run. Each address takes 11 operations (one in the first and the last two
    elements, two in each of the four others), so a run takes 11 x 512 + 10 = 5,642 ``clk``
    cycles, 47 us, plus the start crossing.
