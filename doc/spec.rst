@@ -373,7 +373,7 @@ macro, so a read costs 3 cycles (address register, array access, read data regis
    * - ``eq_coef``
      - 1P 256x64
      - ``{bank, beam, subband}``
-     - ``{0, q2, q1, q0}``, Q2.14
+     - ``{unused, q2, q1, q0}``, Q2.14, with bits 63:48 not used and read back as written
    * - ``eq_state``
      - 2P 256x32
      - ``{0, beam, subband}``
@@ -436,9 +436,9 @@ the analysis lattice to the synthesis lattice.
   ``rst_n``. Before that both banks can be written, so software loads the first configuration
   before it starts the traffic. Reads of either bank are allowed.
 
-A change of D takes effect at the next active slot with slot number 0. Before the core has
-run, it takes effect at once. The output in the 8
-frames after the change is not specified.
+A change of D takes effect at the next active slot with slot number 0, and the output is not
+specified from that slot until slot 95 of the eighth frame after it (8 frames and 96 slots).
+Before the core has run, a change takes effect at once. A write of the D in use changes nothing.
 
 Lattice coefficients
 ~~~~~~~~~~~~~~~~~~~~
