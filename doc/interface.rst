@@ -287,10 +287,14 @@ Where requests meet
   goes on.
 - MBIST and table access. An access that reaches the ``clk`` domain before MBIST starts
   completes normally. One that reaches it while MBIST runs ends with ERROR.
-- ``rst_n`` and a crossing access. The access ends with ERROR. A table write that the ``clk``
-  side had already performed stays performed. A ``CTRL`` or ``SWAP`` write performed within
-  about 3 ``hclk`` cycles before ``rst_n``, whose acknowledge has not reached the ``hclk`` side,
-  is undone, because the ``clk`` side restores bank and D from the ``hclk`` copy.
+- ``rst_n`` and a crossing access. The slave sees the ``clk`` domain go down at most 3 ``hclk``
+  cycles after ``rst_n`` falls. An access that has not ended 3 ``hclk`` cycles after the fall
+  ends with ERROR, and one that ends earlier gets its normal response. A table write that the
+  ``clk`` side had already performed stays performed. A ``CTRL`` or ``SWAP`` write is kept when
+  its acknowledge reaches the ``hclk`` side by the end of the access, whatever the response, and
+  is undone otherwise, because the ``clk`` side restores bank and D from the ``hclk`` copy.
+  Accesses that need the ``clk`` domain end with ERROR until ``CLK_ALIVE`` is 1 again, 4 to 5
+  ``hclk`` cycles after ``rst_n`` is released.
 - ``hresetn`` and a crossing access. The access is abandoned, and the ``clk`` side may or may
   not perform it. The first access after ``hresetn`` completes normally.
 - ``trst_n`` and an MBIST start. A start that has reached the ``clk`` domain runs to the end

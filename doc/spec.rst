@@ -436,8 +436,8 @@ the analysis lattice to the synthesis lattice.
   ``rst_n``. Before that both banks can be written, so software loads the first configuration
   before it starts the traffic. Reads of either bank are allowed.
 
-A change of D takes effect at the next active slot with slot number 0, and the output is not
-specified from that slot until slot 95 of the eighth frame after it (8 frames and 96 slots).
+A change of D takes effect at the next active slot with slot number 0 that starts at least 2
+``clk`` cycles after the ``clk`` side takes the write, and the output is not specified from that slot until slot 95 of the eighth frame after it (8 frames and 96 slots).
 Before the core has run, a change takes effect at once. A write of the D in use changes nothing.
 
 Lattice coefficients
@@ -535,13 +535,13 @@ Resets
      - two-flop synchronizer on ``clk``
      - Clears the data path, FIFOs, sequencer, counters, status, swap-pending and MBIST, then
        runs the memory clear. The current bank and D are restored from the ``hclk`` copy.
-       Tables and lattice coefficients are kept. An AHB access waiting on the crossing ends
-       with ERROR.
+       Tables, lattice coefficients and the MBIST result fields are kept. An AHB access waiting
+       on the crossing ends with ERROR.
      - 16 ``clk`` and 4 ``hclk`` cycles (250 ns)
    * - ``hresetn``
      - used directly in the ``hclk`` domain, since AHB releases it in step with ``hclk``
      - Resets the AHB slave and its side of the crossing. The ``hclk`` copy of bank and D is
-       refreshed from the ``clk`` side before the next table access. Traffic continues.
+       kept and refreshed from the ``clk`` side. Traffic continues.
      - 2 ``hclk`` cycles
    * - ``trst_n``
      - asynchronous, on the TAP state register directly
@@ -552,18 +552,27 @@ Resets
 
 Every reset is asserted asynchronously. ``rst_n`` is long enough to reach the ``hclk`` side,
 which must see the ``clk`` domain go down to end a waiting access, and to clear the two-flop
-synchronizers of the crossing on both sides. ``trst_n`` reaches the TAP state register
+synchronizers of the crossing on both sides. The slave sees the fall through two synchronizers
+on ``hclk`` and drops a waiting request within 3 ``hclk`` cycles, while the ``clk`` side samples
+the request again no earlier than 3 ``clk`` cycles after the release, so 4 ``hclk`` cycles of
+``rst_n`` leave one ``hclk`` cycle of margin. ``trst_n`` reaches the TAP state register
 without a synchronizer, so the controller responds to ``tms`` from the first ``tck`` edge after
 release. Since ``tms`` is high across the release, the next state equals the reset state and
 the asynchronous release is safe.
 
 The current bank and D exist twice. The ``clk`` side is the one in use. The ``hclk`` side is a
-copy that is updated by every crossing response. When ``rst_n`` alone resets the ``clk`` side,
-it loads both from the copy in the first cycle after its release. When ``hresetn`` alone resets
-the copy, the slave refreshes it over the crossing before it serves the next access that needs
-the crossing. When both resets overlap, both sides end at bank 0 and D = 2. If ``hresetn``
-falls within 4 ``clk`` cycles of the ``rst_n`` release, either the old setting or the default
-results, and which one is not specified.
+copy that is updated by every crossing response and has no reset. When ``rst_n`` alone resets
+the ``clk`` side, it loads both from the copy in the first cycle after its release. ``hresetn``
+alone leaves the copy as it is, and the slave then refreshes it over the crossing. ``hresetn``
+asserted while ``rst_n`` is asserted marks the copy void, and the ``clk`` side then takes bank 0
+and D = 2 after its reset. The void flag crosses to ``clk`` as one bit through a two-flop
+synchronizer and is cleared by the next write of the copy.
+
+- When both resets overlap by more than one ``hclk`` cycle, both sides end at bank 0 and D = 2.
+- When they overlap by less, or ``hresetn`` is asserted within 2 ``hclk`` cycles after the
+  ``rst_n`` release, exactly one of the old setting and the default results, and which one is
+  not specified.
+- ``rst_n`` alone keeps bank and D, also when it follows an ``hresetn``.
 
 No port accepts a transfer while the logic behind it is in reset. ``s_axis_tready`` is low
 while ``rst_n`` is asserted and during the memory clear, and ``m_axis_tvalid`` is low while
@@ -581,12 +590,19 @@ Crossings
   holds address, write data and direction static while the request is high. The ``clk`` side
   performs the access in the next free cycle of its target, then returns read data, an error
   flag and the current bank and D, held static while the acknowledge is high.
-- ``rst_n`` to ``hclk``: a two-flop reset synchronizer on ``hclk`` whose output (``clk`` domain
-  alive) falls as soon as ``rst_n`` is asserted.
+- ``rst_n`` to ``hclk``: a two-flop reset synchronizer on ``hclk`` whose output falls as soon as
+  ``rst_n`` is asserted, followed by a two-flop synchronizer without reset whose output
+  (``clk`` domain alive) is the only form in which the slave's state sees it. The void flag of
+  the copy also takes the first synchronizer's output, but only while ``hresetn`` holds the
+  slave in reset.
 - TAP to ``clk``: a four-phase MBIST start request with the macro mask held static, and the
   MBIST status held static while its done flag, synchronized into ``tck``, is high.
 - The ``hclk`` copy of bank and D is sampled by the ``clk`` side only in the first cycle after
-  its reset, when the copy is static.
+  its reset. The copy is written only by an access response or a refresh, and neither can
+  happen from 3 ``hclk`` cycles after ``rst_n`` falls until the ``clk`` side answers again, so
+  the copy is static when it is sampled. Its void flag crosses through a two-flop synchronizer.
+- The MBIST result fields have no reset and are static from the end of a run until the next
+  start. ``rst_n`` clears done, and the TAP reads the fields only while it sees done high.
 
 Every crossing path has a maximum delay of 8.0 ns without clock latency and no hold check.
 
