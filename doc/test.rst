@@ -66,6 +66,14 @@ output sample with any tag, so the bench stops checking the output stream when `
 rises and starts again with the resets. The run passes in s17 on the RTL and on both
 netlists.
 
+After its functional check, the same run enters test mode twice from traffic by the steps above,
+once with ``clk`` and ``hclk`` running and once with both stopped, and shifts 240 ``tck`` cycles
+with random ``scan_in``. It leaves test mode as described, lowering ``scan_en`` and ``test_mode``
+while the three resets are held and starting the stopped clocks before their release. Nothing is
+judged during the shift. Afterwards the bench checks only the register defaults and IDCODE that
+the resets set, and the output of the traffic that follows a reload of the tables. The design's
+assertions stay on throughout. This part was added after s17 and has not been run on a netlist.
+
 Shift
 -----
 

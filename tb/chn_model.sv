@@ -346,7 +346,8 @@ package chn_model_pkg;
 
     // Output of an active slot, and whether the specification fixes it
     // Slot 128 f + 224 + 8 n + b carries sample n of beam b of the block that frame f rebuilds, f - D with the D of frame f.
-    // After a change of D at frame c the output is open from slot 128 c until the output of frame c + 8 begins.
+    // After a change of D at frame c the output is open from slot 128 c until the output of frame c + 7 begins, the
+    // first that the synthesis lattice builds from blocks read with the new D alone.
     function int expected(int slot, output bit specified);
       int frame;
       int offset;
@@ -355,7 +356,7 @@ package chn_model_pkg;
       if (slot < 224) return 0;
       frame = (slot - 224) / 128;
       offset = (slot - 224) % 128;
-      if (delay_change_block >= 0 && slot >= 128 * delay_change_block && slot < 128 * (delay_change_block + 8) + 224) begin
+      if (delay_change_block >= 0 && slot >= 128 * delay_change_block && slot < 128 * (delay_change_block + 7) + 224) begin
         specified = 0;
         return 0;
       end

@@ -39,6 +39,9 @@ module squall_chn_tb;
   logic clk = 0;
   logic hclk = 0;
   logic tck = 0;
+  bit clk_on = 1;
+  bit hclk_on = 1;
+  bit tck_on = 1;
 
   initial begin
     real high;
@@ -46,7 +49,7 @@ module squall_chn_tb;
     high = $floor(clk_period * 500.0 + 0.5) / 1000.0;
     #0.37;
     forever begin
-      clk = 1;
+      clk = clk_on;
       #(high);
       clk = 0;
       #(clk_period - high);
@@ -56,7 +59,7 @@ module squall_chn_tb;
   initial begin
     #3.1;
     forever begin
-      hclk = 1;
+      hclk = hclk_on;
       #8.334;
       hclk = 0;
       #8.333;
@@ -66,7 +69,7 @@ module squall_chn_tb;
   initial begin
     #11.9;
     forever begin
-      tck = 1;
+      tck = tck_on;
       #(TCK_PERIOD / 2);
       tck = 0;
       #(TCK_PERIOD / 2);
@@ -351,9 +354,10 @@ module squall_chn_tb;
     end
     if ($signed(data) != expected_value) begin
       mismatches++;
-      if (mismatches <= 10) fail($sformatf("output slot %0d (block %0d beam %0d sample %0d) is %0d, scoreboard %0d", slot,
+      if (mismatches <= 10) fail($sformatf("output slot %0d (block %0d beam %0d sample %0d) is %0d, scoreboard %0d%s", slot,
                                           (slot - 224 - 128 * u_model.delay) / 128, slot % 8, ((slot - 224 - 128 * u_model.delay) % 128) / 8,
-                                          $signed(data), expected_value));
+                                          $signed(data), expected_value,
+                                          u_model.delay_change_block < 0 ? "" : $sformatf(", D changed to %0d at frame %0d", u_model.delay, u_model.delay_change_block)));
     end
     if (expected_value != 0) real_outputs++;
     if (golden != 0) begin
@@ -796,6 +800,75 @@ module squall_chn_tb;
   endtask
 
   // RUN: TAGS
+  // Change of D while the core holds after slot 127
+  task automatic delay_change_while_holding(input int delay);
+    int frame;
+    int unspecified_at_change;
+    frame = kept / 128 + 2;
+    offer(128 * frame - kept, kept, 160);
+    source_run = 1;
+    wait_kept(128 * frame);
+
+    // CORE HOLDING AFTER SLOT 127
+    repeat (100) @(posedge clk);
+    unspecified_at_change = unspecified_outputs;
+    write_expect(CTRL, delay, OKAY);
+    read_expect(CTRL, delay, '1, OKAY);
+    repeat (60) @(posedge clk);
+    offer(128 * 10, offered, 160);
+    wait_kept(128 * (frame + 10));
+    check(unspecified_outputs - unspecified_at_change == 8 * 128 + 96,
+          $sformatf("change of D at frame %0d: %0d outputs not specified, expected %0d", frame, unspecified_outputs - unspecified_at_change, 8 * 128 + 96));
+  endtask
+
+  // One sample offered so that the input takes it at the given clk edge, returning one edge ahead
+  task automatic sample_at(input longint edge_cycle);
+    while (cycle < edge_cycle - 1) @(posedge clk);
+    if (cycle != edge_cycle - 1) fail($sformatf("bench rule: sample for cycle %0d placed late", edge_cycle));
+    offer(1, offered, 160);
+  endtask
+
+  // Change of D performed while slot 127 runs, with slow input and slot 0 well after it
+  // A sample taken at edge X starts its slot at the first slot edge from X + 2, and slot edges lie
+  // SLOT_START cycles after the output grid. A write issued at the edge that takes sample 127,
+  // 3 cycles ahead of its slot, reaches the clk side 4 to 6 cycles into the slot.
+  localparam int SLOT_START = 7;
+
+  task automatic delay_change_in_last_slot(input int delay);
+    int frame;
+    int unspecified_at_change;
+    longint start;
+    frame = kept / 128 + 1;
+    offer(128 * frame - 16 - kept, kept, 160);
+    source_run = 1;
+    wait_kept(128 * frame - 16);
+
+    // SLOW INPUT UP TO SLOT 127
+    for (int i = 0; i < 15; i++) sample_at(cycle + 16);
+    start = cycle + 16;
+    start = start + (((grid_origin + SLOT_START - start) % 8) + 8) % 8;
+    unspecified_at_change = unspecified_outputs;
+    sample_at(start - 3);
+
+    // WRITE IN SLOT 127
+    @(posedge clk);
+    write_expect(CTRL, delay, OKAY);
+    check(kept == 128 * frame, $sformatf("bench rule: %0d samples taken before slot 0 of frame %0d", kept, frame));
+
+    // SLOW INPUT FROM SLOT 0
+    sample_at(start + 48);
+    for (int i = 0; i < 7; i++) sample_at(cycle + 16);
+    read_expect(CTRL, delay, '1, OKAY);
+
+    // The output monitor takes an output gap with no input gap before it as an error, so the
+    // full rate resumes only once the last slow slot has left.
+    repeat (24) @(posedge clk);
+    offer(128 * 10, offered, 160);
+    wait_kept(128 * (frame + 10));
+    check(unspecified_outputs - unspecified_at_change == 8 * 128 + 96,
+          $sformatf("change of D at frame %0d: %0d outputs not specified, expected %0d", frame, unspecified_outputs - unspecified_at_change, 8 * 128 + 96));
+  endtask
+
   task automatic run_tags();
     longint limit;
     power_on();
@@ -842,7 +915,7 @@ module squall_chn_tb;
     check(kept % 128 > 30 && kept % 128 < 100, "bench rule: change of D too close to a block start");
     read_expect(CTRL, 4, '1, OKAY);
     drain();
-    check(unspecified_outputs == 8 * 128 + 224, $sformatf("%0d outputs not specified", unspecified_outputs));
+    check(unspecified_outputs == 8 * 128 + 96, $sformatf("%0d outputs not specified", unspecified_outputs));
     check(tag_drops == 14, $sformatf("%0d tags dropped in all", tag_drops));
     check_counters(u_model.sat_events, 0, 13);
     check(u_model.sat_events > 0, "no saturation reached by the loud equalizer");
@@ -852,6 +925,11 @@ module squall_chn_tb;
     write_expect(SAT_COUNT, 0, OKAY);
     read_expect(SAT_COUNT, 0, '1, OKAY);
     check(real_outputs >= 2 * 128, "fewer than two frames of filled output");
+
+    // D CHANGED AFTER SLOT 127 HAS STARTED
+    delay_change_while_holding(2);
+    delay_change_in_last_slot(3);
+    drain();
 
     // TAG_COUNT STOPS AT 65535
     write_expect(TAG_COUNT, 0, OKAY);
@@ -1248,6 +1326,100 @@ module squall_chn_tb;
     drain();
     check_counters(u_model.sat_events, 0, 0);
     check(real_outputs >= 128, "no filled output after scan");
+
+    // TEST MODE ENTERED FROM TRAFFIC
+    shift_from_traffic(1);
+    load_bank(0, 0, 0, "unity", "identity", "a");
+    shift_from_traffic(0);
+  endtask
+
+  // Clock held low from its next falling edge
+  task automatic stop_clk();
+    @(negedge clk);
+    clk_on = 0;
+  endtask
+
+  task automatic stop_hclk();
+    @(negedge hclk);
+    hclk_on = 0;
+  endtask
+
+  task automatic stop_tck();
+    @(negedge tck);
+    tck_on = 0;
+  endtask
+
+  // Test mode from traffic, with clk and hclk running or stopped
+  // Scan leaves every flop arbitrary on a netlist, so nothing is judged during the shift, and
+  // afterwards only what the three resets define.
+  task automatic shift_from_traffic(input bit clocks_running);
+    offer(640, offered, 100);
+    source_run = 1;
+    wait_kept(kept + 600);
+
+    // ENTER
+    source_run = 0;
+    if (!clocks_running) begin
+      fork
+        stop_clk();
+        stop_hclk();
+      join
+    end
+    stop_tck();
+    scan_en = 0;
+    #(TCK_PERIOD / 4);
+    test_mode = 1;
+    u_tap.tms = 1;
+    #(TCK_PERIOD / 4);
+    trst_n = 0;
+    #(TCK_PERIOD + DRIVE_DELAY);
+    trst_n = 1;
+    #(TCK_PERIOD / 4);
+
+    // SHIFT
+    scan_en = 1;
+    tck_on = 1;
+    repeat (240) begin
+      @(negedge tck);
+      scan_in = 8'($urandom);
+    end
+    stop_tck();
+    scan_in = 0;
+    u_model.forget_memories(1);
+
+    // LEAVE
+    rst_n = 0;
+    hresetn = 0;
+    trst_n = 0;
+    #(TCK_PERIOD / 4);
+    scan_en = 0;
+    test_mode = 0;
+    #(TCK_PERIOD / 4);
+    clk_on = 1;
+    hclk_on = 1;
+    tck_on = 1;
+    #(RST_N_MINIMUM);
+    fork
+      begin
+        @(posedge hclk);
+        #(DRIVE_DELAY);
+        rst_n = 1;
+        hresetn = 1;
+      end
+      begin
+        @(posedge tck);
+        #(TCK_PERIOD / 4);
+        trst_n = 1;
+      end
+    join
+    bank_now = 0;
+    u_model.delay_next = 2;
+    new_epoch(0);
+    monitor_armed = 1;
+    wait_clk_alive();
+    u_tap.step(0);
+    check_defaults();
+    check_idcode();
   endtask
 
   // RUN: RESETS OF EACH DOMAIN ALONE AND TOGETHER
@@ -1576,6 +1748,35 @@ module squall_chn_tb;
     tap_after_reset(0);
   endtask
 
+  // rst_n alone at each gap of whole hclk cycles after an hresetn release, with no access between
+  task automatic rst_n_after_hresetn(input int last_gap);
+    logic [31:0] delay_value;
+    logic [31:0] bank_value;
+    repeat (CLEAR_CYCLES + 40) @(posedge clk);
+    read_expect(BANK, 1, '1, OKAY);
+    read_expect(CTRL, 5, '1, OKAY);
+    for (int gap = 0; gap <= last_gap; gap++) begin
+      @(posedge hclk);
+      #(DRIVE_DELAY);
+      pulse_hresetn();
+      #(gap * HCLK_PERIOD + 0.5);  // apart at gap 0
+      pulse_rst_n(300.0);
+      repeat (CLEAR_CYCLES + 40) @(posedge clk);
+      read_value(CTRL, delay_value);
+      check(delay_value == 5, $sformatf("reset after hresetn gap %0d: CTRL %0d, expected 5", gap, delay_value));
+      read_value(BANK, bank_value);
+      check(bank_value == 1, $sformatf("reset after hresetn gap %0d: BANK %0d, expected 1", gap, bank_value));
+
+      // RESTORE FOR THE NEXT GAP
+      if (delay_value != 5 || bank_value != 1) begin
+        write_expect(CTRL, 5, OKAY);
+        if (!bank_value[0]) write_expect(SWAP, 1, OKAY);
+        pulse_rst_n(300.0);
+        repeat (CLEAR_CYCLES + 40) @(posedge clk);
+      end
+    end
+  endtask
+
   task automatic run_reset_sweep();
     power_on();
     for (int i = 0; i < 128; i++) write_expect(ROUTE + 16'(512 + 4 * i), 32'h0000_0100 + i, OKAY);
@@ -1586,6 +1787,7 @@ module squall_chn_tb;
     pulse_rst_n();
     wait_clk_alive();
     read_expect(BANK, 1, '1, OKAY);
+    rst_n_after_hresetn(8);
     pulse_hresetn();
     read_expect(STATUS, 0, ~32'(STATUS_CLEAR), OKAY);
     pulse_rst_n();
