@@ -240,6 +240,32 @@ mbist-status-fault:
 		{ echo "mbist-fault-sim failed, but not on the status fields"; tail -5 $(BUILD)/logs/mbist_status_fault.log; exit 1; }
 	@echo "mbist-status-fault passed"
 
+# RESET RACES
+.PHONY: reset-race-sim reset-race-fault
+
+# rst_n and hresetn against the hclk edge of a waiting crossing access, the clk edge that loads the hclk copy of
+# bank and D, and the tck edge that captures MBIST_STAT, with the flops of the split edge forced each way
+reset-race-sim:
+	@mkdir -p $(BUILD)/logs
+	@scripts/reset_race_sim.sh . $(BUILD)/reset_race > $(BUILD)/logs/reset_race.log 2>&1; \
+	status=$$?; grep -E "^build|^CASE|latest OKAY|no OKAY|assertion failures|^RESET RACE" $(BUILD)/logs/reset_race.log; exit $$status
+
+# Each of the three race cases must fail on a copy of the RTL in which the six files of the AHB crossing, the copy
+# load and the MBIST status are as they were before these races were closed.
+reset-race-fault:
+	@rm -rf $(BUILD)/fault/reset_race_rtl && mkdir -p $(BUILD)/fault/reset_race_rtl $(BUILD)/logs
+	@cp -r rtl design.json $(BUILD)/fault/reset_race_rtl/
+	@patch -s -d $(BUILD)/fault/reset_race_rtl -p1 < tests/faults/reset_race_unmended.patch
+	@if scripts/reset_race_sim.sh --unmended $(BUILD)/fault/reset_race_rtl $(BUILD)/fault/reset_race > $(BUILD)/logs/reset_race_fault.log 2>&1; then \
+		echo "reset-race-sim passed the RTL with the reset races open"; exit 1; \
+	fi
+	@grep "^CASE A FAIL .*malformed ERROR [1-9].*" $(BUILD)/logs/reset_race_fault.log | grep "ERROR write took effect [1-9]" | grep "next access late [1-9]" && \
+	grep "^CASE B FAIL .*D outside 2 to 7 [1-9]" $(BUILD)/logs/reset_race_fault.log | grep "bank_history torn [1-9]" | grep "neither setting [1-9]" && \
+	grep "^CASE C FAIL .*torn status [1-9]" $(BUILD)/logs/reset_race_fault.log && \
+	grep -q "^RESET RACE FAIL cases a b c" $(BUILD)/logs/reset_race_fault.log || \
+		{ echo "reset-race-sim failed, but not on all three races"; grep -E "^CASE|^RESET RACE" $(BUILD)/logs/reset_race_fault.log; exit 1; }
+	@echo "reset-race-fault passed"
+
 # HAND-OFF VIEWS
 # GDS, netlists, SPEF and mode constraints of the final database, its LEF abstract, a timing model for each
 # corner and the list of the spare cells, in $(BUILD)/handoff. They are taken from the final database as it stands, so make gds comes first.
@@ -471,6 +497,8 @@ ci:
 	step four-state-fault $(MAKE) --no-print-directory four-state-fault; \
 	step mbist-fault-sim $(MAKE) --no-print-directory mbist-fault-sim; \
 	step mbist-status-fault $(MAKE) --no-print-directory mbist-status-fault; \
+	step reset-race-sim $(MAKE) --no-print-directory reset-race-sim; \
+	step reset-race-fault $(MAKE) --no-print-directory reset-race-fault; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 

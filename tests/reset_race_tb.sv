@@ -1,0 +1,922 @@
+`timescale 1ns/1ps
+module reset_race_tb;
+
+  localparam real CLK_PERIOD = 8.333;
+  localparam real HCLK_PERIOD = 16.667;
+  localparam real TCK_PERIOD = 50.0;
+  localparam real RST_N_MINIMUM = 250.0;
+  localparam real DRIVE_DELAY = 1.0;
+  localparam real LEAD = 0.3;           // a racing reset edge comes this far ahead of the clock edge
+  localparam real SPLIT_WINDOW = 0.4;   // hresetn this close to the load edge splits the load
+  localparam int CLEAR_CYCLES = 512;
+  localparam int WAIT_LIMIT = 12;
+  localparam int HANG_LIMIT = 60;
+  localparam int POLL_LIMIT = 400;
+  localparam int DETAIL_LIMIT = 10;
+  localparam int LOAD_TRIALS = 240;
+  localparam int CAPTURE_TRIALS = 4;
+
+  // REGISTER MAP
+  localparam logic [15:0] HSTATUS = 16'h0004;
+  localparam logic [15:0] CTRL = 16'h0010;
+  localparam logic [15:0] BANK = 16'h0014;
+  localparam logic [15:0] SWAP = 16'h0018;
+
+  // RESPONSES
+  localparam int OKAY = 0;
+  localparam int ERROR = 1;
+  localparam int MALFORMED = 2;
+  localparam int HUNG = 3;
+
+  // Slave states, numbered alike in both versions of chn_cfg_ahb
+  localparam int READY = 0;
+  localparam int CROSSING = 2;
+  localparam int ERROR_FIRST = 3;
+  localparam int ERROR_SECOND = 4;
+
+  localparam logic [3:0] CAPTURE_DR = 4'h3;
+  localparam logic [3:0] INSTR_MBIST_CTRL = 4'b1000;
+  localparam logic [3:0] INSTR_MBIST_STAT = 4'b1001;
+
+  // CLOCKS
+  logic clk = 0;
+  logic hclk = 0;
+  logic tck = 0;
+  real hclk_shift = 0.0;
+  realtime clk_edge = 0.0;
+
+  initial begin
+    #0.37;
+    forever begin
+      clk = 1;
+      #4.167;
+      clk = 0;
+      #4.166;
+    end
+  end
+
+  always @(posedge clk) clk_edge = $realtime;
+
+  // A shift set between trials moves hclk against clk once.
+  initial begin
+    #3.1;
+    forever begin
+      hclk = 1;
+      #8.334;
+      hclk = 0;
+      #8.333;
+      if (hclk_shift > 0.0) begin
+        #(hclk_shift);
+        hclk_shift = 0.0;
+      end
+    end
+  end
+
+  initial begin
+    #11.9;
+    forever begin
+      tck = 1;
+      #(TCK_PERIOD / 2);
+      tck = 0;
+      #(TCK_PERIOD / 2);
+    end
+  end
+
+  // DEVICE UNDER TEST
+  logic rst_n = 1;
+  logic hresetn = 1;
+  logic trst_n = 1;
+  logic test_mode = 0;
+  logic hsel = 0;
+  logic [15:0] haddr = 0;
+  logic [1:0] htrans = 0;
+  logic hwrite = 0;
+  logic [31:0] hwdata = 0;
+  wire  hreadyout;
+  wire  hresp;
+  wire  [31:0] hrdata;
+  wire  tms;
+  wire  tdi;
+  wire  tdo;
+  wire  s_axis_tready;
+  wire  [15:0] m_axis_tdata;
+  wire  [2:0] m_axis_tid;
+  wire  m_axis_tvalid;
+  wire  [7:0] scan_out;
+
+  squall_chn dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .tck           (tck),
+    .trst_n        (trst_n),
+    .s_axis_tdata  (16'd0),
+    .s_axis_tid    (3'd0),
+    .s_axis_tvalid (1'b0),
+    .s_axis_tready (s_axis_tready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tid    (m_axis_tid),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (1'b1),
+    .hsel          (hsel),
+    .haddr         (haddr),
+    .htrans        (htrans),
+    .hwrite        (hwrite),
+    .hsize         (3'd2),
+    .hburst        (3'd0),
+    .hprot         (4'd3),
+    .hwdata        (hwdata),
+    .hready        (hreadyout),
+    .hreadyout     (hreadyout),
+    .hresp         (hresp),
+    .hrdata        (hrdata),
+    .tms           (tms),
+    .tdi           (tdi),
+    .tdo           (tdo),
+    .test_mode     (test_mode),
+    .scan_en       (1'b0),
+    .scan_in       (8'd0),
+    .scan_out      (scan_out)
+  );
+
+  tap_driver u_tap (
+    .tck    (tck),
+    .trst_n (trst_n),
+    .tms    (tms),
+    .tdi    (tdi),
+    .tdo    (tdo)
+  );
+
+  // CHECKS
+  string case_name = "";
+  int failures = 0;
+  int failed_trials = 0;
+  bit trial_failed = 0;
+
+  // Each kind of failure is counted, and its first occurrence is always shown.
+  int kinds [string];
+
+  function automatic void fail(string kind, string message);
+    failures++;
+    if (!trial_failed) failed_trials++;
+    trial_failed = 1;
+    if (failures <= DETAIL_LIMIT || !kinds.exists(kind)) $display("case %s: %s", case_name, message);
+    if (kinds.exists(kind)) kinds[kind]++;
+    else kinds[kind] = 1;
+  endfunction
+
+  function automatic string kind_counts();
+    string text;
+    text = "";
+    foreach (kinds[kind]) begin
+      if (text != "") text = {text, ", "};
+      text = {text, $sformatf("%s %0d", kind, kinds[kind])};
+    end
+    return text;
+  endfunction
+
+  function automatic void start_trial();
+    trial_failed = 0;
+  endfunction
+
+  function automatic void finish_case(int trials, string figures);
+    if (failures == 0) $display("CASE %s PASS %0d trials%s", case_name.toupper(), trials, figures);
+    else $display("CASE %s FAIL in %0d of %0d trials%s (%s)", case_name.toupper(), failed_trials, trials, figures, kind_counts());
+  endfunction
+
+  function automatic real random_time(real low, real high);
+    return low + (high - low) * real'($urandom_range(0, 100000)) / 100000.0;
+  endfunction
+
+  // AHB-LITE MASTER
+  // One transfer from the next rising edge of hclk. The trace has one letter per cycle of the data phase:
+  // w wait, e first ERROR cycle, E last ERROR cycle, o OKAY.
+  int response;
+  int waits;
+  logic [31:0] rdata;
+  realtime ended;
+  string trace;
+  bit acknowledged;    // the slave took an access response in the data phase
+
+  task automatic transfer(input logic [15:0] address, input bit write, input logic [31:0] wdata);
+    bit first_error;
+    bit taken;
+    response = HUNG;
+    waits = 0;
+    trace = "";
+    acknowledged = 0;
+    first_error = 0;
+    taken = 0;
+    @(posedge hclk);
+    #(DRIVE_DELAY);
+    hsel = 1;
+    haddr = address;
+    htrans = 2'b10;
+    hwrite = write;
+    for (int cycle = 0; cycle < HANG_LIMIT && !taken; cycle++) begin
+      @(posedge hclk);
+      taken = hreadyout;
+    end
+    #(DRIVE_DELAY);
+    hsel = 0;
+    htrans = 2'b00;
+    hwrite = 0;
+    hwdata = write ? wdata : 32'h0;
+    if (!taken) begin
+      trace = "address phase never taken";
+      return;
+    end
+
+    for (int cycle = 0; cycle < HANG_LIMIT; cycle++) begin
+      @(posedge hclk);
+      if (dut.u_cfg.u_ahb.load_response) acknowledged = 1;
+      if (hreadyout) begin
+        ended = $realtime;
+        rdata = hrdata;
+        trace = {trace, hresp ? "E" : "o"};
+        if (hresp) response = first_error ? ERROR : MALFORMED;
+        else response = first_error ? MALFORMED : OKAY;
+        break;
+      end
+      if (first_error) begin
+        trace = {trace, hresp ? "e" : "w"};
+        response = MALFORMED;
+        break;
+      end
+      if (hresp) begin
+        trace = {trace, "e"};
+        first_error = 1;
+      end else begin
+        trace = {trace, "w"};
+        waits++;
+      end
+    end
+    #(DRIVE_DELAY);
+  endtask
+
+  task automatic wait_alive(output bit alive);
+    alive = 0;
+    for (int i = 0; i < 100 && !alive; i++) begin
+      transfer(HSTATUS, 0, 32'h0);
+      alive = response == OKAY && rdata[0];
+    end
+  endtask
+
+  // RESETS
+  task automatic pulse_rst_n();
+    rst_n = 0;
+    #(RST_N_MINIMUM);
+    rst_n = 1;
+  endtask
+
+  // Released just after the second rising edge of hclk, as an AHB master releases it
+  task automatic pulse_hresetn();
+    hresetn = 0;
+    repeat (2) @(posedge hclk);
+    #(DRIVE_DELAY);
+    hresetn = 1;
+    repeat (4) @(posedge hclk);
+  endtask
+
+  // Test mode bypasses the reset synchronizers, so rst_n reaches every flop. The three resets are then
+  // released at their minimum lengths, trst_n with tms high.
+  task automatic power_up();
+    test_mode = 1;
+    rst_n = 0;
+    hresetn = 0;
+    trst_n = 0;
+    #1.0;
+    test_mode = 0;
+    fork
+      begin
+        #(RST_N_MINIMUM);
+        rst_n = 1;
+      end
+      begin
+        repeat (2) @(posedge hclk);
+        #(DRIVE_DELAY);
+        hresetn = 1;
+      end
+      begin
+        @(posedge tck);
+        #(TCK_PERIOD / 4);
+        trst_n = 1;
+      end
+    join
+    repeat (CLEAR_CYCLES + 64) @(posedge clk);
+    u_tap.step(0);
+  endtask
+
+  // CTRL = delay and the given bank in use, kept through rst_n, which also ends the pending swap
+  task automatic set_setting(input int delay, input bit bank, output bit done);
+    bit alive;
+    logic [31:0] value;
+    done = 0;
+    transfer(CTRL, 1, 32'(delay));
+    if (response != OKAY) return;
+    transfer(BANK, 0, 32'h0);
+    if (response != OKAY) return;
+    if (rdata[0] != bank) begin
+      transfer(SWAP, 1, 32'h1);
+      if (response != OKAY) return;
+    end
+    pulse_rst_n();
+    wait_alive(alive);
+    if (!alive) return;
+    transfer(CTRL, 0, 32'h0);
+    value = rdata;
+    if (response != OKAY || value != 32'(delay)) return;
+    transfer(BANK, 0, 32'h0);
+    done = response == OKAY && rdata == {31'd0, bank};
+  endtask
+
+  // RST_N FALLING OVER A CROSSING ACCESS
+  // The fall comes offset ns after the hclk edge that raised the request. At the next hclk edge the flops named
+  // in split take the value that the slave computes with the clk domain still alive, the others what they
+  // compute. late_acknowledge and late_alive let the first flop of the acknowledge and of the alive synchronizer
+  // resolve to the value from before the fall.
+  localparam int SPLIT_FLOPS = 6;
+  localparam string SPLIT_NAMES [SPLIT_FLOPS] = '{"state[0]", "state[1]", "state[2]", "cross_request", "hreadyout", "hresp"};
+
+  realtime fallen;
+  realtime raced_edge;
+  bit waiting;
+  logic [2:0] old_state;
+  logic old_request;
+
+  function automatic string split_name(int split);
+    string name;
+    name = "";
+    for (int flop = 0; flop < SPLIT_FLOPS; flop++) begin
+      if (split[flop] && name != "") name = {name, " "};
+      if (split[flop]) name = {name, SPLIT_NAMES[flop]};
+    end
+    if (name == "") name = "none";
+    return name;
+  endfunction
+
+  task automatic split_flops(input int split);
+    if (split[0]) dut.u_cfg.u_ahb.state[0] = old_state[0];
+    if (split[1]) dut.u_cfg.u_ahb.state[1] = old_state[1];
+    if (split[2]) dut.u_cfg.u_ahb.state[2] = old_state[2];
+    if (split[3]) dut.u_cfg.u_ahb.cross_request = old_request;
+    if (split[4]) dut.u_cfg.u_ahb.hreadyout = (old_state == 3'(READY)) || (old_state == 3'(ERROR_SECOND));
+    if (split[5]) dut.u_cfg.u_ahb.hresp = (old_state == 3'(ERROR_FIRST)) || (old_state == 3'(ERROR_SECOND));
+  endtask
+
+  task automatic race_access(input real offset, input int split, input bit late_acknowledge, input bit late_alive,
+                             output bit placed);
+    realtime request_edge;
+    logic acknowledge_before;
+    placed = 0;
+    waiting = 0;
+    for (int cycle = 0; cycle < HANG_LIMIT && !placed; cycle++) begin
+      @(posedge hclk);
+      #0.01;
+      placed = dut.u_cfg.u_ahb.cross_request && dut.u_cfg.u_ahb.state == 3'(CROSSING);
+    end
+    if (!placed) return;
+    request_edge = $realtime - 0.01;
+    #(request_edge + offset - 0.05 - $realtime);
+
+    old_state = dut.u_cfg.u_ahb.state_next;
+    old_request = dut.u_cfg.u_ahb.request_next;
+    acknowledge_before = dut.u_cfg.u_core.cross_acknowledge;
+    waiting = dut.u_cfg.u_ahb.state == 3'(CROSSING) && dut.u_cfg.u_ahb.cross_request && !dut.u_cfg.u_ahb.acknowledge_sync;
+    #0.05;
+    rst_n = 0;
+    fallen = $realtime;
+
+    @(posedge hclk);
+    raced_edge = $realtime;
+    #0.01;
+    split_flops(split);
+    if (late_acknowledge) dut.u_cfg.u_ahb.u_acknowledge_sync.meta = acknowledge_before;
+`ifndef UNMENDED
+    if (late_alive) dut.u_clkrst.u_alive_hclk.meta = 1'b1;
+`endif
+    #(RST_N_MINIMUM - ($realtime - fallen));
+    rst_n = 1;
+  endtask
+
+  // After rst_n the next access that needs the clk domain completes within the crossing limit, and D is what the
+  // raced access left.
+  task automatic check_after_race(input string trial, input int expected_delay, input int old_delay, output bit clean);
+    bit alive;
+    int delay;
+    clean = 1;
+    wait_alive(alive);
+    if (!alive) begin
+      fail("clk domain not back", $sformatf("%s: HSTATUS.CLK_ALIVE did not rise after rst_n", trial));
+      clean = 0;
+      return;
+    end
+    transfer(CTRL, 0, 32'h0);
+    delay = int'(dut.u_cfg.u_core.delay);
+    if (response != OKAY || waits > WAIT_LIMIT) begin
+      fail("next access late", $sformatf("%s: the next CTRL read after rst_n did not complete within %0d hclk cycles (%s, request %0d, state %0d)",
+                     trial, WAIT_LIMIT, trace, dut.u_cfg.u_ahb.cross_request, dut.u_cfg.u_ahb.state));
+      clean = 0;
+    end else if (rdata != 32'(delay)) begin
+      fail("CTRL read wrong", $sformatf("%s: CTRL reads %0d while the core holds D %0d", trial, rdata, delay));
+      clean = 0;
+    end
+    if (delay != expected_delay) begin
+      if (expected_delay == old_delay) fail("ERROR write took effect", $sformatf("%s: the write answered ERROR took effect after rst_n (D %0d, was %0d)", trial, delay, old_delay));
+      else fail("kept write lost", $sformatf("%s: the write answered OKAY or acknowledged was lost (D %0d, expected %0d)", trial, delay, expected_delay));
+      clean = 0;
+    end
+  endtask
+
+  // The slave is brought back by hresetn after a trial that left it stuck.
+  task automatic recover(output int delay, output bit alive);
+    pulse_hresetn();
+    wait_alive(alive);
+    transfer(CTRL, 0, 32'h0);
+    alive = alive && response == OKAY;
+    delay = int'(dut.u_cfg.u_core.delay);
+  endtask
+
+  function automatic int next_delay(int delay);
+    return (delay >= 7 || delay < 4) ? 4 : delay + 1;
+  endfunction
+
+  // CASE A: RST_N FALLS WHILE AN ACCESS WAITS ON THE CROSSING
+  // A CTRL write waits in CROSSING with the request up and no acknowledge, and rst_n falls LEAD before the first or
+  // the second hclk edge after the request rose. Every split of the six flops is tried, and on the mended RTL the
+  // first flop of the alive synchronizer resolves either way at that edge.
+  task automatic case_a();
+    int trials;
+    int delay_now;
+    int delay_new;
+    int resolutions;
+    int expected;
+    int error_responses;
+    bit placed;
+    bit clean;
+    bit alive;
+    string trial;
+    trials = 0;
+    error_responses = 0;
+    resolutions = 1;
+`ifndef UNMENDED
+    resolutions = 2;
+    $display("case a: the first flop of u_alive_hclk resolves either way at the raced edge");
+`else
+    $display("case a: SKIP metastability of u_alive_hclk.meta, which the unmended RTL does not have (--unmended)");
+`endif
+    power_up();
+    transfer(CTRL, 1, 32'd3);
+    delay_now = 3;
+    for (int edge_index = 1; edge_index <= 2; edge_index++) begin
+      for (int split = 0; split < (1 << SPLIT_FLOPS); split++) begin
+        for (int late = 0; late < resolutions; late++) begin
+          trials++;
+          start_trial();
+          hclk_shift = random_time(0.0, 8.0);
+          repeat (2) @(posedge hclk);
+          delay_new = next_delay(delay_now);
+          trial = $sformatf("trial %0d, edge %0d, split {%s}", trials, edge_index, split_name(split));
+          if (late) trial = {trial, ", alive flag late"};
+          fork
+            transfer(CTRL, 1, 32'(delay_new));
+            race_access(edge_index * HCLK_PERIOD - LEAD, split, 0, late, placed);
+          join
+          if (!placed || !waiting || raced_edge - fallen > LEAD + 0.002 || raced_edge - fallen < LEAD - 0.002) begin
+            fail("not waiting", $sformatf("%s: the write was not waiting on the crossing %0.1f ns before the edge", trial, LEAD));
+            recover(delay_now, alive);
+            continue;
+          end
+          if (response == MALFORMED) fail("malformed ERROR", $sformatf("%s: the access ended with a malformed ERROR (%s)", trial, trace));
+          if (response == HUNG) fail("hung", $sformatf("%s: the access hung (%s)", trial, trace));
+          if (response == OKAY) fail("OKAY without acknowledge", $sformatf("%s: the access ended OKAY with no acknowledge back (%s)", trial, trace));
+          if (response == ERROR) error_responses++;
+          expected = (response == OKAY || acknowledged) ? delay_new : delay_now;
+          check_after_race(trial, expected, delay_now, clean);
+          if (!clean || response > ERROR) begin
+            recover(delay_now, alive);
+            if (!alive) begin
+              fail("slave stuck", "the slave did not come back after hresetn");
+              finish_case(trials, "");
+              return;
+            end
+          end else begin
+            delay_now = int'(dut.u_cfg.u_core.delay);
+          end
+        end
+      end
+    end
+    finish_case(trials, $sformatf(", %0d writes ended with ERROR", error_responses));
+  endtask
+
+  // CASE B: HRESETN FALLS AT THE LOAD OF THE COPY
+  // D = 5 and bank 1 are in use, rst_n is pulsed, and hresetn falls within 4 clk cycles of its release. In half the
+  // trials it falls within SPLIT_WINDOW of the clk edge at which load_copy is 1, and there a random part of the 20
+  // flops loaded from the copy takes the copy from before the fall and the rest the copy from after it. On the
+  // mended RTL the first flop of u_void_sync resolves either way at the first clk edge after the void flag changes.
+  logic [3:0] copy_before;
+  logic [3:0] copy_after;
+  bit copy_sampled;
+  int void_resolved;
+
+  task automatic fall_hresetn(input realtime at);
+    copy_sampled = 0;
+    #(at - 0.01 - $realtime);
+    copy_before = {dut.u_cfg.copy_bank, dut.u_cfg.copy_delay};
+    #0.01;
+    hresetn = 0;
+    #0.005;
+    copy_after = {dut.u_cfg.copy_bank, dut.u_cfg.copy_delay};
+    copy_sampled = 1;
+    repeat (2) @(posedge hclk);
+    #(DRIVE_DELAY);
+    hresetn = 1;
+  endtask
+
+  task automatic split_load(input realtime load_edge, input realtime at, input bit near, output bit placed,
+                            output logic [19:0] split);
+    logic [3:0] other;
+    logic [2:0] delay;
+    logic [15:0] history;
+    placed = 0;
+    split = 20'h0;
+    #(load_edge - 0.05 - $realtime);
+    if (!dut.u_cfg.u_core.load_copy) return;
+    @(posedge clk);
+    if ($realtime - load_edge > 0.002 || load_edge - $realtime > 0.002) return;
+    #0.02;
+    wait (copy_sampled);
+    #0.01;
+    if (dut.u_cfg.u_core.load_copy) return;
+    placed = 1;
+    if (!near) return;
+
+    // bit 0 current_bank, bits 3:1 delay, bits 19:4 bank_history
+    split = 20'($urandom);
+    other = (at < load_edge) ? copy_before : copy_after;
+    delay = dut.u_cfg.u_core.delay;
+    history = dut.u_cfg.u_core.bank_history;
+    if (split[0] && copy_before[3] != copy_after[3]) dut.u_cfg.u_core.current_bank = other[3];
+    for (int bit_index = 0; bit_index < 3; bit_index++) begin
+      if (split[1 + bit_index] && copy_before[bit_index] != copy_after[bit_index]) delay[bit_index] = other[bit_index];
+    end
+    for (int bit_index = 0; bit_index < 16; bit_index++) begin
+      if (split[4 + bit_index] && copy_before[3] != copy_after[3]) history[bit_index] = other[3];
+    end
+    dut.u_cfg.u_core.delay = delay;
+    dut.u_cfg.u_core.bank_history = history;
+  endtask
+
+  task automatic resolve_void(input realtime last);
+`ifndef UNMENDED
+    logic previous;
+    previous = dut.u_cfg.copy_void;
+    while ($realtime < last) begin
+      @(posedge clk);
+      #0.01;
+      if (dut.u_cfg.copy_void !== previous) begin
+        if ($urandom_range(0, 1)) dut.u_cfg.u_core.u_void_sync.meta = previous;
+        void_resolved++;
+      end
+      previous = dut.u_cfg.copy_void;
+    end
+`endif
+  endtask
+
+  task automatic case_b();
+    int trials;
+    int old_setting;
+    int default_setting;
+    int splits;
+    realtime released;
+    realtime next_edge;
+    realtime load_edge;
+    realtime at;
+    bit near;
+    bit placed;
+    bit alive;
+    bit done;
+    logic [19:0] split;
+    int delay;
+    int bank;
+    logic [15:0] history;
+    string trial;
+    trials = 0;
+    old_setting = 0;
+    default_setting = 0;
+    splits = 0;
+    void_resolved = 0;
+`ifndef UNMENDED
+    $display("case b: the first flop of u_void_sync resolves either way after the void flag changes");
+`else
+    $display("case b: SKIP metastability of u_void_sync.meta, which the unmended RTL does not have (--unmended)");
+`endif
+    power_up();
+    set_setting(5, 1, done);
+    if (!done) begin
+      fail("setup", "D = 5 and bank 1 could not be set up");
+      finish_case(0, "");
+      return;
+    end
+    for (int index = 0; index < LOAD_TRIALS; index++) begin
+      trials++;
+      start_trial();
+      near = index % 2 == 0;
+      hclk_shift = random_time(0.0, 8.0);
+      repeat (2) @(posedge hclk);
+      #(random_time(0.0, HCLK_PERIOD));
+      rst_n = 0;
+
+      // The release stays clear of clk edges, so that the reset synchronizer takes no part in the race.
+      released = $realtime + RST_N_MINIMUM + random_time(0.0, CLK_PERIOD);
+      next_edge = clk_edge + CLK_PERIOD * $ceil((released - clk_edge) / CLK_PERIOD);
+      if (next_edge - released < 1.0) begin
+        released = next_edge + 1.0;
+        next_edge = next_edge + CLK_PERIOD;
+      end
+      load_edge = next_edge + 2 * CLK_PERIOD;
+      if (near) begin
+        at = load_edge + random_time(-SPLIT_WINDOW, SPLIT_WINDOW);
+        if (at == load_edge) at = load_edge + 0.05;
+      end else begin
+        at = released + random_time(-4 * CLK_PERIOD, 4 * CLK_PERIOD);
+      end
+      trial = $sformatf("trial %0d, hresetn %0.3f ns after the rst_n release, %0.3f ns from the load edge", trials, at - released, at - load_edge);
+      fork
+        begin
+          #(released - $realtime);
+          rst_n = 1;
+        end
+        fall_hresetn(at);
+        split_load(load_edge, at, near, placed, split);
+        resolve_void(load_edge + 0.5);
+      join
+      if (!placed) begin
+        fail("load edge", $sformatf("%s: load_copy did not fall at the predicted clk edge", trial));
+        finish_case(trials, "");
+        return;
+      end
+      if (near) begin
+        splits++;
+        trial = $sformatf("%s, split %05h", trial, split);
+      end
+
+      // FLOPS LOADED FROM THE COPY
+      #0.01;
+      delay = int'(dut.u_cfg.u_core.delay);
+      bank = int'(dut.u_cfg.u_core.current_bank);
+      history = dut.u_cfg.u_core.bank_history;
+      if (delay < 2 || delay > 7) fail("D outside 2 to 7", $sformatf("%s: D = %0d outside 2 to 7", trial, delay));
+      if (!(delay == 5 && bank == 1) && !(delay == 2 && bank == 0)) begin
+        fail("neither setting", $sformatf("%s: D %0d with bank %0d is neither the old setting (5, bank 1) nor the default (2, bank 0)", trial, delay, bank));
+      end
+      if (history != {16{bank[0]}}) fail("bank_history torn", $sformatf("%s: bank_history %04h disagrees with current bank %0d", trial, history, bank));
+      if (delay == 5 && bank == 1) old_setting++;
+      if (delay == 2 && bank == 0) default_setting++;
+
+      // REGISTERS
+      repeat (4) @(posedge hclk);
+      wait_alive(alive);
+      transfer(CTRL, 0, 32'h0);
+      if (response != OKAY || rdata != 32'(delay)) fail("CTRL read wrong", $sformatf("%s: CTRL reads %0d (response %0d) while the core holds D %0d", trial, rdata, response, delay));
+      transfer(BANK, 0, 32'h0);
+      if (response != OKAY || rdata[0] != bank[0]) fail("BANK read wrong", $sformatf("%s: BANK reads %0h (response %0d) while the core holds bank %0d", trial, rdata, response, bank));
+      if (!(delay == 5 && bank == 1)) begin
+        set_setting(5, 1, done);
+        if (!done) begin
+          fail("setup", $sformatf("%s: D = 5 and bank 1 could not be set again", trial));
+          finish_case(trials, "");
+          return;
+        end
+      end
+    end
+    finish_case(trials, $sformatf(": %0d with the old setting, %0d with the default, %0d split loads, %0d void flag changes resolved either way",
+                                  old_setting, default_setting, splits, void_resolved));
+  endtask
+
+  // CASE C: RST_N FALLS AT THE CAPTURE OF MBIST_STAT
+  // A run with a known failure completes, then rst_n falls LEAD before the tck edge of a Capture-DR of MBIST_STAT,
+  // and each captured bit takes its value from before or from after the fall.
+  logic [25:0] expected_status;
+
+  task automatic mbist_run(output bit done);
+    logic [3:0] instruction;
+    logic [63:0] data_out;
+    done = 0;
+    u_tap.shift_ir(INSTR_MBIST_CTRL, instruction);
+    u_tap.shift_dr(12, {52'h0, 1'b1, 11'h7FF}, data_out);
+    u_tap.shift_ir(INSTR_MBIST_STAT, instruction);
+    for (int poll = 0; poll < POLL_LIMIT && !done; poll++) begin
+      u_tap.shift_dr(26, 64'h0, data_out);
+      done = data_out[0];
+    end
+    done = done && data_out[25:0] == expected_status;
+  endtask
+
+  task automatic race_capture(input logic [25:0] split, output bit placed, output logic [25:0] status_before, output logic [25:0] status_after);
+    logic [31:0] captured;
+    placed = 0;
+    for (int cycle = 0; cycle < 40 && !placed; cycle++) begin
+      @(negedge tck);
+      placed = dut.u_tap.state == CAPTURE_DR;
+    end
+    if (!placed) return;
+    #(TCK_PERIOD / 2 - LEAD - 0.05);
+    status_before = dut.u_tap.status;
+    #0.05;
+    rst_n = 0;
+    fallen = $realtime;
+    #0.1;
+    status_after = dut.u_tap.status;
+    @(posedge tck);
+    #0.01;
+    captured = dut.u_tap.dr_shift;
+    captured[25:0] = (status_before & ~split) | (status_after & split);
+    dut.u_tap.dr_shift = captured;
+    #(RST_N_MINIMUM - ($realtime - fallen));
+    rst_n = 1;
+  endtask
+
+  task automatic case_c();
+    int fault_macro;
+    int fault_address;
+    int trials;
+    int valid;
+    bit done;
+    bit placed;
+    logic [25:0] split;
+    logic [25:0] status_before;
+    logic [25:0] status_after;
+    logic [25:0] status;
+    logic [63:0] data_out;
+    string trial;
+    fault_macro = 7;
+    fault_address = 90;
+    void'($value$plusargs("fault_macro=%d", fault_macro));
+    void'($value$plusargs("fault_address=%d", fault_address));
+    expected_status = {9'(fault_address), 4'(fault_macro), 11'h7FF & ~(11'd1 << fault_macro), 1'b0, 1'b1};
+    trials = 0;
+    valid = 0;
+    power_up();
+    for (int index = 0; index < CAPTURE_TRIALS; index++) begin
+      trials++;
+      start_trial();
+      mbist_run(done);
+      if (!done) begin
+        fail("MBIST run", $sformatf("trial %0d: the MBIST run did not end with status %07h", trials, expected_status));
+        finish_case(trials, "");
+        return;
+      end
+      split = 26'($urandom);
+      fork
+        u_tap.shift_dr(26, 64'h0, data_out);
+        race_capture(split, placed, status_before, status_after);
+      join
+      trial = $sformatf("trial %0d, split %07h", trials, split);
+      if (!placed) begin
+        fail("no capture", $sformatf("%s: no Capture-DR of MBIST_STAT", trial));
+        finish_case(trials, "");
+        return;
+      end
+      status = data_out[25:0];
+      if (status[0]) begin
+        valid++;
+        if (status != expected_status) begin
+          fail("torn status", $sformatf("%s: a read with valid 1 shows pass %03h, macro %0d, address %0d, busy %0d, expected pass %03h, macro %0d, address %0d, busy 0",
+                         trial, status[12:2], status[16:13], status[25:17], status[1], expected_status[12:2], fault_macro, fault_address));
+        end
+      end
+
+      // The next read after rst_n shows valid 0 or the whole status.
+      repeat (CLEAR_CYCLES + 64) @(posedge clk);
+      u_tap.shift_dr(26, 64'h0, data_out);
+      status = data_out[25:0];
+      if (status[0] && status != expected_status) fail("torn status after rst_n", $sformatf("%s: the read after rst_n shows %07h with valid 1", trial, status));
+    end
+    if (u_tap.errors != 0) fail("TAP protocol", "TAP protocol errors");
+    finish_case(trials, $sformatf(", %0d raced reads with valid 1", valid));
+  endtask
+
+  // OKAY BOUND
+  // rst_n falls over a CTRL write at offsets swept in sweep_step from the hclk edge that raised the request, and
+  // LEAD before each of the first four hclk edges with the first flop of the acknowledge or alive synchronizer, or
+  // both, resolving to the value from before the fall. A write is kept when its acknowledge reached the slave in
+  // the data phase, and with clean sampling an access that has not ended 3 hclk cycles after rst_n falls must end
+  // with ERROR.
+  real sweep_step = 0.5;
+  int bound_trials;
+  int bound_delay;
+  real clean_bound;
+  real late_bound;
+  int okay_after_fall;
+  int error_kept;
+
+  task automatic bound_trial(input real offset, input bit late_acknowledge, input bit late_alive, output bit stop);
+    int delay_new;
+    int expected;
+    real after_fall;
+    bit placed;
+    bit clean;
+    bit alive;
+    string trial;
+    stop = 0;
+    bound_trials++;
+    start_trial();
+    hclk_shift = random_time(0.0, 8.0);
+    repeat (2) @(posedge hclk);
+    delay_new = next_delay(bound_delay);
+    trial = $sformatf("trial %0d, fall %0.2f ns after the request", bound_trials, offset);
+    if (late_acknowledge) trial = {trial, ", acknowledge late"};
+    if (late_alive) trial = {trial, ", alive flag late"};
+    fork
+      transfer(CTRL, 1, 32'(delay_new));
+      race_access(offset, 0, late_acknowledge, late_alive, placed);
+    join
+    if (!placed) begin
+      fail("no request", $sformatf("%s: the request never rose", trial));
+      stop = 1;
+      return;
+    end
+    after_fall = ended - fallen;
+    if (response == OKAY && after_fall > 0.0) okay_after_fall++;
+    if (response == ERROR && acknowledged) error_kept++;
+    if (response == MALFORMED || response == HUNG) fail("malformed ERROR", $sformatf("%s: the access ended badly (%s)", trial, trace));
+    if (response == OKAY && (late_acknowledge || late_alive) && after_fall > late_bound) late_bound = after_fall;
+    if (response == OKAY && !late_acknowledge && !late_alive) begin
+      if (after_fall > clean_bound) clean_bound = after_fall;
+      if (after_fall > 3 * HCLK_PERIOD) fail("late OKAY", $sformatf("%s: OKAY %0.3f ns after rst_n fell", trial, after_fall));
+    end
+    expected = (response == OKAY || acknowledged) ? delay_new : bound_delay;
+    check_after_race(trial, expected, bound_delay, clean);
+    if (!clean || response > ERROR) begin
+      recover(bound_delay, alive);
+      if (!alive) begin
+        fail("slave stuck", "the slave did not come back after hresetn");
+        stop = 1;
+      end
+    end else begin
+      bound_delay = int'(dut.u_cfg.u_core.delay);
+    end
+  endtask
+
+  function automatic void report_bound(real bound, string falls);
+    if (bound < 0.0) $display("case bound: no OKAY ended after rst_n fell, %s", falls);
+    else $display("case bound: latest OKAY end %0.3f ns after rst_n falls (%0.3f hclk cycles), %s", bound, bound / HCLK_PERIOD, falls);
+  endfunction
+
+  task automatic case_bound();
+    int late_kinds;
+    bit stop;
+    bound_trials = 0;
+    okay_after_fall = 0;
+    error_kept = 0;
+    clean_bound = -1.0e9;
+    late_bound = -1.0e9;
+    late_kinds = 4;
+`ifdef UNMENDED
+    late_kinds = 2;
+    $display("case bound: SKIP late resolution of u_alive_hclk.meta, which the unmended RTL does not have (--unmended)");
+`endif
+    power_up();
+    transfer(CTRL, 1, 32'd3);
+    bound_delay = 3;
+    stop = 0;
+    for (real offset = 0.25; offset < 4 * HCLK_PERIOD && !stop; offset += sweep_step) begin
+      bound_trial(offset, 0, 0, stop);
+    end
+    for (int edge_index = 1; edge_index <= 4 && !stop; edge_index++) begin
+      for (int kind = 1; kind < late_kinds && !stop; kind++) begin
+        bound_trial(edge_index * HCLK_PERIOD - LEAD, kind[0], kind[1], stop);
+      end
+    end
+    report_bound(clean_bound, $sformatf("falls swept in %0.2f ns steps", sweep_step));
+    report_bound(late_bound, $sformatf("falls %0.1f ns before an edge with late first flops", LEAD));
+    finish_case(bound_trials, $sformatf(", %0d OKAY after the fall, %0d kept with ERROR", okay_after_fall, error_kept));
+  endtask
+
+  // RUN SELECTION AND WATCHDOG
+  int seed = 1;
+
+  initial begin
+    void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("sweep_step=%f", sweep_step));
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    $display("case %s, seed %0d", case_name, seed);
+    case (case_name)
+      "a": case_a();
+      "b": case_b();
+      "c": case_c();
+      "bound": case_bound();
+      default: $display("CASE %s FAIL no such case", case_name.toupper());
+    endcase
+    $finish;
+  end
+
+  initial begin
+    #20ms;
+    $display("CASE %s FAIL watchdog", case_name.toupper());
+    $finish;
+  end
+
+endmodule
