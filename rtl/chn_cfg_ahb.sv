@@ -273,9 +273,9 @@ module chn_cfg_ahb (
   end
 
   // hresetn asserted while rst_n is, or within two hclk cycles of its release, voids the copy, and the clk
-  // side then takes the defaults after its reset. The flag crosses as one bit, so the clk side gets exactly
-  // one of the two. It takes the unsynchronized alive flag so that resets at their minimum lengths void it,
-  // and only while hresetn holds the rest of the slave in reset.
+  // side then takes the defaults after its reset. It takes the unsynchronized alive flag so that resets at
+  // their minimum lengths void it, and only while hresetn holds the rest of the slave in reset. A reset edge
+  // at the window's end gives exactly one of the two settings, since the flag crosses as one bit.
   always_ff @(posedge hclk) begin
     if (!hresetn && !clk_alive_catch) begin
       copy_void <= 1'b1;

@@ -66,7 +66,9 @@ module chn_cfg_core (
   state_t      state;
   logic        request_sync;
   logic        refresh_sync;
+  logic [3:0]  load_wait;      // clk cycles until bank and D are restored
   logic        load_copy;
+  logic        loaded;
   logic        void_sync;
   logic        restore_bank;
   logic [2:0]  restore_delay;
@@ -134,7 +136,7 @@ module chn_cfg_core (
     .q     (refresh_sync)
   );
 
-  // No reset, so that it holds the flag in the first cycle after rst_n.
+  // No reset, so that it follows the flag while rst_n is asserted.
   chn_sync u_void_sync (
     .clk   (clk),
     .rst_n (1'b1),
@@ -180,7 +182,7 @@ module chn_cfg_core (
 
   // ACCESS DECODE
   // The held access is read only in the cycle that starts it.
-  assign start = (state == IDLE) & request_sync;
+  assign start = (state == IDLE) & request_sync & loaded;
   assign is_table = cross_target[3];
   assign index = cross_target[2:0];
   assign table_bank = (index == OWNER_LATCOEF) ? cross_address[5] : cross_address[7];
@@ -303,33 +305,44 @@ module chn_cfg_core (
     if (!rst_n) begin
       refresh_acknowledge <= 1'b0;
     end else begin
-      refresh_acknowledge <= refresh_sync;
+      refresh_acknowledge <= refresh_sync & loaded;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (refresh_sync && !refresh_acknowledge) begin
+    if (refresh_sync && loaded && !refresh_acknowledge) begin
       refresh_bank <= current_bank;
       refresh_delay <= delay;
     end
   end
 
   // BANK AND DELAY
-  // Both are restored in the first cycle after reset, from the hclk copy or, if it is void, to the defaults.
-  // A change of D reaches the data path from the start of slot 127 until the cycle before slot 0 starts,
-  // so every unit reads one D for the whole frame. The raw slot_go closes that window in time.
+  // Both are restored 12 cycles after reset, from the hclk copy or, if it is void, to the defaults. The wait
+  // lets a void flag set up to 2 hclk cycles after the rst_n release resolve and cross, so the load always
+  // sees it, and no access or refresh is answered before the load.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_wait <= 4'd12;
+    end else if (!loaded) begin
+      load_wait <= load_wait - 4'd1;
+    end
+  end
+
+  assign load_copy = load_wait == 4'd1;
+  assign loaded = load_wait == 4'd0;
+
   assign restore_bank = copy_bank & ~void_sync;
   assign restore_delay = void_sync ? 3'd2 : copy_delay;
 
+  // A change of D reaches the data path from the start of slot 127 until the cycle before slot 0 starts,
+  // so every unit reads one D for the whole frame. The raw slot_go closes that window in time.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      load_copy <= 1'b1;
       current_bank <= 1'b0;
       delay <= 3'd2;
       regroup_delay <= 3'd2;
       frame_end <= 1'b0;
     end else begin
-      load_copy <= 1'b0;
       if (load_copy) begin
         current_bank <= restore_bank;
         delay <= restore_delay;
