@@ -199,7 +199,8 @@ An access ends with ERROR, and changes nothing, when
 
 - its address is not mapped, ``haddr[1:0]`` is not 0, or ``hsize`` is not 2 (word)
 - it writes a read-only register
-- it needs the ``clk`` domain while ``rst_n`` holds that domain in reset
+- it needs the ``clk`` domain while ``rst_n`` holds that domain in reset (an access that meets
+  the fall of ``rst_n`` follows the rule of Where requests meet)
 - it accesses a table while MBIST runs
 - it writes the bank in use of a banked table, once the core has run an active slot since
   ``rst_n`` (before that, both banks can be written, so software loads the first
@@ -287,9 +288,9 @@ Where requests meet
   goes on.
 - MBIST and table access. An access that reaches the ``clk`` domain before MBIST starts
   completes normally. One that reaches it while MBIST runs ends with ERROR.
-- ``rst_n`` and a crossing access. The slave sees the ``clk`` domain go down at most 3 ``hclk``
-  cycles after ``rst_n`` falls. An access that has not ended 3 ``hclk`` cycles after the fall
-  ends with ERROR, and one that ends earlier gets its normal response. A table write that the
+- ``rst_n`` and a crossing access. The slave sees the ``clk`` domain go down by the fourth
+  rising edge of ``hclk`` after ``rst_n`` falls. An access still waiting at that edge ends with
+  ERROR, and one that ends earlier gets its normal response. A table write that the
   ``clk`` side had already performed stays performed. A ``CTRL`` or ``SWAP`` write is kept when
   its acknowledge reaches the ``hclk`` side by the end of the access, whatever the response, and
   is undone otherwise, because the ``clk`` side restores bank and D from the ``hclk`` copy.

@@ -553,26 +553,28 @@ Resets
 Every reset is asserted asynchronously. ``rst_n`` is long enough to reach the ``hclk`` side,
 which must see the ``clk`` domain go down to end a waiting access, and to clear the two-flop
 synchronizers of the crossing on both sides. The slave sees the fall through two synchronizers
-on ``hclk`` and drops a waiting request within 3 ``hclk`` cycles, while the ``clk`` side samples
-the request again no earlier than 3 ``clk`` cycles after the release, so 4 ``hclk`` cycles of
-``rst_n`` leave one ``hclk`` cycle of margin. ``trst_n`` reaches the TAP state register
+on ``hclk`` and drops a waiting request by the fourth rising edge of ``hclk`` after the fall,
+while the ``clk`` side starts no access until 12 ``clk`` cycles after the release, so 4 ``hclk``
+cycles of ``rst_n`` leave more than 6 ``clk`` cycles of margin. ``trst_n`` reaches the TAP state register
 without a synchronizer, so the controller responds to ``tms`` from the first ``tck`` edge after
 release. Since ``tms`` is high across the release, the next state equals the reset state and
 the asynchronous release is safe.
 
 The current bank and D exist twice. The ``clk`` side is the one in use. The ``hclk`` side is a
 copy that is updated by every crossing response and has no reset. When ``rst_n`` alone resets
-the ``clk`` side, it loads both from the copy in the first cycle after its release. ``hresetn``
+the ``clk`` side, it loads both from the copy 12 ``clk`` cycles after its release, and answers
+no access or refresh before that. ``hresetn``
 alone leaves the copy as it is, and the slave then refreshes it over the crossing. ``hresetn``
 asserted while ``rst_n`` is asserted marks the copy void, and the ``clk`` side then takes bank 0
 and D = 2 after its reset. The void flag crosses to ``clk`` as one bit through a two-flop
 synchronizer and is cleared by the next write of the copy.
 
-- When both resets overlap by more than one ``hclk`` cycle, both sides end at bank 0 and D = 2.
-- When they overlap by less, or ``hresetn`` is asserted within 2 ``hclk`` cycles after the
-  ``rst_n`` release, exactly one of the old setting and the default results, and which one is
-  not specified.
-- ``rst_n`` alone keeps bank and D, also when it follows an ``hresetn``.
+- When ``hresetn`` is low at a rising edge of ``hclk`` at which ``rst_n`` is asserted, or at one
+  of the first two rising edges after its release, both sides end at bank 0 and D = 2. The
+  wait before the load covers the flag's crossing for the clock frequencies of the interface.
+- When a reset edge falls within a flop's setup window of such an edge, exactly one of the old
+  setting and the default results, and which one is not specified.
+- Otherwise bank and D are kept. ``rst_n`` alone keeps them, also when it follows an ``hresetn``.
 
 No port accepts a transfer while the logic behind it is in reset. ``s_axis_tready`` is low
 while ``rst_n`` is asserted and during the memory clear, and ``m_axis_tvalid`` is low while
@@ -597,10 +599,11 @@ Crossings
   slave in reset.
 - TAP to ``clk``: a four-phase MBIST start request with the macro mask held static, and the
   MBIST status held static while its done flag, synchronized into ``tck``, is high.
-- The ``hclk`` copy of bank and D is sampled by the ``clk`` side only in the first cycle after
-  its reset. The copy is written only by an access response or a refresh, and neither can
-  happen from 3 ``hclk`` cycles after ``rst_n`` falls until the ``clk`` side answers again, so
-  the copy is static when it is sampled. Its void flag crosses through a two-flop synchronizer.
+- The ``hclk`` copy of bank and D is sampled by the ``clk`` side only once, 12 ``clk`` cycles
+  after its reset. The copy is written only by an access response or a refresh, and neither
+  can happen from the fourth rising edge of ``hclk`` after ``rst_n`` falls until the ``clk``
+  side answers again, so the copy is static when it is sampled. Its void flag crosses through
+  a two-flop synchronizer.
 - The MBIST result fields have no reset and are static from the end of a run until the next
   start. ``rst_n`` clears done, and the TAP reads the fields only while it sees done high.
 

@@ -84,7 +84,7 @@ reason = "MBIST status, which has no reset and is static from the end of a run, 
 [[crossing]]
 scheme = "static"
 from = ["u_cfg.copy_bank_reg", "u_cfg.copy_delay[*]_reg"]
-reason = "hclk copy of bank and D, which has no reset and is written only by an access response or a refresh. Neither can happen from three hclk cycles after rst_n falls until the clk side answers a new request after its reset, so the copy is static in the first cycle after rst_n ends, the only cycle in which the clk side samples it"
+reason = "hclk copy of bank and D, which has no reset and is written only by an access response or a refresh. Neither can happen from the fourth rising edge of hclk after rst_n falls until the clk side answers a new request or refresh, which it does only after it has sampled the copy, once, 12 clk cycles after its reset ends. So the copy is static whenever it is sampled"
 
 [[crossing]]
 scheme = "other"
