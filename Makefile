@@ -243,14 +243,15 @@ mbist-status-fault:
 # RESET RACES
 .PHONY: reset-race-sim reset-race-fault
 
-# rst_n and hresetn against the hclk edge of a waiting crossing access, the clk edge that loads the hclk copy of
-# bank and D, and the tck edge that captures MBIST_STAT, with the flops of the split edge forced each way
+# rst_n and hresetn against the hclk edge of a waiting crossing access, the clk and hclk edges around the load of
+# the hclk copy of bank and D, and the tck edge that captures MBIST_STAT, with the flops of the split edge forced
+# each way, and rst_n alone soon after an hresetn that voids the copy
 reset-race-sim:
 	@mkdir -p $(BUILD)/logs
 	@scripts/reset_race_sim.sh . $(BUILD)/reset_race > $(BUILD)/logs/reset_race.log 2>&1; \
 	status=$$?; grep -E "^build|^CASE|latest OKAY|no OKAY|assertion failures|^RESET RACE" $(BUILD)/logs/reset_race.log; exit $$status
 
-# Each of the three race cases must fail on a copy of the RTL in which the six files of the AHB crossing, the copy
+# Each of the four race cases must fail on a copy of the RTL in which the six files of the AHB crossing, the copy
 # load and the MBIST status are as they were before these races were closed.
 reset-race-fault:
 	@rm -rf $(BUILD)/fault/reset_race_rtl && mkdir -p $(BUILD)/fault/reset_race_rtl $(BUILD)/logs
@@ -262,8 +263,9 @@ reset-race-fault:
 	@grep "^CASE A FAIL .*malformed ERROR [1-9].*" $(BUILD)/logs/reset_race_fault.log | grep "ERROR write took effect [1-9]" | grep "next access late [1-9]" && \
 	grep "^CASE B FAIL .*D outside 2 to 7 [1-9]" $(BUILD)/logs/reset_race_fault.log | grep "bank_history torn [1-9]" | grep "neither setting [1-9]" && \
 	grep "^CASE C FAIL .*torn status [1-9]" $(BUILD)/logs/reset_race_fault.log && \
-	grep -q "^RESET RACE FAIL cases a b c" $(BUILD)/logs/reset_race_fault.log || \
-		{ echo "reset-race-sim failed, but not on all three races"; grep -E "^CASE|^RESET RACE" $(BUILD)/logs/reset_race_fault.log; exit 1; }
+	grep "^CASE D FAIL .*setting lost [1-9]" $(BUILD)/logs/reset_race_fault.log && \
+	grep -q "^RESET RACE FAIL cases a b c d$$" $(BUILD)/logs/reset_race_fault.log || \
+		{ echo "reset-race-sim failed, but not on all four races"; grep -E "^CASE|^RESET RACE" $(BUILD)/logs/reset_race_fault.log; exit 1; }
 	@echo "reset-race-fault passed"
 
 # HAND-OFF VIEWS

@@ -70,7 +70,7 @@ echo "build $((built - start)) s"
 # A failed assertion does not stop the run, so the case still reports its own checks. Case c takes a stuck bit
 # in the route table (macro 7) at address 90.
 failed=""
-for name in a b c bound; do
+for name in a b c d bound; do
     label=$(echo $name | tr a-z A-Z)
     timeout 900 "$work/obj/reset_race" +case=$name +seed=$seed +verilator+error+limit+1000000 \
         +fault_instance=u_regroup.u_route +fault_macro=7 +fault_address=90 +fault_bit=3 +fault_value=1 \

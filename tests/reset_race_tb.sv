@@ -7,13 +7,13 @@ module reset_race_tb;
   localparam real RST_N_MINIMUM = 250.0;
   localparam real DRIVE_DELAY = 1.0;
   localparam real LEAD = 0.3;           // a racing reset edge comes this far ahead of the clock edge
-  localparam real SPLIT_WINDOW = 0.4;   // hresetn this close to the load edge splits the load
+  localparam real SPLIT_WINDOW = 0.4;   // hresetn this close to a clock edge races it
   localparam int CLEAR_CYCLES = 512;
   localparam int WAIT_LIMIT = 12;
   localparam int HANG_LIMIT = 60;
   localparam int POLL_LIMIT = 400;
   localparam int DETAIL_LIMIT = 10;
-  localparam int LOAD_TRIALS = 240;
+  localparam int LOAD_TRIALS = 480;
   localparam int CAPTURE_TRIALS = 4;
 
   // REGISTER MAP
@@ -510,11 +510,80 @@ module reset_race_tb;
     finish_case(trials, $sformatf(", %0d writes ended with ERROR", error_responses));
   endtask
 
-  // CASE B: HRESETN FALLS AT THE LOAD OF THE COPY
-  // D = 5 and bank 1 are in use, rst_n is pulsed, and hresetn falls within 4 clk cycles of its release. In half the
-  // trials it falls within SPLIT_WINDOW of the clk edge at which load_copy is 1, and there a random part of the 20
-  // flops loaded from the copy takes the copy from before the fall and the rest the copy from after it. On the
-  // mended RTL the first flop of u_void_sync resolves either way at the first clk edge after the void flag changes.
+  // CASE B: HRESETN FALLS AROUND THE LOAD OF THE COPY
+  // D = 5 and bank 1 are in use, rst_n is pulsed, and hresetn falls between SWEEP_BEFORE clk cycles before the
+  // release and SWEEP_AFTER after it. A third of the trials put the fall within SPLIT_WINDOW of the load edge,
+  // where a random part of the 20 flops loaded from the copy takes the copy from before the fall and the rest the
+  // copy from after it. A third put it within SPLIT_WINDOW of one of the hclk edges from the last one before the
+  // release to the third one after it, and the rest sweep it in even steps. hresetn low at an hclk edge while
+  // rst_n is asserted or at one of the first two after the release must give the default, and a later fall the
+  // old setting. A fall within SPLIT_WINDOW of the second edge may give either.
+  localparam int LOAD_LIMIT = 40;
+  localparam int SWEEP_BEFORE = 4;
+  localparam int SWEEP_AFTER = 18;
+
+  realtime hclk_edge = 0.0;
+
+  always @(posedge hclk) hclk_edge = $realtime;
+
+  function automatic real edge_distance(realtime moment, realtime last, real period);
+    real phase;
+    phase = (moment - last) - period * $floor((moment - last) / period);
+    return (phase < period - phase) ? phase : period - phase;
+  endfunction
+
+  function automatic realtime next_clk_edge(realtime moment);
+    return clk_edge + CLK_PERIOD * ($floor((moment - clk_edge) / CLK_PERIOD) + 1.0);
+  endfunction
+
+  function automatic realtime next_hclk_edge(realtime moment);
+    return hclk_edge + HCLK_PERIOD * ($floor((moment - hclk_edge) / HCLK_PERIOD) + 1.0);
+  endfunction
+
+  function automatic realtime nearest_hclk_edge(realtime moment);
+    return hclk_edge + HCLK_PERIOD * $floor((moment - hclk_edge) / HCLK_PERIOD + 0.5);
+  endfunction
+
+  // The first time from moment on that is at least clearance away from every clk and hclk edge
+  function automatic realtime clear_of_edges(realtime moment, real clearance);
+    realtime clear;
+    clear = moment;
+    while (edge_distance(clear, clk_edge, CLK_PERIOD) < clearance || edge_distance(clear, hclk_edge, HCLK_PERIOD) < clearance) begin
+      clear += 0.05;
+    end
+    return clear;
+  endfunction
+
+  // LOAD EDGE
+  // Taken from the design once per case: the clk edge after the rst_n release with load_copy 1 before it and 0
+  // after it. The release stays clear of both clocks' edges, so the reset synchronizers take no part in a race.
+  int load_edges;
+
+  task automatic find_load_edge(output bit found);
+    realtime released;
+    logic load_before;
+    bit alive;
+    found = 0;
+    rst_n = 0;
+    released = clear_of_edges($realtime + RST_N_MINIMUM, 1.0);
+    #(released - $realtime);
+    rst_n = 1;
+    load_before = dut.u_cfg.u_core.load_copy;
+    for (int edge_index = 1; edge_index <= LOAD_LIMIT && !found; edge_index++) begin
+      @(posedge clk);
+      #0.01;
+      if (load_before && !dut.u_cfg.u_core.load_copy) begin
+        load_edges = edge_index;
+        found = 1;
+      end
+      load_before = dut.u_cfg.u_core.load_copy;
+    end
+    wait_alive(alive);
+    found = found && alive;
+    if (found) $display("case %s: the copy is loaded at clk edge %0d after the rst_n release", case_name, load_edges);
+  endtask
+
+  // COPY LOAD AND VOID FLAG
   logic [3:0] copy_before;
   logic [3:0] copy_after;
   bit copy_sampled;
@@ -568,6 +637,7 @@ module reset_race_tb;
     dut.u_cfg.u_core.bank_history = history;
   endtask
 
+  // The first flop of u_void_sync takes the old or the new flag at the first clk edge after the flag changes.
   task automatic resolve_void(input realtime last);
 `ifndef UNMENDED
     logic previous;
@@ -584,19 +654,53 @@ module reset_race_tb;
 `endif
   endtask
 
+  // hresetn falling this close to an hclk edge meets the setup or hold of copy_void, which then takes what
+  // hresetn on either side of the edge gives.
+  task automatic resolve_edge(input realtime at, input realtime edge_time, output bit resolved);
+`ifndef UNMENDED
+    logic void_before;
+    logic catch_before;
+    logic other;
+    resolved = 0;
+    #(edge_time - 0.01 - $realtime);
+    void_before = dut.u_cfg.u_ahb.copy_void;
+    catch_before = dut.u_cfg.u_ahb.clk_alive_catch;
+    #0.02;
+    if (at < edge_time) other = void_before;
+    else other = catch_before ? dut.u_cfg.u_ahb.copy_void : 1'b1;
+    if (other !== dut.u_cfg.u_ahb.copy_void && $urandom_range(0, 1)) begin
+      dut.u_cfg.u_ahb.copy_void = other;
+      resolved = 1;
+    end
+`else
+    resolved = 0;
+`endif
+  endtask
+
   task automatic case_b();
     int trials;
+    int kind;
     int old_setting;
     int default_setting;
     int splits;
+    int edge_falls;
+    int edges_resolved;
+    int edge_number;
     realtime released;
-    realtime next_edge;
     realtime load_edge;
+    realtime first_edge;
+    realtime void_edge;
+    realtime near_edge;
     realtime at;
-    bit near;
+    bit near_load;
+    bit near_hclk;
+    bit either;
+    bit expect_default;
     bit placed;
+    bit resolved;
     bit alive;
     bit done;
+    bit found;
     logic [19:0] split;
     int delay;
     int bank;
@@ -606,13 +710,21 @@ module reset_race_tb;
     old_setting = 0;
     default_setting = 0;
     splits = 0;
+    edge_falls = 0;
+    edges_resolved = 0;
     void_resolved = 0;
 `ifndef UNMENDED
-    $display("case b: the first flop of u_void_sync resolves either way after the void flag changes");
+    $display("case b: the first flop of u_void_sync resolves either way after the void flag changes, and copy_void either way at an hclk edge that hresetn races");
 `else
-    $display("case b: SKIP metastability of u_void_sync.meta, which the unmended RTL does not have (--unmended)");
+    $display("case b: SKIP metastability of u_void_sync.meta and copy_void, which the unmended RTL does not have (--unmended)");
 `endif
     power_up();
+    find_load_edge(found);
+    if (!found) begin
+      fail("load edge", $sformatf("load_copy did not fall within %0d clk edges of the rst_n release", LOAD_LIMIT));
+      finish_case(0, "");
+      return;
+    end
     set_setting(5, 1, done);
     if (!done) begin
       fail("setup", "D = 5 and bank 1 could not be set up");
@@ -622,44 +734,59 @@ module reset_race_tb;
     for (int index = 0; index < LOAD_TRIALS; index++) begin
       trials++;
       start_trial();
-      near = index % 2 == 0;
+      kind = index % 3;
       hclk_shift = random_time(0.0, 8.0);
       repeat (2) @(posedge hclk);
       #(random_time(0.0, HCLK_PERIOD));
       rst_n = 0;
 
-      // The release stays clear of clk edges, so that the reset synchronizer takes no part in the race.
-      released = $realtime + RST_N_MINIMUM + random_time(0.0, CLK_PERIOD);
-      next_edge = clk_edge + CLK_PERIOD * $ceil((released - clk_edge) / CLK_PERIOD);
-      if (next_edge - released < 1.0) begin
-        released = next_edge + 1.0;
-        next_edge = next_edge + CLK_PERIOD;
-      end
-      load_edge = next_edge + 2 * CLK_PERIOD;
-      if (near) begin
+      // HRESETN FALL
+      released = clear_of_edges($realtime + RST_N_MINIMUM + random_time(0.0, CLK_PERIOD), 1.0);
+      load_edge = next_clk_edge(released) + (load_edges - 1) * CLK_PERIOD;
+      first_edge = next_hclk_edge(released);
+      void_edge = first_edge + HCLK_PERIOD;
+      if (kind == 0) begin
         at = load_edge + random_time(-SPLIT_WINDOW, SPLIT_WINDOW);
-        if (at == load_edge) at = load_edge + 0.05;
+      end else if (kind == 1) begin
+        at = first_edge + HCLK_PERIOD * ($urandom_range(0, 3) - 1.0) + random_time(-SPLIT_WINDOW, SPLIT_WINDOW);
       end else begin
-        at = released + random_time(-4 * CLK_PERIOD, 4 * CLK_PERIOD);
+        at = released + CLK_PERIOD * (-SWEEP_BEFORE + (SWEEP_BEFORE + SWEEP_AFTER) * (index / 3 + random_time(0.0, 1.0)) / (LOAD_TRIALS / 3));
       end
+      at = clear_of_edges(at, 0.02);
+      near_load = at - load_edge < SPLIT_WINDOW && load_edge - at < SPLIT_WINDOW;
+      near_edge = nearest_hclk_edge(at);
+      near_hclk = at - near_edge < SPLIT_WINDOW && near_edge - at < SPLIT_WINDOW;
+      edge_number = int'((near_edge - first_edge) / HCLK_PERIOD) + 1;
+      either = near_hclk && edge_number == 2;
+      expect_default = next_hclk_edge(at) < void_edge + 0.01;
       trial = $sformatf("trial %0d, hresetn %0.3f ns after the rst_n release, %0.3f ns from the load edge", trials, at - released, at - load_edge);
+      if (near_hclk) begin
+        edge_falls++;
+        trial = $sformatf("%s, %0.3f ns from hclk edge %0d of the release", trial, at - near_edge, edge_number);
+      end
       fork
         begin
           #(released - $realtime);
           rst_n = 1;
         end
         fall_hresetn(at);
-        split_load(load_edge, at, near, placed, split);
+        split_load(load_edge, at, near_load, placed, split);
         resolve_void(load_edge + 0.5);
+        if (near_hclk) resolve_edge(at, near_edge, resolved);
+        else resolved = 0;
       join
       if (!placed) begin
-        fail("load edge", $sformatf("%s: load_copy did not fall at the predicted clk edge", trial));
+        fail("load edge", $sformatf("%s: load_copy did not fall at clk edge %0d after the release", trial, load_edges));
         finish_case(trials, "");
         return;
       end
-      if (near) begin
+      if (near_load) begin
         splits++;
         trial = $sformatf("%s, split %05h", trial, split);
+      end
+      if (resolved) begin
+        edges_resolved++;
+        trial = {trial, ", copy_void resolved the other way"};
       end
 
       // FLOPS LOADED FROM THE COPY
@@ -670,6 +797,10 @@ module reset_race_tb;
       if (delay < 2 || delay > 7) fail("D outside 2 to 7", $sformatf("%s: D = %0d outside 2 to 7", trial, delay));
       if (!(delay == 5 && bank == 1) && !(delay == 2 && bank == 0)) begin
         fail("neither setting", $sformatf("%s: D %0d with bank %0d is neither the old setting (5, bank 1) nor the default (2, bank 0)", trial, delay, bank));
+      end else if (!either && expect_default && delay == 5) begin
+        fail("old setting kept", $sformatf("%s: the old setting was kept although hresetn was low at an hclk edge of the void window", trial));
+      end else if (!either && !expect_default && delay == 2) begin
+        fail("default taken", $sformatf("%s: the default was taken although hresetn was first low after the second hclk edge of the release", trial));
       end
       if (history != {16{bank[0]}}) fail("bank_history torn", $sformatf("%s: bank_history %04h disagrees with current bank %0d", trial, history, bank));
       if (delay == 5 && bank == 1) old_setting++;
@@ -691,8 +822,130 @@ module reset_race_tb;
         end
       end
     end
-    finish_case(trials, $sformatf(": %0d with the old setting, %0d with the default, %0d split loads, %0d void flag changes resolved either way",
-                                  old_setting, default_setting, splits, void_resolved));
+    finish_case(trials, $sformatf(": %0d with the old setting, %0d with the default, %0d split loads, %0d falls at an hclk edge (%0d resolved the other way), %0d void flag changes resolved either way",
+                                  old_setting, default_setting, splits, edge_falls, edges_resolved, void_resolved));
+  endtask
+
+  // CASE D: RST_N ALONE AFTER A VOID FLAG OF THE RELEASE WINDOW
+  // D = 5 and bank 1 are in use, rst_n is pulsed, hresetn is asserted offset hclk cycles after the release, and
+  // a second rst_n alone follows gap hclk cycles after the hresetn release. The bank and D that the core runs with
+  // are taken from the core just before the second rst_n, since a register read would write the copy and clear
+  // the void flag. CTRL and BANK must read them after the second rst_n. When the second rst_n comes before the
+  // first load, the core has run with neither, and the rule of case b gives the expected setting.
+  localparam int STALE_OFFSETS = 4;
+  localparam int STALE_GAPS = 11;
+  localparam real STALE_RST_N = 300.0;
+
+  task automatic watch_load(input realtime load_edge, output bit seen);
+    seen = 0;
+    #(load_edge - 0.05 - $realtime);
+    if (!rst_n || !dut.u_cfg.u_core.load_copy) return;
+    @(posedge clk);
+    #0.01;
+    seen = rst_n && !dut.u_cfg.u_core.load_copy && $realtime - load_edge < 0.012 && $realtime - load_edge > 0.008;
+  endtask
+
+  task automatic case_d();
+    int trials;
+    int ran_delay;
+    int ran_bank;
+    int read_delay;
+    int read_bank;
+    int expected_delay;
+    int expected_bank;
+    int after_load;
+    int default_runs;
+    realtime released;
+    realtime load_edge;
+    realtime second_fall;
+    bit seen;
+    bit alive;
+    bit done;
+    bit found;
+    string trial;
+    trials = 0;
+    after_load = 0;
+    default_runs = 0;
+    void_resolved = 0;
+    power_up();
+    find_load_edge(found);
+    if (!found) begin
+      fail("load edge", $sformatf("load_copy did not fall within %0d clk edges of the rst_n release", LOAD_LIMIT));
+      finish_case(0, "");
+      return;
+    end
+    for (int offset = 0; offset < STALE_OFFSETS; offset++) begin
+      for (int gap = 0; gap < STALE_GAPS; gap++) begin
+        trials++;
+        start_trial();
+        trial = $sformatf("trial %0d, hresetn %0d hclk cycles after the rst_n release, rst_n %0d hclk cycles after the hresetn release", trials, offset, gap);
+        set_setting(5, 1, done);
+        if (!done) begin
+          fail("setup", $sformatf("%s: D = 5 and bank 1 could not be set up", trial));
+          finish_case(trials, "");
+          return;
+        end
+        hclk_shift = random_time(0.0, 8.0);
+        repeat (2) @(posedge hclk);
+        #(random_time(0.0, HCLK_PERIOD));
+        rst_n = 0;
+        released = clear_of_edges($realtime + RST_N_MINIMUM, 1.0);
+        load_edge = next_clk_edge(released) + (load_edges - 1) * CLK_PERIOD;
+        fork
+          begin
+            #(released - $realtime);
+            rst_n = 1;
+            #(offset * HCLK_PERIOD);
+            hresetn = 0;
+            repeat (2) @(posedge hclk);
+            #(DRIVE_DELAY);
+            hresetn = 1;
+            second_fall = clear_of_edges($realtime + gap * HCLK_PERIOD + 0.5, 0.5);
+            #(second_fall - $realtime);
+            ran_delay = int'(dut.u_cfg.u_core.delay);
+            ran_bank = int'(dut.u_cfg.u_core.current_bank);
+            rst_n = 0;
+            #(STALE_RST_N);
+            rst_n = 1;
+          end
+          watch_load(load_edge, seen);
+          resolve_void(load_edge + 0.5);
+        join
+        if (seen != (second_fall > load_edge)) begin
+          fail("load edge", $sformatf("%s: load_copy did not fall at clk edge %0d after the release", trial, load_edges));
+          finish_case(trials, "");
+          return;
+        end
+        if (seen) begin
+          after_load++;
+          expected_delay = ran_delay;
+          expected_bank = ran_bank;
+        end else begin
+          expected_delay = offset < 2 ? 2 : 5;
+          expected_bank = offset < 2 ? 0 : 1;
+        end
+        if (expected_delay == 2) default_runs++;
+
+        wait_alive(alive);
+        if (!alive) begin
+          fail("clk domain not back", $sformatf("%s: HSTATUS.CLK_ALIVE did not rise after rst_n", trial));
+          finish_case(trials, "");
+          return;
+        end
+        transfer(CTRL, 0, 32'h0);
+        read_delay = (response == OKAY) ? int'(rdata) : -1;
+        transfer(BANK, 0, 32'h0);
+        read_bank = (response == OKAY) ? int'(rdata[0]) : -1;
+        if (read_delay != expected_delay || read_bank != expected_bank) begin
+          if (seen) fail("setting lost", $sformatf("%s: CTRL %0d and BANK.CURRENT %0d after rst_n alone, while the core ran with D %0d and bank %0d",
+                                 trial, read_delay, read_bank, expected_delay, expected_bank));
+          else fail("setting lost", $sformatf("%s: CTRL %0d and BANK.CURRENT %0d after rst_n alone, while the first load was due D %0d and bank %0d",
+                                 trial, read_delay, read_bank, expected_delay, expected_bank));
+        end
+      end
+    end
+    finish_case(trials, $sformatf(", %0d with the second rst_n after the first load, %0d expecting the default",
+                                  after_load, default_runs));
   endtask
 
   // CASE C: RST_N FALLS AT THE CAPTURE OF MBIST_STAT
@@ -907,6 +1160,7 @@ module reset_race_tb;
       "a": case_a();
       "b": case_b();
       "c": case_c();
+      "d": case_d();
       "bound": case_bound();
       default: $display("CASE %s FAIL no such case", case_name.toupper());
     endcase
