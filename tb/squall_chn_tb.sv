@@ -1580,6 +1580,7 @@ module squall_chn_tb;
     int response;
     int waits;
     realtime asserted;
+    realtime fourth_edge;
     realtime finished;
     logic [15:0] address;
     logic [31:0] old_value;
@@ -1602,12 +1603,15 @@ module squall_chn_tb;
           asserted = $realtime;
           rst_n = 0;
           new_epoch(bank_now);
-          #(RST_N_MINIMUM);
+          repeat (4) @(posedge hclk);
+          fourth_edge = $realtime;
+          #(RST_N_MINIMUM - (fourth_edge - asserted));
           rst_n = 1;
         end
       join
       check(response == OKAY || response == ERROR, $sformatf("crossing access with rst_n at step %0d answered %0d", step, response));
-      if (finished > asserted + 1.5 * HCLK_PERIOD) check(response == ERROR, $sformatf("access waiting on rst_n at step %0d answered OKAY", step));
+      // An access ends at an hclk edge and returns DRIVE_DELAY later.
+      if (finished - DRIVE_DELAY > fourth_edge + HCLK_PERIOD / 2.0) check(response == ERROR, $sformatf("access waiting on rst_n at step %0d answered OKAY", step));
       if (finished < asserted) check(response == OKAY, $sformatf("access finished before rst_n at step %0d answered %0d", step, response));
       if (!write && response == OKAY) check(rdata == old_value, $sformatf("read at step %0d gave %h, expected %h", step, rdata, old_value));
       wait_clk_alive();
@@ -1777,6 +1781,43 @@ module squall_chn_tb;
     end
   endtask
 
+  // rst_n alone, then one access to CTRL or BANK with its address phase at the fourth to the seventh hclk edge
+  // after the release. CLK_ALIVE rises 4 to 5 hclk cycles after the release, so each access ends with ERROR
+  // and changes nothing, or gives the kept setting, and the one at the seventh edge is OKAY.
+  task automatic access_after_release(input logic [31:0] delay_kept, input logic [31:0] bank_kept);
+    logic [31:0] rdata;
+    logic [31:0] value;
+    int response;
+    int waits;
+    for (int edge_number = 4; edge_number <= 7; edge_number++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        @(negedge clk);
+        #(1.0 * kind);
+        pulse_rst_n();
+        repeat (edge_number - 1) @(posedge hclk);
+        #(DRIVE_DELAY);
+        case (kind)
+          0: u_ahb.transfer_at_once(CTRL, 0, 32'h0, rdata, response, waits);
+          1: u_ahb.transfer_at_once(BANK, 0, 32'h0, rdata, response, waits);
+          default: u_ahb.transfer_at_once(CTRL, 1, 32'd3, rdata, response, waits);
+        endcase
+        check(response == OKAY || response == ERROR, $sformatf("access %0d at hclk edge %0d after the rst_n release answered %0d", kind, edge_number, response));
+        if (edge_number == 7) check(response == OKAY, $sformatf("access %0d at hclk edge 7 after the rst_n release answered %0d", kind, response));
+        if (response == OKAY && kind == 0) check(rdata == delay_kept, $sformatf("CTRL read at hclk edge %0d after the rst_n release gave %0d, kept %0d", edge_number, rdata, delay_kept));
+        if (response == OKAY && kind == 1) check(rdata == bank_kept, $sformatf("BANK read at hclk edge %0d after the rst_n release gave %0d, kept %0d", edge_number, rdata, bank_kept));
+        if (kind == 2) begin
+          wait_clk_alive();
+          read_value(CTRL, value);
+          check(value == (response == OKAY ? 32'd3 : delay_kept), $sformatf("CTRL write at hclk edge %0d after the rst_n release answered %0d and left %0d", edge_number, response, value));
+          if (value != delay_kept) write_expect(CTRL, delay_kept, OKAY);
+        end
+      end
+    end
+    wait_clk_alive();
+    read_expect(CTRL, delay_kept, '1, OKAY);
+    read_expect(BANK, bank_kept, '1, OKAY);
+  endtask
+
   task automatic run_reset_sweep();
     power_on();
     for (int i = 0; i < 128; i++) write_expect(ROUTE + 16'(512 + 4 * i), 32'h0000_0100 + i, OKAY);
@@ -1788,6 +1829,7 @@ module squall_chn_tb;
     wait_clk_alive();
     read_expect(BANK, 1, '1, OKAY);
     rst_n_after_hresetn(8);
+    access_after_release(5, 1);
     pulse_hresetn();
     read_expect(STATUS, 0, ~32'(STATUS_CLEAR), OKAY);
     pulse_rst_n();
