@@ -320,3 +320,40 @@ The faulty-SRAM test checks that MBIST names the failing macro and address. It r
 netlist the cells come from their Liberty functions without delays, so the run shows function
 and not timing, which sign-off judges in MBIST mode. Only single stuck-at bits are injected,
 and coupling and address decoder faults are not modelled.
+
+Reset races
+-----------
+
+A few flops of the block sample a reset edge of another domain, or a value that such an edge has just
+changed. A zero-delay simulation gives each of them the value that the event order happens to pick, and
+the bench never reaches inside the block, so it cannot show what a real flop in its setup and hold window
+does. Such a flop may take either value, and each flop of a group takes its own. We therefore run the races
+in their own testbench (``make reset-race-sim``, in CI), which builds the RTL with the kit's cell and SRAM
+models in Verilator and forces the flops at the raced edge to the value from before or after the reset edge:
+
+- Case a: ``rst_n`` falls 0.3 ns before the first or second ``hclk`` edge after a crossing write has
+  raised its request. Every split of the slave's state, request, ``hreadyout`` and ``hresp`` flops is
+  tried, and the first flop of the alive synchronizer resolves either way. The write must end with a
+  two-cycle ERROR, be kept only when its acknowledge was seen, and the next access must complete within
+  12 ``hclk`` cycles.
+- Case b: with D = 5 and bank 1 in use, ``hresetn`` falls from 4 ``clk`` cycles before the ``rst_n``
+  release to 18 after it, in even steps, within 0.4 ns of the ``clk`` edge that loads the copy (found from
+  ``load_copy``) and within 0.4 ns of the ``hclk`` edges around the release. At the load edge the 20 loaded
+  flops take the copy from either side of the fall, and at a raced ``hclk`` edge the void flag takes
+  either value. D must be exactly 5 with bank 1 or 2 with bank 0, with the bank history equal to the bank
+  in every bit. ``hresetn`` low at an ``hclk`` edge while ``rst_n`` is asserted, or at one of the first two
+  edges after its release, must give the default, and a later fall the old setting.
+- Case c: ``rst_n`` falls 0.3 ns before the Capture-DR edge of MBIST_STAT and each captured bit takes its
+  value from either side. A read with done at 1 must show the whole status.
+- Case d: ``hresetn`` is asserted 0 to 3 ``hclk`` cycles after the ``rst_n`` release, and ``rst_n`` alone
+  follows 0 to 10 ``hclk`` cycles after the ``hresetn`` release. ``CTRL`` and ``BANK`` must then read the
+  bank and D that the core ran with before the second ``rst_n``. This fails when a void flag set after the
+  load outlives it.
+- A bound run sweeps the ``rst_n`` fall over a crossing write in 0.5 ns steps and reports the latest OKAY
+  after the fall. With the first flops of the acknowledge and alive synchronizers resolving late, it ends
+  at the fourth ``hclk`` edge after the fall (50.301 ns), so an access still waiting at that edge ends with
+  ERROR.
+
+The fault twin (``make reset-race-fault``, also in CI) patches a copy of the RTL so that the six files of
+the AHB crossing, the copy load and the MBIST status are as they were before these races were closed, and
+requires each of the four cases to fail with its own message. The bound run has no fault of its own.
