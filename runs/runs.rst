@@ -569,6 +569,8 @@ Records:
   sign-off run SIGNOFF PASS (30 items, record 17 of 17 against s17's figures), its shift run and every own check
   passing, the layout check with a script corrected after the run, all started by hand and not as one ``make
   signoff`` (``s19_signoff.txt``); the shift charge table and the IR maps made from it
+- v6: the reset and D-change mend on the RTL, its bench parts and reset race test with their failures on the
+  unmended RTL, and bench, coverage and mutants on it, ``v6_reset_mend.rst``
 - RTL freeze, ``rtl_freeze.rst``
 
 The layout pictures are drawn by ``flow/layout_image.py``, each unit's cells in its own colour and the macros
