@@ -20,6 +20,12 @@ RTL changes after the freeze
   which 2.6 ns were the operand select and its fanout from the memory read data and 4.7 ns the
   16 by 9 multiplier, against 7.49 ns available (slack -0.293 ns).
 
+- Resets, the ``hclk`` copy of bank and D, the alive flag, the MBIST result fields, the window
+  of a change of D and the assertions in test mode (commits 99ea3b7 and 85c2023). Reason: five
+  faults against the interface and the specification, each shown by a bench part or by the
+  reset race test that fails on the RTL before the change (record v6). The block was laid out
+  again from synthesis.
+
 No other RTL change was called for by the runs, the review table or a failing test. The bench
 change of commit b6d947e is in the testbench only.
 
