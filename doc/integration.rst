@@ -9,14 +9,14 @@ rail on TopMetal1, three on the north edge and three on the south, where the chi
 lands. The block uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for its grid, and
 leaves TopMetal2 to the chip.
 
-These notes describe the database of release 1.5, the final database of run s19: a clean
-checkout built from synthesis at 8 threads, with the stage ``eco_spare`` (spare and decap
-cells) after the stages of release 1.4. Its whole sign-off run ended in SIGNOFF PASS with 30
-items, its shift-workload run passed power and IR, and every one of our own checks passed on
-it, but the last two of those with a corrected script run by hand (record s19). Release 1.5 is
-not made yet: ``make signoff`` with the record, the release run and DRC with the kit's extra rules
-are still to run on this database, and ``make handoff`` and the timing-model check were not run
-on it. Until then release 1.4 (run s17, release run r5) is the signed-off release, and the
+These notes describe the final database of run s19: a clean checkout built from synthesis at 8
+threads, with the stage ``eco_spare`` (spare and decap cells) after the stages of release 1.4.
+Its whole sign-off run ended in SIGNOFF PASS with 30 items, its shift-workload run passed power
+and IR, and every one of our own checks passed on it, but the last two of those with a corrected
+script run by hand (record s19). That database is of the RTL before the reset mend (record v6).
+The mended RTL's layout (run s20) has not reached its GDS yet, so its figures will differ from
+those below. Release 1.5 will be made from it, and ``make signoff`` with the record, the release
+run, DRC with the kit's extra rules, ``make handoff`` and the timing-model check are still to run. Until then release 1.4 (run s17, release run r5) is the signed-off release, and the
 figures below that name s17 or an earlier run are release 1.4's. Every figure below names its
 run. Coordinates are die micrometres from the south-west corner of the block in R0, x east and
 y north.

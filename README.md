@@ -10,22 +10,25 @@ on staggered shift clocks and memory BIST under a TAP.
 
 ![Routed layout of run s19, each unit in its own colour and the spare cells in yellow](runs/route.png)
 
-The block is signed off, and release 1.4 is the current release. `make signoff` in a clean checkout
-(run s17, commit 7244555) ends in **SIGNOFF PASS** with 29 items, its shift-workload run passes power and IR,
-and every one of the project's own checks passes. The release run r5 (commit 81d994c) on s17's final database
-ends in SIGNOFF PASS with 30 items and the record's 17 figures matched.
+The RTL changed after release 1.4 to mend five reset and crossing faults: `rst_n` soon after an `hresetn`
+restored bank 0 and D = 2, the load of the `hclk` copy of bank and D could tear, the fall of `rst_n` reached
+several AHB state flops as data, a change of D written after slot 127 had started waited a frame, and the
+design's assertions fired in scan shift (record v6, commits 99ea3b7 and 85c2023). On the mended RTL (commit
+8b7f7b5) the bench passes 15 of 15, coverage and mutants pass, and the reset race test passes while its fault twin
+fails on the unmended RTL. **No database of the mended RTL is signed off yet.** Its layout run (s20, commit
+85c2023, THREADS=8) was started from synthesis in a clean checkout and had not reached the GDS when these notes
+were written, since the stages run about 1.5 times slower on this machine than in s19.
 
-Release 1.5 adds a spare-cell reserve for metal-only fixes and decap cells in every other open site, in the stage
-`eco_spare` after the antenna stage (records x1 and s19). Its database was built from synthesis in a clean
-checkout (run s19, commits 3916818 and 7f3da7d). The whole sign-off run on it ends in SIGNOFF PASS with 30 items
-(setup +0.032 ns, hold +0.030 ns), its shift run passes power and IR, and every own check passes, the layout check
-with the script of commit 16732af. These runs were started by hand. `make signoff` with the record, the release
-run and DRC with the extra rules on this database are still open, so release 1.5 is not made yet.
+The last signed-off database is therefore of the unmended RTL: release 1.4 (`make signoff` in run s17, commit
+7244555, **SIGNOFF PASS** with 29 items, and the release run r5, commit 81d994c, SIGNOFF PASS with 30 items and
+the record's 17 figures matched). Release 1.5's spare and decap stage (`eco_spare`, records x1 and s19) also ran
+on the unmended RTL: the whole sign-off run on s19 (commits 3916818 and 7f3da7d) ends in SIGNOFF PASS with 30
+items, but it was started by hand. Release 1.5 will be made from the mended RTL's layout.
 
 The table below gives release 1.4's figures from s17 at commit 7244555, and the release run's from r5 at commit
-81d994c. A row that names another run gives that run's commit. How the final database was reached is in the run
-table in `runs/` (section Lineage of the final database), and each release is described in the release notes in
-`doc/`.
+81d994c, all on the unmended RTL. A row that names another run gives that run's commit. How the final database
+was reached is in the run table in `runs/` (section Lineage of the final database), and each release is described
+in the release notes in `doc/`.
 
 ## Targets and results
 
@@ -54,6 +57,8 @@ table in `runs/` (section Lineage of the final database), and each release is de
 | scan shift, four-state and faulty-SRAM MBIST on the final netlist | pass | all eight chains flush at their reported lengths, four-state and faulty-SRAM MBIST pass, and each fault twin fails as it must | s17 | 7244555 |
 | throughput | 8 cycles per sample | 8 | s17 | 7244555 |
 | bench, coverage, mutants | all runs, 90%, 85% and 70% | bench 15 of 15, coverage 3 of 3, mutants 2 of 2 with five survivors, two of them open (record v1) | s17, survivors from v4 | 7244555, 4456f61 |
+| bench, coverage, mutants on the mended RTL | all runs, 90%, 85% and 70% | bench 15 of 15, lines 98.93%, branches 96.482%, mutants 29 of 30 and 16 of 20 (survivors 21, 90, 100, 101, 107) | v6 | 8b7f7b5 |
+| reset race test and its fault twin | each case passes, and fails on the unmended RTL | cases a to d pass (256, 480, 4 and 44 trials); the twin fails in every case | v6 | 8b7f7b5 |
 | peak charge per shift edge | staggered groups | 388.1 pC at the worst staggered edge against 1,175.6 pC with all four groups on one edge | s17's shift run (record w1) | 7244555 |
 | static IR, shift workload | 2% per rail | power and ir pass at 7.263 mW over the 400 shift cycles, 0.098% VDD and 0.100% VSS at 1.25 times | s17's shift run | 7244555 |
 | hand-off timing models | within a few ps of the netlist | setup and input hold within 1.0 ps on 266 slacks a corner, hold at outputs up to 12.1 ps optimistic at slow, and the check fails on a model written with the driving cell (-245.6 ps) | h1 on s17 | 81d994c |
@@ -72,7 +77,14 @@ and are explained in the reference model notes.
 Closed:
 - Specification, interface, design review, test and integration notes, the reference model, the RTL and its
   testbench, with coverage and mutants in CI. CI passes from a fresh clone (runs ci1 and ci2).
-- The RTL is frozen. The rotator changed after the freeze, and the RTL freeze record gives the reason.
+- The RTL is frozen. The rotator and the reset mend changed it after the freeze, and the RTL freeze record gives
+  the reasons.
+- The five reset and crossing faults, mended in the RTL with a bench part or a reset race test for each that
+  fails on the RTL before the mend (record v6). The documents state the mended behaviour: the reset race of bank
+  and D, the rst_n rule of a crossing access, the window of a change of D and the crossing list.
+- Three false statements and six gaps of the interface and the specification (input ready with 3 samples in the
+  FIFO, the output window after a change of D, route and eq_coef read-back bits, MBIST_CTRL while busy, the tag
+  check ahead of the FIFO, rst_n and a crossing access or an MBIST start, a write of the D in use).
 - `make signoff` in a clean checkout (s17) and release 1.4 (r5 on s17's final database).
 - Setup, hold, clk register skew, clock-pin slew and every electrical item in every mode and corner, with the
   clock balancing (record k1), the port buffers (record e4) and the moved registers' scan-enable nets (record e6).
@@ -89,9 +101,18 @@ Closed:
 - The spare and decap stage (records x1 and s19): routed clean, 282 nets moved by the router, setup and hold
   within 1 ps of release 1.4's, and sign-off's routing, DRC and LVS pass with the new cells.
 - Mutant survivor 30, which a pipelined AHB master in the bench catches (run v4). Run on them by hand, the
-  faulty-SRAM test catches survivors 90 and 100, and the scan shift simulation catches 21 (record v1).
+  faulty-SRAM test catches survivors 90, 100 and 101, and the scan shift simulation catches 21 (records v1 and
+  v6).
 
 Open:
+- The layout of the mended RTL (s20) and everything measured on a layout: the whole sign-off run, the gate-level
+  bench with the new bench parts, the shift run, the own checks on the final database, the hand-off views and
+  the IR maps. Every layout figure in the table above is of the unmended RTL. The antenna gate list for
+  `eco_antenna` keeps only the rows at SRAM pins, since the two standard-cell gates of the old layout stand
+  elsewhere on a new placement; the strict check must read the new GDS again.
+- The port comment of `copy_bank` in `chn_cfg_core` still says that the copy is sampled in the first cycle after
+  reset (it is sampled 12 cycles after). It is left until the next change of that file, since a change would
+  start the layout run again (record v6).
 - The strict antenna check (`make antenna-strict`, record a1) leaves one net over the ratio of 200 on release
   1.4's shapes, a flop's clock pin in `u_latcoef` at 200.7 (trial a6's GDS), under the 220 that the sign-off
   command's notes let stand. On release 1.5's GDS (s19) the same check lists no gate at all (record s19).
@@ -99,16 +120,18 @@ Open:
   session before its last deck ended, so it has no result and is not recorded. It will be run on the next
   release's GDS. The extra rules passed on s15's GDS (s16), which differs from s17's by nine diodes and 161
   rerouted nets.
-- Release 1.5: `make signoff` with `--record` on s19's checkout, the release run, `make handoff` with the model
-  check, and DRC with the kit's main and extra rules (`make drc-extra`) on its GDS have not run. The layout
-  check failed in s19 as first run (the script stopped at the spare flops' tied clock pins) and passes with the
-  script of commit 16732af, run by hand.
+- Release 1.5: `make signoff` with `--record` on the mended RTL's database, the release run, `make handoff` with
+  the model check, and DRC with the kit's main and extra rules (`make drc-extra`) on its GDS have not run. On s19
+  the layout check failed as first run (the script stopped at the spare flops' tied clock pins) and passes with
+  the script of commit 16732af, run by hand.
 - The worst functional VDD drop rose from 1.032% (s17) to 1.290% at 1.25 times the power (s19), at a row west of
   `syn_state` that held no cell before the decap cells. It is within sign-off's limit, but the cause was not
-  analysed, and the chip's share of the drop shrinks to 0.710%.
+  analysed, and the chip's share of the drop shrinks to 0.710%. It is to be read again on the new layout.
 - Density was not checked, because metal fill is left to the chip.
-- Mutant survivors 11 and 107 are registers without reset that are loaded before any use. They change no port,
-  so no test catches them (record v1).
+- Mutant survivor 107 (and 11, which the draw of v6 does not hold) are registers without reset that are loaded
+  before any use. They change no port, so no test catches them (records v1 and v6).
+- The wait of 12 clk cycles before bank and D are restored covers the void flag's crossing for `hclk` above about
+  24 MHz. The interface fixes `hclk` at 60 MHz (record v6).
 
 ## Commands
 
@@ -116,8 +139,9 @@ The test command is `make ci`, which `.ci/run` calls. It runs the sign-off comma
 design, bench, coverage and mutant checks, the flow through global placement with its checks,
 the early constraint check on the placed database, the floorplan check, the scan stitch with
 its group shares and shift simulation, the four-state simulation of the RTL and of the
-stitched netlist, and the faulty-SRAM MBIST test. The floorplan, shift, four-state and MBIST
-checks each run once more on a deliberately broken input and must fail there.
+stitched netlist, the faulty-SRAM MBIST test and the reset race test. The floorplan, shift,
+four-state, MBIST and reset race checks each run once more on a deliberately broken input and
+must fail there.
 
 `make signoff` builds everything from a clean checkout to GDS, runs the whole sign-off with
 `--record` (which writes `runs/signoff.csv`), power and IR again with the shift workload
