@@ -1,6 +1,28 @@
 Squall-CHN release notes
 ========================
 
+Release 1.5, in preparation
+---------------------------
+
+Release 1.5 is not made yet. It will be the final database of the mended RTL's layout (run s20, commit 85c2023),
+which had not reached its GDS when these notes were written. Changes from release 1.4:
+
+- The RTL mends five reset and crossing faults (record v6). The ``hclk`` copy of bank and D has no reset and a
+  void flag, and the ``clk`` side restores bank and D 12 cycles after its reset, so ``rst_n`` alone keeps them
+  after an ``hresetn`` and the race of the two resets gives exactly the old setting or the default. The alive
+  flag reaches the AHB state machine only through a second synchronizer on ``hclk``. The MBIST result fields keep
+  their values across ``rst_n``. A change of D written after slot 127 has started takes effect at the next slot
+  0. The assertions are disabled in test mode.
+- The bench checks the five cases, and the reset race test with its fault twin models the split edges that a
+  zero-delay simulation cannot show (record v6).
+- The spare-cell reserve and the decap cells of the stage ``eco_spare`` (records x1 and s19, run on the unmended
+  RTL).
+- The interface and the specification close three false statements and six gaps, and state the mended reset
+  behaviour.
+
+What is still to run: the layout to GDS, ``make signoff`` with the record, the release run, ``make handoff`` with
+the model check, ``make drc-extra`` and the strict antenna check on the new GDS.
+
 Release 1.4
 -----------
 
