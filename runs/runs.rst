@@ -571,6 +571,8 @@ Records:
   signoff`` (``s19_signoff.txt``); the shift charge table and the IR maps made from it
 - v6: the reset and D-change mend on the RTL, its bench parts and reset race test with their failures on the
   unmended RTL, and bench, coverage and mutants on it, ``v6_reset_mend.rst``
+- ci3: ``.ci/run`` in a fresh clone at commit 4f331a3 with an empty HOME and THREADS=4, beside the layout run
+  s20: 15 of 15 steps passed in 1,504 s, the reset race test and its fault twin among them
 - RTL freeze, ``rtl_freeze.rst``
 
 The layout pictures are drawn by ``flow/layout_image.py``, each unit's cells in its own colour and the macros

@@ -67,6 +67,7 @@ in the release notes in `doc/`.
 | decap cells (release 1.5) | every open site clear of routed Metal1 | 91,000 decap_8 and 10,672 decap_4, 1,233,226 um2, 3.42 nF at typical (estimate, record d1) | s19 | 7f3da7d |
 | whole sign-off run on the release 1.5 database | SIGNOFF PASS | SIGNOFF PASS, 30 items, record 17 of 17; shift run, IR (1.290% VDD at 1.25 times) and own checks pass | s19 | 7f3da7d, 16732af |
 | CI from a fresh clone, empty HOME | pass | 13 of 13 steps in 1,327 s | ci2 | d68c549 |
+| CI from a fresh clone, empty HOME, on the mended RTL | pass | 15 of 15 steps in 1,504 s (THREADS=4, beside the layout run) | ci3 | 4f331a3 |
 
 The flow extracts as sign-off does. The hand-off views, their model check, the IR maps and the shift charge
 table were made again from s17 (records h1, i2 and w1). The model figures come from `python3 model/report.py`
@@ -76,7 +77,7 @@ and are explained in the reference model notes.
 
 Closed:
 - Specification, interface, design review, test and integration notes, the reference model, the RTL and its
-  testbench, with coverage and mutants in CI. CI passes from a fresh clone (runs ci1 and ci2).
+  testbench, with coverage and mutants in CI. CI passes from a fresh clone (runs ci1 to ci3).
 - The RTL is frozen. The rotator and the reset mend changed it after the freeze, and the RTL freeze record gives
   the reasons.
 - The five reset and crossing faults, mended in the RTL with a bench part or a reset race test for each that
