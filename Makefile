@@ -430,17 +430,22 @@ check-macro-paths: finish
 
 # SIGN-OFF
 # The whole sign-off run on the GDS with the functional workload, the power and IR checks again with the shift
-# workload, and the project's own checks on the final database and netlist. Every step runs, and any failure fails.
+# workload, and the project's own checks on the final database and netlist. The whole run goes in the background,
+# since the rest only reads the same final database, and its console is printed when it ends. Every step runs, and
+# any failure fails.
 SIGNOFF_OWN_CHECKS = check-layout check-layout-fault check-spares check-spares-fault check-macro-paths scan-groups scan-shift-final four-state-final \
 	mbist-fault-sim mbist-status-fault mbist-fault-final mbist-fault-final-fault
 
 signoff: gds
-	@failed=0; \
-	signoff run signoff/squall_chn.toml --out build/signoff/squall_chn -j 8 --record || failed=$$((failed + 1)); \
+	@mkdir -p build/signoff; failed=0; \
+	signoff run signoff/squall_chn.toml --out build/signoff/squall_chn -j 8 --record > build/signoff/squall_chn.console 2>&1 & \
+	whole=$$!; \
 	signoff run signoff/squall_chn_shift.toml --only power,ir --out build/signoff/squall_chn_shift || failed=$$((failed + 1)); \
 	for target in $(SIGNOFF_OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; failed=$$((failed + 1)); }; \
 	done; \
+	wait $$whole || { echo "signoff: the whole sign-off run failed"; failed=$$((failed + 1)); }; \
+	cat build/signoff/squall_chn.console; \
 	echo "signoff: $$failed steps failed"; test $$failed -eq 0
 
 # DRC WITH THE EXTRA RULES
