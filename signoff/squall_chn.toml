@@ -57,7 +57,7 @@ reason = "four-phase request and acknowledge of the AHB crossing and of the bank
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_clkrst.u_reset_sync.*", "u_clkrst.u_alive_sync.*"]
+to = ["u_clkrst.u_reset_sync.meta_reg", "u_clkrst.reset_sync_n_reg", "u_clkrst.u_alive_sync.meta_reg", "u_clkrst.alive_catch_reg"]
 modes = ["func", "mbist"]
 reason = "rst_n clears a two-flop synchronizer on clk and one on hclk at once, and each releases it two cycles after rst_n ends. The hclk one reaches the AHB slave only through a second two-flop synchronizer, and the void flag of the copy only while hresetn holds the slave in reset"
 
