@@ -17,7 +17,9 @@ design's assertions fired in scan shift (record v6, commits 99ea3b7 and 85c2023)
 8b7f7b5) the bench passes 15 of 15, coverage and mutants pass, and the reset race test passes while its fault twin
 fails on the unmended RTL. **No database of the mended RTL is signed off yet.** Its layout run (s20, commit
 85c2023, THREADS=8) was started from synthesis in a clean checkout and had not reached the GDS when these notes
-were written, since the stages run about 1.5 times slower on this machine than in s19.
+were written, since the stages run 1.5 to 2.5 times slower on this machine than in s19. Probes on its early views
+pass: the gate-level bench on the synthesized netlist (10 of 10 runs), and crossings (14 of 14), structure and rtl
+(7 of 7 each) on the stitched netlist (record s20). They are not sign-off runs.
 
 The last signed-off database is therefore of the unmended RTL: release 1.4 (`make signoff` in run s17, commit
 7244555, **SIGNOFF PASS** with 29 items, and the release run r5, commit 81d994c, SIGNOFF PASS with 30 items and
