@@ -94,38 +94,38 @@ eco: eco-shift
 
 # The residue on the routed result of the three passes: capacitance and fanout, setup by sizing, then hold
 eco-final: eco
-	$(call run_stage,eco_final,,$(BUILD)/eco.odb $(SETUP) flow/repair.tcl flow/eco_route.tcl flow/eco_final.tcl constraints/func.sdc,$(BUILD)/eco_final.odb,$(OPENROAD) flow/eco_final.tcl)
+	$(call run_stage,eco_final,,$(BUILD)/eco.odb $(SETUP) flow/repair.tcl flow/eco_route.tcl flow/macro_guides.tcl flow/eco_final.tcl constraints/func.sdc,$(BUILD)/eco_final.odb,$(OPENROAD) flow/eco_final.tcl)
 
 # Buffers at the output ports that gates drive, and the capture mode's capacitance pins
 eco-ports: eco-final
-	$(call run_stage,eco_ports,,$(BUILD)/eco_final.odb $(SETUP) flow/repair.tcl flow/eco_route.tcl flow/eco_ports.tcl constraints/capture.sdc,$(BUILD)/eco_ports.odb,$(OPENROAD) flow/eco_ports.tcl)
+	$(call run_stage,eco_ports,,$(BUILD)/eco_final.odb $(SETUP) flow/repair.tcl flow/eco_route.tcl flow/macro_guides.tcl flow/eco_ports.tcl constraints/capture.sdc,$(BUILD)/eco_ports.odb,$(OPENROAD) flow/eco_ports.tcl)
 
 # Useful skew at the setup endpoints that remain, within the specification's clk skew: hold margins of the test
 # modes first, then the functional ECO
 eco-skew: eco-ports
-	$(call run_stage,eco_skew,,$(BUILD)/eco_ports.odb $(SETUP) flow/repair.tcl flow/eco_route.tcl flow/skew_margins.tcl flow/eco_skew.tcl constraints/func.sdc constraints/shift.sdc constraints/capture.sdc,$(BUILD)/eco_skew.odb,{ MODE=shift $(OPENROAD) flow/skew_margins.tcl && MODE=capture $(OPENROAD) flow/skew_margins.tcl && $(OPENROAD) flow/eco_skew.tcl; })
+	$(call run_stage,eco_skew,,$(BUILD)/eco_ports.odb $(SETUP) flow/repair.tcl flow/eco_route.tcl flow/macro_guides.tcl flow/skew_margins.tcl flow/eco_skew.tcl constraints/func.sdc constraints/shift.sdc constraints/capture.sdc,$(BUILD)/eco_skew.odb,{ MODE=shift $(OPENROAD) flow/skew_margins.tcl && MODE=capture $(OPENROAD) flow/skew_margins.tcl && $(OPENROAD) flow/eco_skew.tcl; })
 
 # The registers of the setup endpoints that remain, moved to the gates that drive their D pins
 eco-pull: eco-skew
-	$(call run_stage,eco_pull,,$(BUILD)/eco_skew.odb $(SETUP) flow/repair.tcl flow/eco_route.tcl flow/eco_pull.tcl constraints/func.sdc,$(BUILD)/eco_pull.odb,$(OPENROAD) flow/eco_pull.tcl)
+	$(call run_stage,eco_pull,,$(BUILD)/eco_skew.odb $(SETUP) flow/repair.tcl flow/eco_route.tcl flow/macro_guides.tcl flow/eco_pull.tcl constraints/func.sdc,$(BUILD)/eco_pull.odb,$(OPENROAD) flow/eco_pull.tcl)
 
 # The output stream's registers behind syn_state moved beside their ports, with their fan-in and detours
 eco-stream: eco-pull
-	$(call run_stage,eco_stream,,$(BUILD)/eco_pull.odb $(SETUP) flow/repair.tcl flow/eco_route.tcl flow/eco_stream.tcl constraints/func.sdc,$(BUILD)/eco_stream.odb,$(OPENROAD) flow/eco_stream.tcl)
+	$(call run_stage,eco_stream,,$(BUILD)/eco_pull.odb $(SETUP) flow/repair.tcl flow/eco_route.tcl flow/macro_guides.tcl flow/eco_stream.tcl constraints/func.sdc,$(BUILD)/eco_stream.odb,$(OPENROAD) flow/eco_stream.tcl)
 
 # Setup sizing on the extraction of the output stream's move, each size timed on the extracted wires
 eco-size: eco-stream
-	$(call run_stage,eco_size,,$(BUILD)/eco_stream.odb $(SETUP) flow/repair.tcl flow/eco_route.tcl flow/eco_size.tcl constraints/func.sdc,$(BUILD)/eco_size.odb,$(OPENROAD) flow/eco_size.tcl)
+	$(call run_stage,eco_size,,$(BUILD)/eco_stream.odb $(SETUP) flow/repair.tcl flow/eco_route.tcl flow/macro_guides.tcl flow/eco_size.tcl constraints/func.sdc,$(BUILD)/eco_size.odb,$(OPENROAD) flow/eco_size.tcl)
 
 # Antenna diodes at the gates that the strict antenna check lists (flow/antenna_gates.txt), each on the nearest
 # room in the rows by its pin
 eco-antenna: eco-size
-	$(call run_stage,eco_antenna,,$(BUILD)/eco_size.odb $(SETUP) flow/repair.tcl flow/eco_route.tcl flow/eco_antenna.tcl flow/antenna_gates.txt scripts/gate_pins.py constraints/func.sdc,$(BUILD)/eco_antenna.odb,$(OPENROAD) flow/eco_antenna.tcl)
+	$(call run_stage,eco_antenna,,$(BUILD)/eco_size.odb $(SETUP) flow/repair.tcl flow/eco_route.tcl flow/macro_guides.tcl flow/eco_antenna.tcl flow/antenna_gates.txt scripts/gate_pins.py constraints/func.sdc,$(BUILD)/eco_antenna.odb,$(OPENROAD) flow/eco_antenna.tcl)
 
 # Spare-cell clusters with their tie cells, and decap cells in every other open site, with no cell moved; the tie
 # nets are routed incrementally
 eco-spare: eco-antenna
-	$(call run_stage,eco_spare,,$(BUILD)/eco_antenna.odb $(SETUP) flow/repair.tcl flow/eco_route.tcl flow/eco_spare.tcl constraints/func.sdc,$(BUILD)/eco_spare.odb,$(OPENROAD) flow/eco_spare.tcl)
+	$(call run_stage,eco_spare,,$(BUILD)/eco_antenna.odb $(SETUP) flow/repair.tcl flow/eco_route.tcl flow/macro_guides.tcl flow/eco_spare.tcl constraints/func.sdc,$(BUILD)/eco_spare.odb,$(OPENROAD) flow/eco_spare.tcl)
 
 finish: eco-spare
 	$(call run_stage,finish,,$(BUILD)/eco_spare.odb $(SETUP) flow/repair.tcl flow/finish.tcl constraints/func.sdc,$(BUILD)/final.odb,$(OPENROAD) flow/finish.tcl)

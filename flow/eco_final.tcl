@@ -5,6 +5,7 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/repair.tcl
 source [file dirname [info script]]/eco_route.tcl
+source [file dirname [info script]]/macro_guides.tcl
 set ::clock_tree_built 1
 set input eco
 set output eco_final
@@ -23,7 +24,8 @@ set_global_routing_layer_adjustment Metal2-Metal5 0.0
 
 # Nets that this stage routes again take local guides up to this span (local_guides in eco_route.tcl). With 150 um,
 # the longer nets kept the global router's guides, and three of them doubled their capacitance (net3354, net7925,
-# net7927, third run on b7's database), so every net takes them.
+# net7927, third run on b7's database), so every net takes them, except one whose box takes in part of a macro
+# (macro_guides.tcl).
 set local_guide_um 5000.0
 
 # The capture pass extracted its own routed result, which is this input.

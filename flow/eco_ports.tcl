@@ -10,6 +10,7 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/repair.tcl
 source [file dirname [info script]]/eco_route.tcl
+source [file dirname [info script]]/macro_guides.tcl
 set ::clock_tree_built 1
 set input eco_final
 set output eco_ports
