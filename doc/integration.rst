@@ -27,8 +27,11 @@ Final database
 The flow runs synthesis, floorplan, scan insertion, power grid, placement, scan stitching, clock
 tree, hold repair in shift and in capture, global and detailed routing, then the ECO stages
 below, then ``finish`` and ``gds``. Each ECO stage works on the routed database, routes again
-only the nets that it changed and reads them extracted as sign-off does. No ECO stage moves a
-pin, a macro or a strap. The final database of s19 went through these ECO stages, in this
+only the nets that it changed and reads them extracted as sign-off does. A changed net takes
+local guides, the box of its pins, up to a span that each stage sets; from commit 03cd8ab on,
+a net whose box takes in part of a macro keeps the incremental global route's guides instead,
+since over a macro the router must cross the macro grid's straps (record s20). s19's final
+database was built before that rule. No ECO stage moves a pin, a macro or a strap. The final database of s19 went through these ECO stages, in this
 order:
 
 =================  ==================================================================  ==========
