@@ -573,8 +573,9 @@ Records:
   unmended RTL, and bench, coverage and mutants on it, ``v6_reset_mend.rst``
 - ci3: ``.ci/run`` in a fresh clone at commit 4f331a3 with an empty HOME and THREADS=4, beside the layout run
   s20: 15 of 15 steps passed in 1,504 s, the reset race test and its fault twin among them
-- s20: the layout of the mended RTL (commit 85c2023) from synthesis in a clean checkout at 8 threads, not yet at
-  its GDS, with its stage times against s19's (``s20_layout.txt``)
+- s20: the layout of the mended RTL from synthesis in a clean checkout at 8 threads, commit 85c2023 up to ``eco``
+  and 03cd8ab from ``eco_final`` on (a changed net beside a macro keeps the global route's guides), not yet at its
+  GDS, with its stage times against s19's and the shorts that stopped ``eco_final`` (``s20_layout.txt``)
 - RTL freeze, ``rtl_freeze.rst``
 
 The layout pictures are drawn by ``flow/layout_image.py``, each unit's cells in its own colour and the macros

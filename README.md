@@ -15,9 +15,12 @@ restored bank 0 and D = 2, the load of the `hclk` copy of bank and D could tear,
 several AHB state flops as data, a change of D written after slot 127 had started waited a frame, and the
 design's assertions fired in scan shift (record v6, commits 99ea3b7 and 85c2023). On the mended RTL (commit
 8b7f7b5) the bench passes 15 of 15, coverage and mutants pass, and the reset race test passes while its fault twin
-fails on the unmended RTL. **No database of the mended RTL is signed off yet.** Its layout run (s20, commit
-85c2023, THREADS=8) was started from synthesis in a clean checkout and had not reached the GDS when these notes
-were written, since the stages run 1.5 to 2.5 times slower on this machine than in s19. Probes on its early views
+fails on the unmended RTL. **No database of the mended RTL is signed off yet.** Its layout run (s20, THREADS=8)
+was started from synthesis in a clean checkout at commit 85c2023 and ran to the stage `eco` there. `eco_final`
+then kept 11 shorts of one net that its local guides led across a macro, so from commit 03cd8ab on, an ECO stage
+gives a changed net beside a macro the global route's guides, and the stages from `eco_final` on ran again at
+that commit (record s20). The run had come to STAGE_REACHED when these notes were written; it resumes by content.
+Probes on its early views
 pass: the gate-level bench on the synthesized netlist (10 of 10 runs), and crossings (14 of 14), structure and rtl
 (7 of 7 each) on the stitched netlist (record s20). They are not sign-off runs.
 
@@ -108,11 +111,14 @@ Closed:
   v6).
 
 Open:
-- The layout of the mended RTL (s20) and everything measured on a layout: the whole sign-off run, the gate-level
-  bench with the new bench parts, the shift run, the own checks on the final database, the hand-off views and
-  the IR maps. Every layout figure in the table above is of the unmended RTL. The antenna gate list for
-  `eco_antenna` keeps only the rows at SRAM pins, since the two standard-cell gates of the old layout stand
-  elsewhere on a new placement; the strict check must read the new GDS again.
+- The layout of the mended RTL (s20) from STAGE_NEXT to the GDS, and everything measured on a layout: the whole
+  sign-off run, the gate-level bench with the new bench parts, the shift run, the own checks on the final
+  database, the hand-off views and the IR maps. Every layout figure in the table above is of the unmended RTL.
+  The antenna gate list for `eco_antenna` keeps only the rows at SRAM pins, since the two standard-cell gates of
+  the old layout stand elsewhere on a new placement; the strict check must read the new GDS again.
+- The guide rule beside a macro (commit 03cd8ab) changes the ECO stages after `eco`, which s19's and s17's
+  databases went through without it. It was read on s20's `eco_final`, `eco_ports` and `eco_skew` only (clean
+  routing in each, record s20).
 - The port comment of `copy_bank` in `chn_cfg_core` still says that the copy is sampled in the first cycle after
   reset (it is sampled 12 cycles after). It is left until the next change of that file, since a change would
   start the layout run again (record v6).
