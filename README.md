@@ -19,7 +19,7 @@ fails on the unmended RTL. **No database of the mended RTL is signed off yet.** 
 was started from synthesis in a clean checkout at commit 85c2023 and ran to the stage `eco` there. `eco_final`
 then kept 11 shorts of one net that its local guides led across a macro, so from commit 03cd8ab on, an ECO stage
 gives a changed net beside a macro the global route's guides, and the stages from `eco_final` on ran again at
-that commit (record s20). The run had come to STAGE_REACHED when these notes were written; it resumes by content.
+that commit (record s20). The run had finished `eco_skew` when these notes were written; it resumes by content.
 Probes on its early views
 pass: the gate-level bench on the synthesized netlist (10 of 10 runs), and crossings (14 of 14), structure and rtl
 (7 of 7 each) on the stitched netlist (record s20). They are not sign-off runs.
@@ -111,7 +111,7 @@ Closed:
   v6).
 
 Open:
-- The layout of the mended RTL (s20) from STAGE_NEXT to the GDS, and everything measured on a layout: the whole
+- The layout of the mended RTL (s20) from `eco_pull` to the GDS, and everything measured on a layout: the whole
   sign-off run, the gate-level bench with the new bench parts, the shift run, the own checks on the final
   database, the hand-off views and the IR maps. Every layout figure in the table above is of the unmended RTL.
   The antenna gate list for `eco_antenna` keeps only the rows at SRAM pins, since the two standard-cell gates of
