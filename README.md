@@ -19,7 +19,7 @@ fails on the unmended RTL. **No database of the mended RTL is signed off yet.** 
 was started from synthesis in a clean checkout at commit 85c2023 and ran to the stage `eco` there. `eco_final`
 then kept 11 shorts of one net that its local guides led across a macro, so from commit 03cd8ab on, an ECO stage
 gives a changed net beside a macro the global route's guides, and the stages from `eco_final` on ran again at
-that commit (record s20). The run had finished `eco_skew` when these notes were written; it resumes by content.
+that commit (record s20). The run had finished `eco_pull` when these notes were written; it resumes by content.
 Probes on its early views
 pass: the gate-level bench on the synthesized netlist (10 of 10 runs), and crossings (14 of 14), structure and rtl
 (7 of 7 each) on the stitched netlist (record s20). They are not sign-off runs.
@@ -111,14 +111,16 @@ Closed:
   v6).
 
 Open:
-- The layout of the mended RTL (s20) from `eco_pull` to the GDS, and everything measured on a layout: the whole
+- The layout of the mended RTL (s20) from `eco_stream` to the GDS, and everything measured on a layout: the whole
   sign-off run, the gate-level bench with the new bench parts, the shift run, the own checks on the final
   database, the hand-off views and the IR maps. Every layout figure in the table above is of the unmended RTL.
   The antenna gate list for `eco_antenna` keeps only the rows at SRAM pins, since the two standard-cell gates of
   the old layout stand elsewhere on a new placement; the strict check must read the new GDS again.
 - The guide rule beside a macro (commit 03cd8ab) changes the ECO stages after `eco`, which s19's and s17's
-  databases went through without it. It was read on s20's `eco_final`, `eco_ports` and `eco_skew` only (clean
-  routing in each, record s20).
+  databases went through without it. It was read on s20's `eco_final`, `eco_ports`, `eco_skew` and `eco_pull` only
+  (clean routing in each, record s20).
+- Setup on s20 after `eco_pull` is -0.316 ns (TNS -0.618), at `u_ana_lattice.result_c[14]_reg`, whose D driver
+  stands 9.6 um away; `eco_size` has yet to run on it, and the path has not been read (record s20).
 - The port comment of `copy_bank` in `chn_cfg_core` still says that the copy is sampled in the first cycle after
   reset (it is sampled 12 cycles after). It is left until the next change of that file, since a change would
   start the layout run again (record v6).
