@@ -241,17 +241,17 @@ mbist-status-fault:
 	@echo "mbist-status-fault passed"
 
 # RESET RACES
-.PHONY: reset-race-sim reset-race-fault
+.PHONY: reset-race-sim reset-race-fault reset-race-copy-fault
 
 # rst_n and hresetn against the hclk edge of a waiting crossing access, the clk and hclk edges around the load of
 # the hclk copy of bank and D, and the tck edge that captures MBIST_STAT, with the flops of the split edge forced
-# each way, and rst_n alone soon after an hresetn that voids the copy
+# each way, rst_n alone soon after an hresetn that voids the copy, and hresetn at the edges that write the copy
 reset-race-sim:
 	@mkdir -p $(BUILD)/logs
 	@scripts/reset_race_sim.sh . $(BUILD)/reset_race > $(BUILD)/logs/reset_race.log 2>&1; \
 	status=$$?; grep -E "^build|^CASE|latest OKAY|no OKAY|assertion failures|^RESET RACE" $(BUILD)/logs/reset_race.log; exit $$status
 
-# Each of the four race cases must fail on a copy of the RTL in which the six files of the AHB crossing, the copy
+# Each of the four race cases a to d must fail on a copy of the RTL in which the files of the AHB crossing, the copy
 # load and the MBIST status are as they were before these races were closed.
 reset-race-fault:
 	@rm -rf $(BUILD)/fault/reset_race_rtl && mkdir -p $(BUILD)/fault/reset_race_rtl $(BUILD)/logs
@@ -267,6 +267,20 @@ reset-race-fault:
 	grep -q "^RESET RACE FAIL cases a b c d$$" $(BUILD)/logs/reset_race_fault.log || \
 		{ echo "reset-race-sim failed, but not on all four races"; grep -E "^CASE|^RESET RACE" $(BUILD)/logs/reset_race_fault.log; exit 1; }
 	@echo "reset-race-fault passed"
+
+# Case e must fail on a copy of the RTL in which the hclk copy of bank and D is one register that hresetn can tear
+# at a writing edge, as it was before the mend of reset-torn writes.
+reset-race-copy-fault:
+	@rm -rf $(BUILD)/fault/reset_race_copy_rtl && mkdir -p $(BUILD)/fault/reset_race_copy_rtl $(BUILD)/logs
+	@cp -r rtl design.json $(BUILD)/fault/reset_race_copy_rtl/
+	@patch -s -d $(BUILD)/fault/reset_race_copy_rtl -p1 < tests/faults/reset_race_copy_torn.patch
+	@if scripts/reset_race_sim.sh --single-copy $(BUILD)/fault/reset_race_copy_rtl $(BUILD)/fault/reset_race_copy > $(BUILD)/logs/reset_race_copy_fault.log 2>&1; then \
+		echo "reset-race-sim passed the RTL with a single copy that hresetn can tear"; exit 1; \
+	fi
+	@grep "^CASE E FAIL .*D outside 2 to 7 [1-9]" $(BUILD)/logs/reset_race_copy_fault.log | grep "neither setting [1-9]" && \
+	grep -q "^RESET RACE FAIL cases e$$" $(BUILD)/logs/reset_race_copy_fault.log || \
+		{ echo "reset-race-sim failed, but not on the torn copy"; grep -E "^CASE|^RESET RACE" $(BUILD)/logs/reset_race_copy_fault.log; exit 1; }
+	@echo "reset-race-copy-fault passed"
 
 # HAND-OFF VIEWS
 # GDS, netlists, SPEF and mode constraints of the final database, its LEF abstract, a timing model for each
@@ -506,6 +520,7 @@ ci:
 	step mbist-status-fault $(MAKE) --no-print-directory mbist-status-fault; \
 	step reset-race-sim $(MAKE) --no-print-directory reset-race-sim; \
 	step reset-race-fault $(MAKE) --no-print-directory reset-race-fault; \
+	step reset-race-copy-fault $(MAKE) --no-print-directory reset-race-copy-fault; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 

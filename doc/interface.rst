@@ -300,7 +300,9 @@ Where requests meet
   not perform it. The first access after ``hresetn`` completes normally.
 - ``trst_n`` and an MBIST start. A start that has reached the ``clk`` domain runs to the end
   with the mask that was loaded. Otherwise it is lost. The mask is kept across ``trst_n`` and
-  changes only at Update-DR, so it is unknown until the first Update-DR of MBIST_CTRL.
+  changes only at Update-DR, so it is unknown until the first Update-DR of MBIST_CTRL. A
+  ``trst_n`` that falls at the edge of an Update-DR of MBIST_CTRL leaves it unknown until the
+  next one, and no run takes such a mask, since the start that goes with it is lost.
 - ``rst_n`` and an MBIST start. A start that meets ``rst_n`` either runs after the release or is
   lost, and busy falls in both cases. After a start that is lost, done reads 0.
 

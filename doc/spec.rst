@@ -564,7 +564,12 @@ The current bank and D exist twice. The ``clk`` side is the one in use. The ``hc
 copy that is updated by every crossing response and has no reset. When ``rst_n`` alone resets
 the ``clk`` side, it loads both from the copy 12 ``clk`` cycles after its release, and answers
 no access or refresh before that. ``hresetn``
-alone leaves the copy as it is, and the slave then refreshes it over the crossing. ``hresetn``
+alone leaves the copy as it is, and the slave then refreshes it over the crossing. The copy is
+held in two halves, and a pointer selects the half in use. A write goes to the other half, the
+pointer moves to it one ``hclk`` edge later, and no write comes while it moves. An ``hresetn``
+that falls at any of these edges can tear only the half not in use, or meets the pointer alone,
+which then selects one of two whole halves. So an access or refresh that ``hresetn`` abandons
+while it writes the copy leaves exactly the old or the new setting there. ``hresetn``
 asserted while ``rst_n`` is asserted marks the copy void, and the ``clk`` side then takes bank 0
 and D = 2 after its reset. The void flag crosses to ``clk`` as one bit through a two-flop
 synchronizer and is cleared by the next write of the copy.
@@ -574,7 +579,9 @@ synchronizer and is cleared by the next write of the copy.
   wait before the load covers the flag's crossing for the clock frequencies of the interface.
 - When a reset edge falls within a flop's setup window of such an edge, exactly one of the old
   setting and the default results, and which one is not specified.
-- Otherwise bank and D are kept. ``rst_n`` alone keeps them, also when it follows an ``hresetn``.
+- Otherwise bank and D are kept. ``rst_n`` alone keeps them, also when it follows an ``hresetn``,
+  and also when that ``hresetn`` fell at an edge that wrote the copy: the setting is then the
+  old one or the new one, and which one is not specified.
 
 No port accepts a transfer while the logic behind it is in reset. ``s_axis_tready`` is low
 while ``rst_n`` is asserted and during the memory clear, and ``m_axis_tvalid`` is low while
@@ -591,19 +598,27 @@ Crossings
 - AHB to ``clk``: a four-phase request and acknowledge with two-flop synchronizers. The slave
   holds address, write data and direction static while the request is high. The ``clk`` side
   performs the access in the next free cycle of its target, then returns read data, an error
-  flag and the current bank and D, held static while the acknowledge is high.
+  flag and the current bank and D, held static while the acknowledge is high. On each side the
+  data is written at least one edge before its flag rises, so a reset falling at the writing
+  edge keeps the flag low, and one falling at the edge that raises the flag finds the data
+  whole. The slave does not load a new access at the ``hclk`` edge at which ``hresetn`` cuts a
+  request short, nor at the edge after a request that it cut short, while the ``clk`` side may
+  still read the held access. The refresh of the copy works the same way.
 - ``rst_n`` to ``hclk``: a two-flop reset synchronizer on ``hclk`` whose output falls as soon as
   ``rst_n`` is asserted, followed by a two-flop synchronizer without reset whose output
   (``clk`` domain alive) is the only form in which the slave's state sees it. The void flag of
   the copy also takes the first synchronizer's output, but only while ``hresetn`` holds the
   slave in reset.
 - TAP to ``clk``: a four-phase MBIST start request with the macro mask held static, and the
-  MBIST status held static while its done flag, synchronized into ``tck``, is high.
+  MBIST status held static while its done flag, synchronized into ``tck``, is high. The request
+  rises one ``tck`` edge after the Update-DR that writes the mask, and done rises one ``clk``
+  edge after the status fields are written.
 - The ``hclk`` copy of bank and D is sampled by the ``clk`` side only once, 12 ``clk`` cycles
   after its reset. The copy is written only by an access response or a refresh, and neither
   can happen from the fourth rising edge of ``hclk`` after ``rst_n`` falls until the ``clk``
-  side answers again, so the copy is static when it is sampled. Its void flag crosses through
-  a two-flop synchronizer.
+  side answers again. Its pointer moves one edge after the last write and its void flag clears
+  one edge after that, so the copy is static from the sixth rising edge after the fall, long
+  before it is sampled. Its void flag crosses through a two-flop synchronizer.
 - The MBIST result fields have no reset and are static from the end of a run until the next
   start. ``rst_n`` clears done, and the TAP reads the fields only while it sees done high.
 

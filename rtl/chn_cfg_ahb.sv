@@ -34,7 +34,7 @@ module chn_cfg_ahb (
   input  logic        refresh_acknowledge,
   input  logic        refresh_bank,
   input  logic [2:0]  refresh_delay,
-  // copy read by the clk side after its reset
+  // copy read by the clk side 12 clk cycles after its reset
   output logic        copy_bank,
   output logic [2:0]  copy_delay,
   output logic        copy_void
@@ -55,7 +55,8 @@ module chn_cfg_ahb (
     WAIT_IDLE,
     CROSSING,
     ERROR_FIRST,
-    ERROR_SECOND
+    ERROR_SECOND,
+    HOLD
   } state_t;
 
   state_t      state;
@@ -74,6 +75,14 @@ module chn_cfg_ahb (
   logic        refresh_wanted;
   logic        refresh_done;
   logic        copy_write;
+  logic [3:0]  copy_value;
+  logic [3:0]  copy_a;
+  logic [3:0]  copy_b;
+  logic        copy_pointer;
+  logic        copy_moving;
+  logic        copy_moved;
+  logic        request_shadow;
+  logic        copy_busy;
 
   logic        accept;
   logic        is_id;
@@ -147,6 +156,9 @@ module chn_cfg_ahb (
   assign local_rdata = is_id ? ID_VALUE : {31'd0, clk_alive_h};
 
   // TRANSFER CONTROL
+  // The held access is loaded at least one edge before the request rises: the address at the accept, the write
+  // data in HOLD, the first cycle of its data phase. A reset falling at a loading edge then keeps the request
+  // low, and one falling at the edge that raises the request finds the access whole.
   // A new request waits until the acknowledge of the previous one has been seen low.
   // After hresetn the synchronizers read 0 until they have sampled twice, so they are trusted
   // only from the third cycle on. This also gives the clk side time to drop an old acknowledge.
@@ -181,32 +193,33 @@ module chn_cfg_ahb (
             state_next = ERROR_FIRST;
           end else begin
             load_access = 1'b1;
-            if (!hwrite && handshake_idle) begin
-              request_next = 1'b1;
-              state_next = CROSSING;
-            end else begin
-              state_next = WAIT_IDLE;
-            end
+            state_next = hwrite ? HOLD : WAIT_IDLE;
           end
         end
+      end
+      HOLD: begin
+        load_wdata = 1'b1;
+        state_next = clk_alive_h ? WAIT_IDLE : ERROR_FIRST;
       end
       WAIT_IDLE: begin
         if (!clk_alive_h) begin
           state_next = ERROR_FIRST;
         end else if (handshake_idle) begin
           request_next = 1'b1;
-          load_wdata = 1'b1;
           state_next = CROSSING;
         end
       end
+      // A response waits while the copy takes the last write.
       CROSSING: begin
         if (acknowledge_sync) begin
-          request_next = 1'b0;
-          load_response = 1'b1;
-          if (response_error || !clk_alive_h) begin
-            state_next = ERROR_FIRST;
-          end else begin
-            state_next = READY;
+          if (!copy_busy) begin
+            request_next = 1'b0;
+            load_response = 1'b1;
+            if (response_error || !clk_alive_h) begin
+              state_next = ERROR_FIRST;
+            end else begin
+              state_next = READY;
+            end
           end
         end else if (!clk_alive_h) begin
           request_next = 1'b0;
@@ -243,9 +256,12 @@ module chn_cfg_ahb (
   end
 
   // HELD ACCESS
-  // No reset, so an access abandoned by hresetn stays intact for the clk side.
+  // No reset, so an access abandoned by hresetn stays intact for the clk side. request_shadow is the request
+  // without its reset: at the edge where hresetn falls, and at the edge after a request that hresetn cut short,
+  // it still shows the request, so the access does not load while the clk side may still read it.
   always_ff @(posedge hclk) begin
-    if (load_access) begin
+    request_shadow <= request_next;
+    if (load_access && !request_shadow) begin
       cross_target <= target;
       cross_address <= address;
       cross_high <= haddr[2];
@@ -259,18 +275,42 @@ module chn_cfg_ahb (
   // BANK AND DELAY COPY
   // The copy has no reset, so hresetn alone leaves it as it is. It is refreshed once after hresetn on its
   // own handshake, and a newer access response overrides it.
+  // It is held twice, and a pointer selects the half in use, which is always whole. A write goes to the other
+  // half, the pointer moves to it one edge later, and the void flag is cleared one edge after that. While the
+  // copy is void, a write goes to both halves and the pointer rests at 0. No write comes while the pointer
+  // moves or the flag clears. hresetn stops this at the edge in whose setup window it falls, and there it can
+  // tear only a half not in use, or a void copy, or meet one flop, the pointer or the void flag, which then
+  // takes either value. So the copy always holds exactly one setting.
   assign refresh_done = refresh_request & refresh_sync & refresh_wanted;
   assign copy_write = load_response | refresh_done;
+  assign copy_busy = copy_moving | copy_moved;
+  assign copy_value = load_response ? {response_bank, response_delay} : {refresh_bank, refresh_delay};
 
   always_ff @(posedge hclk) begin
-    if (load_response) begin
-      copy_bank <= response_bank;
-      copy_delay <= response_delay;
-    end else if (refresh_done) begin
-      copy_bank <= refresh_bank;
-      copy_delay <= refresh_delay;
+    if (copy_write && (copy_pointer || copy_void)) begin
+      copy_a <= copy_value;
+    end
+    if (copy_write && (!copy_pointer || copy_void)) begin
+      copy_b <= copy_value;
+    end
+    if (copy_moving) begin
+      copy_pointer <= ~copy_pointer;
+    end else if (copy_void) begin
+      copy_pointer <= 1'b0;
     end
   end
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      copy_moving <= 1'b0;
+      copy_moved <= 1'b0;
+    end else begin
+      copy_moving <= copy_write;
+      copy_moved <= copy_moving;
+    end
+  end
+
+  assign {copy_bank, copy_delay} = copy_pointer ? copy_b : copy_a;
 
   // hresetn asserted while rst_n is, or within two hclk cycles of its release, voids the copy, and the clk
   // side then takes the defaults after its reset. It takes the unsynchronized alive flag so that resets at
@@ -279,7 +319,7 @@ module chn_cfg_ahb (
   always_ff @(posedge hclk) begin
     if (!hresetn && !clk_alive_catch) begin
       copy_void <= 1'b1;
-    end else if (copy_write) begin
+    end else if (copy_moved) begin
       copy_void <= 1'b0;
     end
   end
@@ -306,5 +346,8 @@ module chn_cfg_ahb (
 
   request_only_while_crossing: assert property (@(posedge hclk) disable iff (!hresetn || test_mode)
     !cross_request || (state == CROSSING));
+
+  copy_write_apart: assert property (@(posedge hclk) disable iff (!hresetn || test_mode)
+    !(copy_write && copy_busy));
 
 endmodule

@@ -20,7 +20,7 @@ module chn_cfg_core (
   output logic        refresh_acknowledge,
   output logic        refresh_bank,
   output logic [2:0]  refresh_delay,
-  // hclk copy, sampled in the first cycle after reset
+  // hclk copy, sampled once, 12 cycles after reset
   input  logic        copy_bank,
   input  logic [2:0]  copy_delay,
   input  logic        copy_void,
@@ -60,12 +60,14 @@ module chn_cfg_core (
   typedef enum logic [1:0] {
     IDLE,
     TABLE_WAIT,
-    ACKNOWLEDGE
+    ACKNOWLEDGE,
+    RESPOND
   } state_t;
 
   state_t      state;
   logic        request_sync;
   logic        refresh_sync;
+  logic        refresh_held;
   logic [3:0]  load_wait;      // clk cycles until bank and D are restored
   logic        load_copy;
   logic        loaded;
@@ -245,8 +247,7 @@ module chn_cfg_core (
             abandoned <= 1'b0;
             state <= TABLE_WAIT;
           end else if (start) begin
-            cross_acknowledge <= 1'b1;
-            state <= ACKNOWLEDGE;
+            state <= RESPOND;
           end
         end
         // A request that fell during the access was abandoned by hresetn. It gets no answer,
@@ -257,12 +258,17 @@ module chn_cfg_core (
           end
           if (table_done) begin
             table_request <= 5'd0;
-            if (request_sync && !abandoned) begin
-              cross_acknowledge <= 1'b1;
-              state <= ACKNOWLEDGE;
-            end else begin
-              state <= IDLE;
-            end
+            state <= (request_sync && !abandoned) ? RESPOND : IDLE;
+          end
+        end
+        // The response was written at the edge before, so a reset falling at the edge that raises the
+        // acknowledge finds it whole, and one falling at the writing edge keeps the acknowledge low.
+        RESPOND: begin
+          if (request_sync) begin
+            cross_acknowledge <= 1'b1;
+            state <= ACKNOWLEDGE;
+          end else begin
+            state <= IDLE;
           end
         end
         ACKNOWLEDGE: begin
@@ -270,9 +276,6 @@ module chn_cfg_core (
             cross_acknowledge <= 1'b0;
             state <= IDLE;
           end
-        end
-        default: begin
-          state <= IDLE;
         end
       endcase
     end
@@ -301,16 +304,19 @@ module chn_cfg_core (
   end
 
   // REFRESH ANSWER
+  // As for an access, bank and D are written one edge before the acknowledge rises.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      refresh_held <= 1'b0;
       refresh_acknowledge <= 1'b0;
     end else begin
-      refresh_acknowledge <= refresh_sync & loaded;
+      refresh_held <= refresh_sync & loaded;
+      refresh_acknowledge <= refresh_sync & refresh_held;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (refresh_sync && loaded && !refresh_acknowledge) begin
+    if (refresh_sync && loaded && !refresh_held) begin
       refresh_bank <= current_bank;
       refresh_delay <= delay;
     end

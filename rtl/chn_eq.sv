@@ -68,7 +68,6 @@ module chn_eq (
       mod_block_q <= 4'd0;
       table_request_q <= 1'b0;
       table_write_q <= 1'b0;
-      table_high_q <= 1'b0;
     end else begin
       clear_run_q <= clear_run;
       clear_addr_q <= clear_addr;
@@ -79,11 +78,12 @@ module chn_eq (
       mod_block_q <= mod_block;
       table_request_q <= table_request;
       table_write_q <= table_write;
-      table_high_q <= table_high;
     end
   end
 
+  // The half select has no reset, so the write mask stays whole when rst_n falls at the edge of a write.
   always_ff @(posedge clk) begin
+    table_high_q <= table_high;
     mod_data_q <= mod_data;
     table_addr_q <= table_addr[7:0];
     table_wdata_q <= table_wdata;

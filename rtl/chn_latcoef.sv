@@ -31,6 +31,7 @@ module chn_latcoef (
   logic [31:0] write_data;
   logic        served;       // request answered, waiting for it to fall
   logic        start;
+  logic        write_go;     // start & write of the next cycle
   logic [31:0] coefficient [WORDS];
 
   // TABLE ENTRY REGISTERS
@@ -44,9 +45,13 @@ module chn_latcoef (
     end
   end
 
+  // write_go has no reset and equals start & write. It is decided one edge ahead from the same inputs, so
+  // the word clock gates see one flop that rst_n does not clear: a write that rst_n meets loads its word whole
+  // or not at all.
   always_ff @(posedge clk_bank0) begin
     address <= table_addr[5:0];
     write_data <= table_wdata;
+    write_go <= table_request & table_write & ~(request & (served | start));
   end
 
   // TABLE ACCESS
@@ -74,7 +79,7 @@ module chn_latcoef (
     logic        word_clock;
     logic [31:0] word;
 
-    assign enable = start & write & (address == 6'(index));
+    assign enable = write_go & (address == 6'(index));
 
     if (index < WORDS / 2) begin : g_bank0
       chn_clkgate u_gate (
@@ -108,5 +113,8 @@ module chn_latcoef (
   // ASSERTIONS
   one_answer_per_request: assert property (@(posedge clk_bank0) disable iff (!rst_n || test_mode)
     !(table_ack && start));
+
+  write_decided_ahead: assert property (@(posedge clk_bank0) disable iff (!rst_n || test_mode)
+    write_go == (start & write));
 
 endmodule

@@ -198,6 +198,7 @@ module chn_mbist (
   logic [10:0]     fail_q;
   logic [4:0][8:0] address_history;
   logic [10:0]     failed;
+  logic            finishing;
   logic [10:0]     fail_new;
   logic [3:0]      fail_lowest;
 
@@ -225,20 +226,24 @@ module chn_mbist (
   // RUN STATUS
   // Status is held static while done is high, until the next run starts. The fields have no reset, since
   // rst_n would otherwise change them under a TAP capture. rst_n clears done, and the TAP reads the
-  // fields only while done is high.
+  // fields only while done is high. The fields are written in the cycle in which the run ends, and done
+  // rises one edge later, in the finishing cycle, so a reset falling at the writing edge keeps done low
+  // and one falling at the edge that raises done finds the fields whole.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mbist_busy <= 1'b0;
       mbist_done <= 1'b0;
+      finishing <= 1'b0;
       failed <= 11'd0;
     end else begin
+      finishing <= mbist_busy & (phase == IDLE) & ~finishing;
       if (start) begin
         mbist_busy <= 1'b1;
         mbist_done <= 1'b0;
         failed <= 11'd0;
       end else if (mbist_busy) begin
         failed <= failed | fail_new;
-        if (phase == IDLE) begin
+        if (finishing) begin
           mbist_busy <= 1'b0;
           mbist_done <= 1'b1;
         end
@@ -251,7 +256,7 @@ module chn_mbist (
       mbist_pass <= 11'd0;
       mbist_fail_macro <= 4'd0;
       mbist_fail_addr <= 9'd0;
-    end else if (mbist_busy) begin
+    end else if (mbist_busy && !finishing) begin
       if (failed == 11'd0 && fail_new != 11'd0) begin
         mbist_fail_macro <= fail_lowest;
         mbist_fail_addr <= address_history[4];

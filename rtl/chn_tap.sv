@@ -129,10 +129,11 @@ module chn_tap (
   // answers. The status fields are read only while done is high and no start is in flight,
   // because the clk side holds them static only then.
   logic        run_busy;
+  logic        start_pending;
   logic        status_valid;
   logic [25:0] status;
 
-  assign run_busy = busy_sync | mbist_start_req | ack_sync;
+  assign run_busy = busy_sync | start_pending | mbist_start_req | ack_sync;
   assign status_valid = done_sync & !mbist_start_req & !ack_sync;
   assign status[25:2] = status_valid ? {mbist_fail_addr, mbist_fail_macro, mbist_pass} : 24'd0;
   assign status[1] = run_busy;
@@ -162,8 +163,10 @@ module chn_tap (
   end
 
   // MBIST START REQUEST
-  // Four-phase handshake: the request rises at Update-DR with start at 1 and falls when the
-  // acknowledge arrives. The mask is held static while a request or a run is in flight.
+  // Four-phase handshake: the request rises one edge after Update-DR with start at 1 and falls when the
+  // acknowledge arrives. The mask is held static while a request or a run is in flight. The mask is
+  // written at Update-DR, so trst_n falling at that edge keeps the request low, and falling at the edge
+  // that raises the request finds the mask whole.
   logic start_update;
 
   assign start_update = (state == UPDATE_DR) && (instruction == INSTR_MBIST_CTRL) && !run_busy;
@@ -178,9 +181,11 @@ module chn_tap (
 
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
+      start_pending <= 1'b0;
       mbist_start_req <= 1'b0;
     end else begin
-      if (start_update && dr_shift[11]) begin
+      start_pending <= start_update & dr_shift[11];
+      if (start_pending) begin
         mbist_start_req <= 1'b1;
       end else if (ack_sync) begin
         mbist_start_req <= 1'b0;

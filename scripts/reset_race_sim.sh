@@ -1,12 +1,18 @@
 #!/bin/bash
 set -u
 
-# --unmended leaves out the parts of the test that name flops which only the mended RTL has.
+# --unmended and --single-copy leave out the parts of the test that name flops which only the mended RTL has.
+# --single-copy runs case e alone, on an RTL whose copy of bank and D is one register.
 unmended=0
-if [ "${1:-}" = "--unmended" ]; then
-    unmended=1
+single_copy=0
+while [ $# -gt 0 ]; do
+    case "$1" in
+        --unmended) unmended=1 ;;
+        --single-copy) single_copy=1 ;;
+        *) break ;;
+    esac
     shift
-fi
+done
 source_root=$(cd "${1:-.}" && pwd) || { echo "RESET RACE FAIL no folder '${1:-}'"; exit 1; }
 work=${2:-build/reset_race}
 threads=${THREADS:-4}
@@ -52,9 +58,16 @@ python3 "$root/tests/faults/sram_stuck_bit.py" "$sram" "$work" > "$work/models.l
 
 # BUILD
 defines=""
+cases="a b c d e bound"
 if [ $unmended -eq 1 ]; then
-    defines="-DUNMENDED"
-    echo "unmended RTL: the metastability of u_alive_hclk and u_void_sync is not modelled"
+    defines="-DUNMENDED -DSINGLE_COPY"
+    cases="a b c d bound"
+    echo "unmended RTL: the metastability of u_alive_hclk and u_void_sync is not modelled, and case e does not run"
+fi
+if [ $single_copy -eq 1 ]; then
+    defines="$defines -DSINGLE_COPY"
+    cases="e"
+    echo "single-copy RTL: only case e runs, and hresetn races only the edge that writes the copy"
 fi
 verilator --binary --timing -j "$threads" --threads 1 -DFUNCTIONAL $defines --timescale 1ns/1ps \
     -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD -Wno-ZERODLY \
@@ -70,7 +83,7 @@ echo "build $((built - start)) s"
 # A failed assertion does not stop the run, so the case still reports its own checks. Case c takes a stuck bit
 # in the route table (macro 7) at address 90.
 failed=""
-for name in a b c d bound; do
+for name in $cases; do
     label=$(echo $name | tr a-z A-Z)
     timeout 900 "$work/obj/reset_race" +case=$name +seed=$seed +verilator+error+limit+1000000 \
         +fault_instance=u_regroup.u_route +fault_macro=7 +fault_address=90 +fault_bit=3 +fault_value=1 \

@@ -948,6 +948,317 @@ module reset_race_tb;
                                   after_load, default_runs));
   endtask
 
+  // The unmended RTL has neither copy_write nor copy_void, and case e does not run on it.
+`ifndef UNMENDED
+  // CASE E: HRESETN AT AN EDGE THAT WRITES THE COPY
+  // D = 3 and bank 0 are in use and in the copy. The copy then takes the new setting, from the response of a CTRL
+  // write of 4 or of a SWAP, or from the refresh after an hresetn that abandoned such a write once the clk side had
+  // performed it. hresetn falls LEAD before one edge of that write, stays low across the raced edge and the two
+  // after it and is released DRIVE_DELAY after the second, and rst_n alone falls gap hclk cycles after the
+  // release. At the raced edge each flop that loads there takes the value of the write or keeps its own, in every
+  // split. The clk side holds the new setting from the write on, so after rst_n CTRL and BANK must read the old
+  // or the new setting. At every gap before the refresh after this hresetn rewrites the copy, either is right;
+  // once the copy has been rewritten before rst_n ends, only the new one, which the clk side holds.
+  localparam int COPY_GAPS = 9;
+  localparam real COPY_RST_N = 300.0;
+  localparam int OLD_DELAY = 3;
+  localparam int NEW_DELAY = 4;
+
+  // Flops loaded at each edge of the write: the half not in use at W, the pointer at W+1. The void flag, which
+  // clears at W+2, is 0 throughout, so that edge loads nothing.
+`ifndef SINGLE_COPY
+  localparam int COPY_EDGES = 2;
+  localparam int COPY_FLOPS [COPY_EDGES] = '{4, 1};
+`else
+  localparam int COPY_EDGES = 1;
+  localparam int COPY_FLOPS [COPY_EDGES] = '{4};
+`endif
+
+  logic [3:0] copy_written;   // what the flops of the raced edge take when the write goes ahead
+  logic copy_pointer_before;  // the pointer before the raced edge
+  logic [3:0] copy_setting;   // {bank, D} that the write carries
+  bit copy_by_response;
+  realtime copy_release;
+
+  function automatic string copy_flop_name(int edge_index, int flop);
+`ifndef SINGLE_COPY
+    if (edge_index == 0) return $sformatf("%s[%0d]", copy_pointer_before ? "copy_a" : "copy_b", flop);
+    return "copy_pointer";
+`else
+    return (flop == 3) ? "copy_bank" : $sformatf("copy_delay[%0d]", flop);
+`endif
+  endfunction
+
+  function automatic string copy_split_name(int edge_index, int split);
+    string name;
+    name = "";
+    for (int flop = 0; flop < COPY_FLOPS[edge_index]; flop++) begin
+      if (split[flop] && name != "") name = {name, " "};
+      if (split[flop]) name = {name, copy_flop_name(edge_index, flop)};
+    end
+    if (name == "") name = "none";
+    return name;
+  endfunction
+
+  // Taken just before hresetn falls, while the write is still due at the raced edge
+  task automatic sample_copy_write(input int edge_index, output bit due);
+`ifndef SINGLE_COPY
+    copy_pointer_before = dut.u_cfg.u_ahb.copy_pointer;
+    if (edge_index == 0) begin
+      due = dut.u_cfg.u_ahb.copy_write && !dut.u_cfg.u_ahb.copy_void;
+      copy_written = copy_setting;
+    end else begin
+      due = dut.u_cfg.u_ahb.copy_moving;
+      copy_written = {3'd0, !copy_pointer_before};
+    end
+`else
+    due = dut.u_cfg.u_ahb.copy_write;
+    copy_written = copy_setting;
+`endif
+  endtask
+
+  // With hresetn low at the raced edge nothing loads, so the flops named in split are given the written value.
+  task automatic split_copy(input int edge_index, input int split);
+    logic [3:0] mask;
+    mask = 4'(split);
+`ifndef SINGLE_COPY
+    if (edge_index == 0 && copy_pointer_before) begin
+      dut.u_cfg.u_ahb.copy_a = (dut.u_cfg.u_ahb.copy_a & ~mask) | (copy_written & mask);
+    end else if (edge_index == 0) begin
+      dut.u_cfg.u_ahb.copy_b = (dut.u_cfg.u_ahb.copy_b & ~mask) | (copy_written & mask);
+    end else if (split[0]) begin
+      dut.u_cfg.u_ahb.copy_pointer = copy_written[0];
+    end
+`else
+    if (mask[3]) dut.u_cfg.u_ahb.copy_bank = copy_written[3];
+    dut.u_cfg.u_ahb.copy_delay = (dut.u_cfg.u_ahb.copy_delay & ~mask[2:0]) | (copy_written[2:0] & mask[2:0]);
+`endif
+  endtask
+
+  task automatic race_copy(input int edge_index, input int split, output bit placed);
+    realtime write_edge;
+    bit found;
+    bit due;
+    placed = 0;
+    found = 0;
+    for (int cycle = 0; cycle < HANG_LIMIT && !found; cycle++) begin
+      @(posedge hclk);
+      #0.01;
+      found = dut.u_cfg.u_ahb.copy_write;
+    end
+    if (!found) return;
+    write_edge = $realtime - 0.01 + HCLK_PERIOD;
+    copy_by_response = dut.u_cfg.u_ahb.load_response;
+    copy_setting = copy_by_response ? {dut.u_cfg.u_ahb.response_bank, dut.u_cfg.u_ahb.response_delay}
+                                    : {dut.u_cfg.u_ahb.refresh_bank, dut.u_cfg.u_ahb.refresh_delay};
+    #(write_edge + edge_index * HCLK_PERIOD - LEAD - 0.05 - $realtime);
+    sample_copy_write(edge_index, due);
+    #0.05;
+    hresetn = 0;
+    fallen = $realtime;
+    @(posedge hclk);
+    raced_edge = $realtime;
+    #0.01;
+    split_copy(edge_index, split);
+    repeat (2) @(posedge hclk);
+    #(DRIVE_DELAY);
+    hresetn = 1;
+    copy_release = $realtime;
+    placed = due && raced_edge - fallen < LEAD + 0.002 && raced_edge - fallen > LEAD - 0.002;
+  endtask
+
+  // hresetn falls while the write waits in CROSSING after the clk side has performed it.
+  task automatic abandon_write(input logic [3:0] new_setting, output bit placed);
+    placed = 0;
+    for (int cycle = 0; cycle < HANG_LIMIT && !placed; cycle++) begin
+      @(posedge hclk);
+      #0.01;
+      placed = dut.u_cfg.u_ahb.state == 3'(CROSSING) && !dut.u_cfg.u_ahb.acknowledge_sync
+             && {dut.u_cfg.u_core.current_bank, dut.u_cfg.u_core.delay} == new_setting;
+    end
+    if (!placed) return;
+    #(DRIVE_DELAY - 0.01);
+    hresetn = 0;
+    repeat (2) @(posedge hclk);
+    #(DRIVE_DELAY);
+    hresetn = 1;
+  endtask
+
+  // Copy writes up to the given time, and the first one's hclk edge counted from the hresetn release
+  task automatic watch_copy_writes(input realtime last, output int writes, output int first_edge);
+    writes = 0;
+    first_edge = -1;
+    forever begin
+      @(posedge hclk);
+      #0.01;
+      if ($realtime > last) break;
+      if (dut.u_cfg.u_ahb.copy_write) begin
+        if (writes == 0) first_edge = int'(($realtime - 0.01 + HCLK_PERIOD - copy_release + DRIVE_DELAY) / HCLK_PERIOD);
+        writes++;
+      end
+    end
+  endtask
+
+  int copy_trials;
+  int copy_kind_trials [2];   // by response, by refresh
+  int copy_old [2];
+  int copy_new [2];
+  int old_after_okay;
+  int copy_rewritten;
+  int refresh_first;
+  int refresh_last;
+
+  task automatic copy_trial(input bit by_refresh, input bit swap, input int edge_index, input int split, input int gap,
+                            output bit stop);
+    logic [3:0] old_setting;
+    logic [3:0] new_setting;
+    logic [3:0] clk_setting;
+    logic [3:0] setting;
+    logic [15:0] history;
+    realtime second_fall;
+    int writes;
+    int write_edge;
+    bit done;
+    bit placed;
+    bit alive;
+    string trial;
+    stop = 0;
+    copy_trials++;
+    copy_kind_trials[by_refresh]++;
+    start_trial();
+    old_setting = {1'b0, 3'(OLD_DELAY)};
+    new_setting = swap ? {1'b1, 3'(OLD_DELAY)} : {1'b0, 3'(NEW_DELAY)};
+    trial = $sformatf("trial %0d, %s of a %s write, edge W+%0d, split {%s}, rst_n %0d hclk cycles after the hresetn release",
+                      copy_trials, by_refresh ? "refresh" : "response", swap ? "SWAP" : "CTRL", edge_index,
+                      copy_split_name(edge_index, split), gap);
+
+    // KNOWN SETTING
+    pulse_hresetn();
+    set_setting(OLD_DELAY, 0, done);
+    repeat (4) @(posedge hclk);
+    if (!done || {dut.u_cfg.copy_bank, dut.u_cfg.copy_delay} != old_setting || dut.u_cfg.copy_void) begin
+      fail("setup", $sformatf("%s: D = %0d and bank 0 could not be set up in the core and the copy", trial, OLD_DELAY));
+      stop = 1;
+      return;
+    end
+    hclk_shift = random_time(0.0, 8.0);
+    repeat (2) @(posedge hclk);
+
+    // WRITE OF THE COPY AND HRESETN
+    if (by_refresh) begin
+      fork
+        transfer(swap ? SWAP : CTRL, 1, swap ? 32'h1 : 32'(NEW_DELAY));
+        abandon_write(new_setting, placed);
+      join
+      if (!placed || {dut.u_cfg.copy_bank, dut.u_cfg.copy_delay} != old_setting) begin
+        fail("setup", $sformatf("%s: the write was not abandoned with the new setting in the core and the old one in the copy", trial));
+        stop = 1;
+        return;
+      end
+      race_copy(edge_index, split, placed);
+    end else begin
+      fork
+        transfer(swap ? SWAP : CTRL, 1, swap ? 32'h1 : 32'(NEW_DELAY));
+        race_copy(edge_index, split, placed);
+      join
+    end
+    if (!placed || copy_by_response == by_refresh || copy_setting != new_setting) begin
+      fail("setup", $sformatf("%s: hresetn did not fall %0.1f ns before the edge of a %s write of the new setting",
+                              trial, LEAD, by_refresh ? "refresh" : "response"));
+      stop = 1;
+      return;
+    end
+
+    // RST_N ALONE
+    second_fall = clear_of_edges(copy_release + gap * HCLK_PERIOD + 0.5, 0.5);
+    fork
+      begin
+        #(second_fall - $realtime);
+        clk_setting = {dut.u_cfg.u_core.current_bank, dut.u_cfg.u_core.delay};
+        rst_n = 0;
+        #(COPY_RST_N);
+        rst_n = 1;
+      end
+      watch_copy_writes(second_fall + COPY_RST_N, writes, write_edge);
+    join
+    if (clk_setting != new_setting) begin
+      fail("setup", $sformatf("%s: the core held D %0d with bank %0d before rst_n, not the new setting", trial, clk_setting[2:0], clk_setting[3]));
+      stop = 1;
+      return;
+    end
+    repeat (2) @(posedge clk);
+    for (int cycle = 0; cycle < CLEAR_CYCLES + 64 && dut.clear_busy; cycle++) @(posedge clk);
+    wait_alive(alive);
+    if (dut.clear_busy || !alive) begin
+      fail("clk domain not back", $sformatf("%s: the memory clear or HSTATUS.CLK_ALIVE did not end after rst_n", trial));
+      stop = 1;
+      return;
+    end
+    if (writes > 0) begin
+      copy_rewritten++;
+      if (write_edge < refresh_first) refresh_first = write_edge;
+      if (write_edge > refresh_last) refresh_last = write_edge;
+      trial = $sformatf("%s, copy rewritten at hclk edge %0d of the release", trial, write_edge);
+    end
+
+    // SETTING AFTER RST_N
+    setting = {dut.u_cfg.u_core.current_bank, dut.u_cfg.u_core.delay};
+    history = dut.u_cfg.u_core.bank_history;
+    if (setting[2:0] < 3'd2) fail("D outside 2 to 7", $sformatf("%s: D = %0d outside 2 to 7", trial, setting[2:0]));
+    if (setting != old_setting && setting != new_setting) begin
+      fail("neither setting", $sformatf("%s: D %0d with bank %0d is neither the old setting (D %0d, bank %0d) nor the new one (D %0d, bank %0d)",
+                                        trial, setting[2:0], setting[3], old_setting[2:0], old_setting[3], new_setting[2:0], new_setting[3]));
+    end else if (writes > 0 && setting != clk_setting) begin
+      fail("rewritten copy lost", $sformatf("%s: D %0d with bank %0d, although the copy had been rewritten with the core's D %0d and bank %0d",
+                                            trial, setting[2:0], setting[3], clk_setting[2:0], clk_setting[3]));
+    end
+    if (setting == old_setting) copy_old[by_refresh]++;
+    if (setting == new_setting) copy_new[by_refresh]++;
+    if (setting == old_setting && !by_refresh && edge_index >= 1) old_after_okay++;
+    if (history != {16{setting[3]}}) fail("bank_history torn", $sformatf("%s: bank_history %04h disagrees with bank %0d", trial, history, setting[3]));
+
+    transfer(CTRL, 0, 32'h0);
+    if (response != OKAY || rdata != 32'(setting[2:0])) begin
+      fail("CTRL read wrong", $sformatf("%s: CTRL reads %0d (response %0d) while the core holds D %0d", trial, rdata, response, setting[2:0]));
+    end
+    transfer(BANK, 0, 32'h0);
+    if (response != OKAY || rdata != {31'd0, setting[3]}) begin
+      fail("BANK read wrong", $sformatf("%s: BANK reads %0h (response %0d) while the core holds bank %0d", trial, rdata, response, setting[3]));
+    end
+  endtask
+
+  task automatic case_e();
+    bit stop;
+    copy_trials = 0;
+    copy_kind_trials = '{0, 0};
+    copy_old = '{0, 0};
+    copy_new = '{0, 0};
+    old_after_okay = 0;
+    copy_rewritten = 0;
+    refresh_first = 1000;
+    refresh_last = -1;
+`ifdef SINGLE_COPY
+    $display("case e: SKIP edge W+1, which moves the pointer that the single-copy RTL does not have (--single-copy)");
+`endif
+    power_up();
+    stop = 0;
+    for (int by_refresh = 0; by_refresh < 2 && !stop; by_refresh++) begin
+      for (int swap = 0; swap < 2 && !stop; swap++) begin
+        for (int edge_index = 0; edge_index < COPY_EDGES && !stop; edge_index++) begin
+          for (int split = 0; split < (1 << COPY_FLOPS[edge_index]) && !stop; split++) begin
+            for (int gap = 0; gap < COPY_GAPS && !stop; gap++) begin
+              copy_trial(by_refresh[0], swap[0], edge_index, split, gap, stop);
+            end
+          end
+        end
+      end
+    end
+    finish_case(copy_trials, $sformatf(": %0d at a response edge (%0d old, %0d new setting, %0d old with the response taken), %0d at a refresh edge (%0d old, %0d new), %0d with the copy rewritten before rst_n at hclk edge %0d to %0d of the release",
+                                       copy_kind_trials[0], copy_old[0], copy_new[0], old_after_okay,
+                                       copy_kind_trials[1], copy_old[1], copy_new[1], copy_rewritten, refresh_first, refresh_last));
+  endtask
+`endif
+
   // CASE C: RST_N FALLS AT THE CAPTURE OF MBIST_STAT
   // A run with a known failure completes, then rst_n falls LEAD before the tck edge of a Capture-DR of MBIST_STAT,
   // and each captured bit takes its value from before or from after the fall.
@@ -1161,6 +1472,9 @@ module reset_race_tb;
       "b": case_b();
       "c": case_c();
       "d": case_d();
+`ifndef UNMENDED
+      "e": case_e();
+`endif
       "bound": case_bound();
       default: $display("CASE %s FAIL no such case", case_name.toupper());
     endcase
