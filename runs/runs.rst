@@ -574,8 +574,13 @@ Records:
 - ci3: ``.ci/run`` in a fresh clone at commit 4f331a3 with an empty HOME and THREADS=4, beside the layout run
   s20: 15 of 15 steps passed in 1,504 s, the reset race test and its fault twin among them
 - s20: the layout of the mended RTL from synthesis in a clean checkout at 8 threads, commit 85c2023 up to ``eco``
-  and 03cd8ab from ``eco_final`` on (a changed net beside a macro keeps the global route's guides), not yet at its
-  GDS, with its stage times against s19's and the shorts that stopped ``eco_final`` (``s20_layout.txt``)
+  and 03cd8ab from ``eco_final`` on (a changed net beside a macro keeps the global route's guides), run to its
+  GDS with clean routing and setup -0.314 ns after ``eco_spare``, with its stage times against s19's and the
+  shorts that stopped ``eco_final`` (``s20_layout.txt``); not signed off, since the RTL changed again (v7)
+- v7: the mend of reset-torn writes (commit 2fdc35b), the reset race test's case e with its fault twin, the
+  regenerated unmended twin and the bench, ``v7_reset_torn.rst``
+- s21: the layout of the RTL at commit 2fdc35b from synthesis in a clean checkout at 8 threads, started in the
+  session of record v7 and not yet past its first stages when these notes were written
 - RTL freeze, ``rtl_freeze.rst``
 
 The layout pictures are drawn by ``flow/layout_image.py``, each unit's cells in its own colour and the macros

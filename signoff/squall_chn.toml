@@ -83,7 +83,7 @@ reason = "MBIST status, which has no reset and is static from the end of a run, 
 
 [[crossing]]
 scheme = "static"
-from = ["u_cfg.copy_a[*]_reg", "u_cfg.copy_b[*]_reg", "u_cfg.copy_pointer_reg"]
+from = ["u_cfg.u_ahb.copy_a[*]_reg", "u_cfg.u_ahb.copy_b[*]_reg", "u_cfg.u_ahb.copy_pointer_reg"]
 reason = "hclk copy of bank and D in two halves and the pointer that selects one, none with a reset. A half is written only by an access response or a refresh, and the pointer moves one hclk edge after the write. No write can happen from the fourth rising edge of hclk after rst_n falls until the clk side answers a new request or refresh, which it does only after it has sampled the copy, once, 12 clk cycles after its reset ends, so the copy is static from the fifth edge on and whenever it is sampled"
 
 [[crossing]]

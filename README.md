@@ -13,16 +13,15 @@ on staggered shift clocks and memory BIST under a TAP.
 The RTL changed after release 1.4 to mend five reset and crossing faults: `rst_n` soon after an `hresetn`
 restored bank 0 and D = 2, the load of the `hclk` copy of bank and D could tear, the fall of `rst_n` reached
 several AHB state flops as data, a change of D written after slot 127 had started waited a frame, and the
-design's assertions fired in scan shift (record v6, commits 99ea3b7 and 85c2023). On the mended RTL (commit
-8b7f7b5) the bench passes 15 of 15, coverage and mutants pass, and the reset race test passes while its fault twin
-fails on the unmended RTL. **No database of the mended RTL is signed off yet.** Its layout run (s20, THREADS=8)
-was started from synthesis in a clean checkout at commit 85c2023 and ran to the stage `eco` there. `eco_final`
-then kept 11 shorts of one net that its local guides led across a macro, so from commit 03cd8ab on, an ECO stage
-gives a changed net beside a macro the global route's guides, and the stages from `eco_final` on ran again at
-that commit (record s20). The run had finished `eco_pull` when these notes were written; it resumes by content.
-Probes on its early views
-pass: the gate-level bench on the synthesized netlist (10 of 10 runs), and crossings (14 of 14), structure and rtl
-(7 of 7 each) on the stitched netlist (record s20). They are not sign-off runs.
+design's assertions fired in scan shift (record v6, commits 99ea3b7 and 85c2023). It changed again at commit
+2fdc35b to mend reset-torn writes (record v7): an `hresetn` at the edge that wrote the `hclk` copy could tear it,
+so that `rst_n` alone soon after restored a D outside 2 to 7. The copy is now held in two halves with a pointer,
+and on every crossing the data is written one edge before its flag rises. On that RTL the bench passes 15 of 15
+(worst AHB wait 11 `hclk` cycles) and the reset race test passes with its new case e, which fails on the RTL
+before the change, while the older fault twin still fails on the unmended RTL (record v7). Coverage and mutants
+on it are CI's. **No database of the mended RTL is signed off yet.** Layout run s20 (RTL at 85c2023, flow at
+03cd8ab, record s20) reached its GDS with clean routing but 0.314 ns short of setup, and is superseded; run s21
+lays out the RTL at 2fdc35b from synthesis (THREADS=8) and had passed `cts` when these notes were written.
 
 The last signed-off database is therefore of the unmended RTL: release 1.4 (`make signoff` in run s17, commit
 7244555, **SIGNOFF PASS** with 29 items, and the release run r5, commit 81d994c, SIGNOFF PASS with 30 items and
@@ -64,6 +63,8 @@ in the release notes in `doc/`.
 | bench, coverage, mutants | all runs, 90%, 85% and 70% | bench 15 of 15, coverage 3 of 3, mutants 2 of 2 with five survivors, two of them open (record v1) | s17, survivors from v4 | 7244555, 4456f61 |
 | bench, coverage, mutants on the mended RTL | all runs, 90%, 85% and 70% | bench 15 of 15, lines 98.93%, branches 96.482%, mutants 29 of 30 and 16 of 20 (survivors 21, 90, 100, 101, 107) | v6 | 8b7f7b5 |
 | reset race test and its fault twin | each case passes, and fails on the unmended RTL | cases a to d pass (256, 480, 4 and 44 trials); the twin fails in every case | v6 | 8b7f7b5 |
+| reset race test with case e and both fault twins | each case passes, and fails on the RTL before its mend | cases a to e and bound pass (256, 480, 4, 44, 648 and 145 trials); case e fails in 144 of 576 trials on the RTL at 02d4316, cases a to d on the unmended RTL | v7 | 2fdc35b |
+| bench on the RTL at 2fdc35b | all runs, AHB wait at most 12 `hclk` cycles | 15 of 15, worst wait 11 | v7 | 2fdc35b |
 | peak charge per shift edge | staggered groups | 388.1 pC at the worst staggered edge against 1,175.6 pC with all four groups on one edge | s17's shift run (record w1) | 7244555 |
 | static IR, shift workload | 2% per rail | power and ir pass at 7.263 mW over the 400 shift cycles, 0.098% VDD and 0.100% VSS at 1.25 times | s17's shift run | 7244555 |
 | hand-off timing models | within a few ps of the netlist | setup and input hold within 1.0 ps on 266 slacks a corner, hold at outputs up to 12.1 ps optimistic at slow, and the check fails on a model written with the driving cell (-245.6 ps) | h1 on s17 | 81d994c |
@@ -111,19 +112,20 @@ Closed:
   v6).
 
 Open:
-- The layout of the mended RTL (s20) from `eco_stream` to the GDS, and everything measured on a layout: the whole
-  sign-off run, the gate-level bench with the new bench parts, the shift run, the own checks on the final
-  database, the hand-off views and the IR maps. Every layout figure in the table above is of the unmended RTL.
-  The antenna gate list for `eco_antenna` keeps only the rows at SRAM pins, since the two standard-cell gates of
-  the old layout stand elsewhere on a new placement; the strict check must read the new GDS again.
+- The layout of the RTL at 2fdc35b (s21) to its GDS, and everything measured on a layout: the whole sign-off run,
+  the gate-level bench with the new bench parts, the shift run, the own checks on the final database, the
+  hand-off views and the IR maps. Every layout figure in the table above is of the unmended RTL. The antenna gate
+  list for `eco_antenna` keeps only the rows at SRAM pins, since the two standard-cell gates of the old layout
+  stand elsewhere on a new placement; the strict check must read the new GDS again.
 - The guide rule beside a macro (commit 03cd8ab) changes the ECO stages after `eco`, which s19's and s17's
-  databases went through without it. It was read on s20's `eco_final`, `eco_ports`, `eco_skew` and `eco_pull` only
-  (clean routing in each, record s20).
-- Setup on s20 after `eco_pull` is -0.316 ns (TNS -0.618), at `u_ana_lattice.result_c[14]_reg`, whose D driver
-  stands 9.6 um away; `eco_size` has yet to run on it, and the path has not been read (record s20).
-- The port comment of `copy_bank` in `chn_cfg_core` still says that the copy is sampled in the first cycle after
-  reset (it is sampled 12 cycles after). It is left until the next change of that file, since a change would
-  start the layout run again (record v6).
+  databases went through without it. It was read on every ECO stage of s20 (clean routing in each, record s20).
+- Setup on s20 ended at -0.314 ns at `u_ana_lattice.result_c[14]_reg` after `eco_size` gained 0.002 ns on it;
+  the path was not read, and s21's placement is new (record s20).
+- A table write that `rst_n` meets can go to a mix of two addresses if the clears of the flops that decode the
+  SRAM address select reach them at different times (cos_ana, cos_syn, route, eq_coef). It needs a reset skew
+  that no check measures, and its mend changes the table ports' timing. Listed, not mended (record v7).
+- A `trst_n` at the Update-DR of MBIST_CTRL leaves the mask unknown until the next one; the interface states it,
+  and no run takes such a mask (record v7).
 - The strict antenna check (`make antenna-strict`, record a1) leaves one net over the ratio of 200 on release
   1.4's shapes, a flop's clock pin in `u_latcoef` at 200.7 (trial a6's GDS), under the 220 that the sign-off
   command's notes let stand. On release 1.5's GDS (s19) the same check lists no gate at all (record s19).
