@@ -349,6 +349,13 @@ models in Verilator and forces the flops at the raced edge to the value from bef
   follows 0 to 10 ``hclk`` cycles after the ``hresetn`` release. ``CTRL`` and ``BANK`` must then read the
   bank and D that the core ran with before the second ``rst_n``. This fails when a void flag set after the
   load outlives it.
+- Case e: with D = 3 and bank 0 in the core and the copy, the copy takes a new setting (D = 4, or bank 1
+  by a swap) from a write's response or from the refresh after an ``hresetn`` that abandoned the write
+  once the ``clk`` side had performed it. ``hresetn`` falls 0.3 ns before the edge that writes the half
+  not in use, or before the edge that moves the pointer, and every split of the flops loaded there is
+  tried. ``rst_n`` alone follows 0 to 8 ``hclk`` cycles after the ``hresetn`` release. ``CTRL`` and
+  ``BANK`` must then read exactly the old or the new setting, with the bank history equal to the bank,
+  and only the new one once the refresh has rewritten the copy before ``rst_n`` ends.
 - A bound run sweeps the ``rst_n`` fall over a crossing write in 0.5 ns steps and reports the latest OKAY
   after the fall. With the first flops of the acknowledge and alive synchronizers resolving late, it ends
   at the fourth ``hclk`` edge after the fall (50.301 ns), so an access still waiting at that edge ends with
@@ -356,4 +363,7 @@ models in Verilator and forces the flops at the raced edge to the value from bef
 
 The fault twin (``make reset-race-fault``, also in CI) patches a copy of the RTL so that the six files of
 the AHB crossing, the copy load and the MBIST status are as they were before these races were closed, and
-requires each of the four cases to fail with its own message. The bound run has no fault of its own.
+requires each of the four cases a to d to fail with its own message. A second twin (``make
+reset-race-copy-fault``, also in CI) restores the copy as one register written under an enable that
+``hresetn`` changes, as it was before the mend of reset-torn writes, and requires case e to fail with a D
+outside 2 to 7 and a setting that is neither. The bound run has no fault of its own.
