@@ -59,8 +59,11 @@ All at commit 2fdc35b's RTL unless named otherwise, THREADS=4.
 - Bench (sign-off's bench item): 15 of 15. The worst AHB wait is 11 ``hclk`` cycles (10 on most
   tests), within the interface's 12; the RTL at 02d4316 gave 11 (8 on most tests).
 
-Not run here: coverage and mutants on this RTL (CI runs them), and every layout check; the layout
-run s21 started from synthesis at this commit.
+- ``make ci`` in the working checkout at commit 2fdc35b (THREADS=4, beside s21): sign-off's lock,
+  design, bench (15 of 15), coverage (3 of 3) and mutants (2 of 2) pass. Mutant survivors: 10
+  (``u_ana_mod.slot_block_q`` never reset, not in v6's list), 21, 90, 100, 101 and 107 (as in v6).
+
+Not run here: every layout check; the layout run s21 started from synthesis at this commit.
 
 Open
 ----
@@ -73,4 +76,4 @@ Open
   writing edge, the decode can pulse and the word can go to a mix of the two addresses. It needs a
   reset skew that no check measures, and its mend, a write decision and address taken one cycle
   ahead into flops without reset, changes the table ports' timing. It is listed, not mended.
-- Whether the new flops add mutant survivors is known only after CI's mutants item.
+- Mutant survivor 10 (``u_ana_mod.slot_block_q`` never reset) needs a better test; none was written.

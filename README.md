@@ -18,8 +18,8 @@ design's assertions fired in scan shift (record v6, commits 99ea3b7 and 85c2023)
 so that `rst_n` alone soon after restored a D outside 2 to 7. The copy is now held in two halves with a pointer,
 and on every crossing the data is written one edge before its flag rises. On that RTL the bench passes 15 of 15
 (worst AHB wait 11 `hclk` cycles) and the reset race test passes with its new case e, which fails on the RTL
-before the change, while the older fault twin still fails on the unmended RTL (record v7). Coverage and mutants
-on it are CI's. **No database of the mended RTL is signed off yet.** Layout run s20 (RTL at 85c2023, flow at
+before the change, while the older fault twin still fails on the unmended RTL (record v7). Coverage (3 of 3) and
+mutants (2 of 2) pass on it, with survivor 10 new and open (record v7). **No database of the mended RTL is signed off yet.** Layout run s20 (RTL at 85c2023, flow at
 03cd8ab, record s20) reached its GDS with clean routing but 0.314 ns short of setup, and is superseded; run s21
 lays out the RTL at 2fdc35b from synthesis (THREADS=8) and had passed `cts` when these notes were written.
 
@@ -124,6 +124,7 @@ Open:
 - A table write that `rst_n` meets can go to a mix of two addresses if the clears of the flops that decode the
   SRAM address select reach them at different times (cos_ana, cos_syn, route, eq_coef). It needs a reset skew
   that no check measures, and its mend changes the table ports' timing. Listed, not mended (record v7).
+- Mutant survivor 10 on the RTL at 2fdc35b (`u_ana_mod.slot_block_q` never reset) needs a better test (record v7).
 - A `trst_n` at the Update-DR of MBIST_CTRL leaves the mask unknown until the next one; the interface states it,
   and no run takes such a mask (record v7).
 - The strict antenna check (`make antenna-strict`, record a1) leaves one net over the ratio of 200 on release
