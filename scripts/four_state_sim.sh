@@ -56,8 +56,9 @@ build() {
         > "$work/build.log" 2>&1
 }
 
-# Icarus rejects a conditional between two enum values (the TAP's next state) without a cast. A file that it rejects
-# for that alone is read by slang in Yosys and comes in as one flat module of processes.
+# Icarus rejects a conditional between two enum values (the next state of the TAP and of both sides of the register
+# crossing) without a cast. A file that it rejects for that alone is read by slang in Yosys and comes in as one flat
+# module of processes, with its bitwise multiplexers mapped to plain ones, which Icarus reads.
 if ! build $sources; then
     rejected=$(grep "requires an explicit cast" "$work/build.log" | cut -d: -f1 | sort -u)
     others=$(grep -i "error" "$work/build.log" | grep -v "requires an explicit cast" | grep -v "error(s) during elaboration")
@@ -72,7 +73,7 @@ if ! build $sources; then
             module=$(basename "$file" .sv)
             echo "$module comes in through Yosys"
             yosys -q -l "$work/$module.log" -p "$libraries read_slang --top $module $sources; hierarchy -top $module; \
-                proc; flatten; write_verilog -noattr $work/$module.v" || fail "conversion of $module"
+                proc; flatten; bwmuxmap; write_verilog -noattr $work/$module.v" || fail "conversion of $module"
             kept="$kept $work/$module.v"
         else
             kept="$kept $file"
