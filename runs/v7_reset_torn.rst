@@ -62,6 +62,10 @@ All at commit 2fdc35b's RTL unless named otherwise, THREADS=4.
 - ``make ci`` in the working checkout at commit 2fdc35b (THREADS=4, beside s21): sign-off's lock,
   design, bench (15 of 15), coverage (3 of 3) and mutants (2 of 2) pass. Mutant survivors: 10
   (``u_ana_mod.slot_block_q`` never reset, not in v6's list), 21, 90, 100, 101 and 107 (as in v6).
+  Of the 16 steps, 14 passed; four-state-rtl and its fault twin failed to build, since both sides of
+  the register crossing now have a conditional between two enum values, so they come in through Yosys,
+  which wrote a bitwise multiplexer that Icarus does not know. Commit 8958ceb maps it in the conversion
+  (``bwmuxmap``), and both steps then pass (four-state-rtl 1,000 checks; the twin fails as it must).
 
 Not run here: every layout check; the layout run s21 started from synthesis at this commit.
 
