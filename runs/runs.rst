@@ -580,7 +580,10 @@ Records:
 - v7: the mend of reset-torn writes (commit 2fdc35b), the reset race test's case e with its fault twin, the
   regenerated unmended twin and the bench, ``v7_reset_torn.rst``
 - s21: the layout of the RTL at commit 2fdc35b from synthesis in a clean checkout at 8 threads, started in the
-  session of record v7 and not yet past its first stages when these notes were written
+  session of record v7; global route ended at slow setup -1.108 ns (TNS -90.1) and fast hold -0.111 ns, before
+  detailed routing and the ECO stages, which were running when these notes were written
+- ci4: ``.ci/run`` in a fresh clone at commit 8958ceb with an empty HOME and THREADS=4, beside s21: 16 of 16
+  steps passed in about 26 minutes, the reset race test with case e and both fault twins among them
 - RTL freeze, ``rtl_freeze.rst``
 
 The layout pictures are drawn by ``flow/layout_image.py``, each unit's cells in its own colour and the macros

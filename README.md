@@ -21,7 +21,8 @@ and on every crossing the data is written one edge before its flag rises. On tha
 before the change, while the older fault twin still fails on the unmended RTL (record v7). Coverage (3 of 3) and
 mutants (2 of 2) pass on it, with survivor 10 new and open (record v7). **No database of the mended RTL is signed off yet.** Layout run s20 (RTL at 85c2023, flow at
 03cd8ab, record s20) reached its GDS with clean routing but 0.314 ns short of setup, and is superseded; run s21
-lays out the RTL at 2fdc35b from synthesis (THREADS=8) and had passed `cts` when these notes were written.
+lays out the RTL at 2fdc35b from synthesis (THREADS=8); it had passed global routing (setup -1.108 ns before
+detailed routing and the ECO stages) and was in detailed routing when these notes were written.
 
 The last signed-off database is therefore of the unmended RTL: release 1.4 (`make signoff` in run s17, commit
 7244555, **SIGNOFF PASS** with 29 items, and the release run r5, commit 81d994c, SIGNOFF PASS with 30 items and
@@ -74,6 +75,7 @@ in the release notes in `doc/`.
 | whole sign-off run on the release 1.5 database | SIGNOFF PASS | SIGNOFF PASS, 30 items, record 17 of 17; shift run, IR (1.290% VDD at 1.25 times) and own checks pass | s19 | 7f3da7d, 16732af |
 | CI from a fresh clone, empty HOME | pass | 13 of 13 steps in 1,327 s | ci2 | d68c549 |
 | CI from a fresh clone, empty HOME, on the mended RTL | pass | 15 of 15 steps in 1,504 s (THREADS=4, beside the layout run) | ci3 | 4f331a3 |
+| CI from a fresh clone, empty HOME, on the RTL at 2fdc35b | pass | 16 of 16 steps in about 26 minutes (THREADS=4, beside s21) | ci4 | 8958ceb |
 
 The flow extracts as sign-off does. The hand-off views, their model check, the IR maps and the shift charge
 table were made again from s17 (records h1, i2 and w1). The model figures come from `python3 model/report.py`
