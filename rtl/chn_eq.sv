@@ -121,13 +121,22 @@ module chn_eq (
     end
   end
 
+  // SAMPLE READ DECISION
+  // A copy of mod_valid_q without reset selects the coefficient address and blocks the AHB write, so
+  // a rst_n that clears mod_valid_q never turns them while the wrapper samples them.
+  logic sample_read;
+
+  always_ff @(posedge clk) begin
+    sample_read <= mod_valid;
+  end
+
   // TABLE ACCESS
   // AHB takes a cycle without a sample read, so it waits at most one cycle.
   logic       table_busy;
   logic       table_start;
   logic [2:0] table_pipe;
 
-  assign table_start = table_request_q && !table_busy && !mod_valid_q;
+  assign table_start = table_request_q && !table_busy && !sample_read;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -150,10 +159,10 @@ module chn_eq (
   logic [63:0] coef_mask;
   logic [63:0] coef_rdata;
 
-  assign coef_read = mod_valid_q || (table_start && !table_write_q);
+  assign coef_read = sample_read || (table_start && !table_write_q);
   assign coef_write = table_start && table_write_q;
   assign sample_coef_addr = {bank_history_q[mod_block_q], mod_beam_q, mod_subband_q};
-  assign coef_addr = mod_valid_q ? sample_coef_addr : table_addr_q;
+  assign coef_addr = sample_read ? sample_coef_addr : table_addr_q;
   assign coef_mask = table_high_q ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
 
   chn_sram_1p #(
@@ -315,5 +324,8 @@ module chn_eq (
 
   assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     !(clear_run_q && (mod_valid_q || (step_pipe != 8'd0))));
+
+  sample_read_copy: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
+    sample_read == mod_valid_q);
 
 endmodule

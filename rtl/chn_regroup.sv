@@ -119,6 +119,16 @@ module chn_regroup (
     end
   end
 
+  // ROUTE READ DECISION
+  // The route read selects the table address and blocks the AHB write, so it is a flop without reset,
+  // decided a cycle ahead. A rst_n that clears phase and slot_live at different times then never turns
+  // the table address or the write decision while the wrapper samples them.
+  logic route_read;
+
+  always_ff @(posedge clk) begin
+    route_read <= slot_go;
+  end
+
   // READ DECODE
   // Output pair j of block u is read in slots 128 (u+D) + 48 + 32 j + [0, 32). Slot i of that
   // window carries output beam 2j + (i mod 2) and output subband i div 2.
@@ -126,14 +136,12 @@ module chn_regroup (
   logic [3:0] read_block;
   logic [2:0] read_beam;
   logic [3:0] read_subband;
-  logic       route_read;
   logic [7:0] route_read_addr;
 
   assign read_offset = slot_index_q - 7'd48;
   assign read_block = slot_block_q - {1'b0, delay_q} - {3'd0, slot_index_q < 7'd48};
   assign read_beam = {read_offset[6:5], read_offset[0]};
   assign read_subband = read_offset[4:1];
-  assign route_read = slot_live && (phase == 3'd0);
   assign route_read_addr = {bank_history_q[read_block], read_beam, read_subband};
 
   // READ PIPELINE
@@ -323,5 +331,8 @@ module chn_regroup (
 
   assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     !(table_start && route_read));
+
+  route_read_ahead: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
+    route_read == (slot_live && (phase == 3'd0)));
 
 endmodule

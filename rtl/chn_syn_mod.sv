@@ -106,19 +106,27 @@ module chn_syn_mod (
     end
   end
 
+  // LANE READ DECISION
+  // The lane read selects the table address and blocks the AHB write, so it is a flop without reset,
+  // decided a cycle ahead. A rst_n that clears phase and slot_live at different times then never turns
+  // the table address or the write decision while the wrapper samples them.
+  logic lane_read;
+
+  always_ff @(posedge clk) begin
+    lane_read <= slot_go || (slot_live && phase[0] && (phase != 3'd7));
+  end
+
   // LANE READS
   // Output pair j of block u runs in slots 128 (u+D) + 80 + 32 j + [0, 32), group g in four of
   // them. The lanes read words {bank, g, i} in the even phases, four per slot.
   logic [6:0] work_offset;
   logic [3:0] work_block;
-  logic       lane_read;
   logic [3:0] lane_index;
   logic [7:0] lane_addr;
   logic [6:0] lane_tag;
 
   assign work_offset = slot_index_q - 7'd80;
   assign work_block = slot_block_q - {1'b0, delay_q} - {3'd0, slot_index_q < 7'd80};
-  assign lane_read = slot_live && !phase[0];
   assign lane_index = {work_offset[1:0], phase[2:1]};
   assign lane_addr = {bank_history_q[work_block], work_offset[4:2], lane_index};
   assign lane_tag = {work_block[1:0], work_offset[6:5], work_offset[4:2]};
@@ -383,5 +391,8 @@ module chn_syn_mod (
 
   assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     !(mw_valid && phase[0]));
+
+  lane_read_ahead: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
+    lane_read == (slot_live && !phase[0]));
 
 endmodule
