@@ -241,15 +241,16 @@ mbist-status-fault:
 	@echo "mbist-status-fault passed"
 
 # RESET RACES
-.PHONY: reset-race-sim reset-race-fault reset-race-copy-fault
+.PHONY: reset-race-sim reset-race-fault reset-race-copy-fault reset-race-table-fault
 
 # rst_n and hresetn against the hclk edge of a waiting crossing access, the clk and hclk edges around the load of
 # the hclk copy of bank and D, and the tck edge that captures MBIST_STAT, with the flops of the split edge forced
-# each way, rst_n alone soon after an hresetn that voids the copy, and hresetn at the edges that write the copy
+# each way, rst_n alone soon after an hresetn that voids the copy, hresetn at the edges that write the copy, and
+# rst_n at a table write while the data path reads the table, with the wrapper's input registers split
 reset-race-sim:
 	@mkdir -p $(BUILD)/logs
 	@scripts/reset_race_sim.sh . $(BUILD)/reset_race > $(BUILD)/logs/reset_race.log 2>&1; \
-	status=$$?; grep -E "^build|^CASE|latest OKAY|no OKAY|assertion failures|^RESET RACE" $(BUILD)/logs/reset_race.log; exit $$status
+	status=$$?; grep -E "^build|^case f: table |^CASE|latest OKAY|no OKAY|assertion failures|^RESET RACE" $(BUILD)/logs/reset_race.log; exit $$status
 
 # Each of the four race cases a to d must fail on a copy of the RTL in which the files of the AHB crossing, the copy
 # load and the MBIST status are as they were before these races were closed.
@@ -281,6 +282,22 @@ reset-race-copy-fault:
 	grep -q "^RESET RACE FAIL cases e$$" $(BUILD)/logs/reset_race_copy_fault.log || \
 		{ echo "reset-race-sim failed, but not on the torn copy"; grep -E "^CASE|^RESET RACE" $(BUILD)/logs/reset_race_copy_fault.log; exit 1; }
 	@echo "reset-race-copy-fault passed"
+
+# Case f must change a word other than the written one in at least one table, on a copy of the RTL in which the
+# read that selects each table's address is decoded from flops that rst_n clears, as it was before the mend of
+# torn table writes.
+reset-race-table-fault:
+	@rm -rf $(BUILD)/fault/reset_race_table_rtl && mkdir -p $(BUILD)/fault/reset_race_table_rtl $(BUILD)/logs
+	@cp -r rtl design.json $(BUILD)/fault/reset_race_table_rtl/
+	@patch -s -d $(BUILD)/fault/reset_race_table_rtl -p1 < tests/faults/reset_race_table_torn.patch
+	@if scripts/reset_race_sim.sh --table-only $(BUILD)/fault/reset_race_table_rtl $(BUILD)/fault/reset_race_table > $(BUILD)/logs/reset_race_table_fault.log 2>&1; then \
+		echo "reset-race-sim passed the RTL with table reads decoded from flops that rst_n clears"; exit 1; \
+	fi
+	@grep "^case f: table " $(BUILD)/logs/reset_race_table_fault.log; \
+	grep "^CASE F FAIL .*other word changed [1-9]" $(BUILD)/logs/reset_race_table_fault.log && \
+	grep -q "^RESET RACE FAIL cases f$$" $(BUILD)/logs/reset_race_table_fault.log || \
+		{ echo "reset-race-sim failed, but no table write changed another word"; grep -E "^CASE|^RESET RACE" $(BUILD)/logs/reset_race_table_fault.log; exit 1; }
+	@echo "reset-race-table-fault passed"
 
 # HAND-OFF VIEWS
 # GDS, netlists, SPEF and mode constraints of the final database, its LEF abstract, a timing model for each
@@ -521,6 +538,7 @@ ci:
 	step reset-race-sim $(MAKE) --no-print-directory reset-race-sim; \
 	step reset-race-fault $(MAKE) --no-print-directory reset-race-fault; \
 	step reset-race-copy-fault $(MAKE) --no-print-directory reset-race-copy-fault; \
+	step reset-race-table-fault $(MAKE) --no-print-directory reset-race-table-fault; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 

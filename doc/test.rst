@@ -356,6 +356,16 @@ models in Verilator and forces the flops at the raced edge to the value from bef
   tried. ``rst_n`` alone follows 0 to 8 ``hclk`` cycles after the ``hresetn`` release. ``CTRL`` and
   ``BANK`` must then read exactly the old or the new setting, with the bank history equal to the bank,
   and only the new one once the refresh has rewritten the copy before ``rst_n`` ends.
+- Case f: every word of the route table, both cosine tables and the equalizer coefficients is loaded,
+  and the stream runs on bank 0. A write to a word of bank 1 meets ``rst_n``, which falls 0.1 ns after a
+  ``clk`` edge of one of two kinds. At a pulse edge the write is registered in a live slot at a phase
+  without a table read, and ``phase`` alone is cleared 0.3 ns early, as if its reset came first (not in
+  the equalizer, which has no phase). At an off edge the data path reads the table while the write
+  waits, and ``slot_live`` (or ``mod_valid_q`` in the equalizer) is cleared 0.3 ns early. The memory wrapper's input registers then
+  take the write decision from before or after the clear, and the address in six splits (all old, all
+  new, either half new, even or odd bits new). After ``rst_n`` every word must read as loaded, except
+  the written one, which reads the old or the new value. The run counts the trials in which the clear
+  changed the wrapper's inputs, which is none while the read decision is a flop without reset.
 - A bound run sweeps the ``rst_n`` fall over a crossing write in 0.5 ns steps and reports the latest OKAY
   after the fall. With the first flops of the acknowledge and alive synchronizers resolving late, it ends
   at the fourth ``hclk`` edge after the fall (50.301 ns), so an access still waiting at that edge ends with
@@ -366,4 +376,7 @@ the AHB crossing, the copy load and the MBIST status are as they were before the
 requires each of the four cases a to d to fail with its own message. A second twin (``make
 reset-race-copy-fault``, also in CI) restores the copy as one register written under an enable that
 ``hresetn`` changes, as it was before the mend of reset-torn writes, and requires case e to fail with a D
-outside 2 to 7 and a setting that is neither. The bound run has no fault of its own.
+outside 2 to 7 and a setting that is neither. A third twin (``make reset-race-table-fault``, also in CI)
+decodes each table's read from ``slot_live`` and ``phase``, or from ``mod_valid_q``, as before the mend of
+torn table writes, and requires case f to fail with a word other than the written one changed. The bound
+run has no fault of its own.

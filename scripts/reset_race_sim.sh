@@ -2,13 +2,16 @@
 set -u
 
 # --unmended and --single-copy leave out the parts of the test that name flops which only the mended RTL has.
-# --single-copy runs case e alone, on an RTL whose copy of bank and D is one register.
+# --single-copy runs case e alone, on an RTL whose copy of bank and D is one register, and --table-only runs
+# case f alone.
 unmended=0
 single_copy=0
+table_only=0
 while [ $# -gt 0 ]; do
     case "$1" in
         --unmended) unmended=1 ;;
         --single-copy) single_copy=1 ;;
+        --table-only) table_only=1 ;;
         *) break ;;
     esac
     shift
@@ -58,7 +61,7 @@ python3 "$root/tests/faults/sram_stuck_bit.py" "$sram" "$work" > "$work/models.l
 
 # BUILD
 defines=""
-cases="a b c d e bound"
+cases="a b c d e f bound"
 if [ $unmended -eq 1 ]; then
     defines="-DUNMENDED -DSINGLE_COPY"
     cases="a b c d bound"
@@ -68,6 +71,10 @@ if [ $single_copy -eq 1 ]; then
     defines="$defines -DSINGLE_COPY"
     cases="e"
     echo "single-copy RTL: only case e runs, and hresetn races only the edge that writes the copy"
+fi
+if [ $table_only -eq 1 ]; then
+    cases="f"
+    echo "only case f runs"
 fi
 verilator --binary --timing -j "$threads" --threads 1 -DFUNCTIONAL $defines --timescale 1ns/1ps \
     -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD -Wno-ZERODLY \
@@ -80,13 +87,16 @@ echo "build $((built - start)) s"
 
 # CASES
 # Each case runs on its own and passes only when it prints its own PASS line and no assertion of the RTL fails.
-# A failed assertion does not stop the run, so the case still reports its own checks. Case c takes a stuck bit
-# in the route table (macro 7) at address 90.
+# A failed assertion does not stop the run, so the case still reports its own checks. Case c alone takes a
+# stuck bit in the route table (macro 7) at address 90, since case f reads every word of that table.
 failed=""
 for name in $cases; do
     label=$(echo $name | tr a-z A-Z)
-    timeout 900 "$work/obj/reset_race" +case=$name +seed=$seed +verilator+error+limit+1000000 \
-        +fault_instance=u_regroup.u_route +fault_macro=7 +fault_address=90 +fault_bit=3 +fault_value=1 \
+    fault=""
+    if [ $name = c ]; then
+        fault="+fault_instance=u_regroup.u_route +fault_macro=7 +fault_address=90 +fault_bit=3 +fault_value=1"
+    fi
+    timeout 900 "$work/obj/reset_race" +case=$name +seed=$seed +verilator+error+limit+1000000 $fault \
         > "$work/case_$name.log" 2>&1
     status=$?
     grep "^case $name:\|^CASE $label " "$work/case_$name.log"

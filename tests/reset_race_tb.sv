@@ -21,6 +21,7 @@ module reset_race_tb;
   localparam logic [15:0] CTRL = 16'h0010;
   localparam logic [15:0] BANK = 16'h0014;
   localparam logic [15:0] SWAP = 16'h0018;
+  localparam logic [15:0] STATUS = 16'h001C;
 
   // RESPONSES
   localparam int OKAY = 0;
@@ -98,6 +99,9 @@ module reset_race_tb;
   wire  tms;
   wire  tdi;
   wire  tdo;
+  logic [15:0] s_axis_tdata = 0;
+  logic [2:0] s_axis_tid = 0;
+  logic s_axis_tvalid = 0;
   wire  s_axis_tready;
   wire  [15:0] m_axis_tdata;
   wire  [2:0] m_axis_tid;
@@ -111,9 +115,9 @@ module reset_race_tb;
     .hresetn       (hresetn),
     .tck           (tck),
     .trst_n        (trst_n),
-    .s_axis_tdata  (16'd0),
-    .s_axis_tid    (3'd0),
-    .s_axis_tvalid (1'b0),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tid    (s_axis_tid),
+    .s_axis_tvalid (s_axis_tvalid),
     .s_axis_tready (s_axis_tready),
     .m_axis_tdata  (m_axis_tdata),
     .m_axis_tid    (m_axis_tid),
@@ -263,10 +267,41 @@ module reset_race_tb;
     end
   endtask
 
+  // INPUT STREAM
+  // One sample due every 8 cycles while stream_on is set, beams 0 to 7 in turn. Clearing stream_on drops
+  // what is due and starts the next stream at beam 0, as the tag check expects after rst_n.
+  localparam int STREAM_BACKLOG = 4;
+
+  bit stream_on = 0;
+
+  initial begin
+    int cycle;
+    int due;
+    cycle = 0;
+    due = 0;
+    forever begin
+      @(posedge clk);
+      if (s_axis_tvalid && s_axis_tready) begin
+        due--;
+        s_axis_tid = s_axis_tid + 3'd1;
+        s_axis_tdata = s_axis_tdata + 16'd1021;
+      end
+      cycle++;
+      if (!stream_on) begin
+        due = 0;
+        s_axis_tid = 3'd0;
+      end else if (cycle % 8 == 0 && due < STREAM_BACKLOG) begin
+        due++;
+      end
+      #(DRIVE_DELAY);
+      s_axis_tvalid = stream_on && due > 0;
+    end
+  end
+
   // RESETS
-  task automatic pulse_rst_n();
+  task automatic pulse_rst_n(input real length = RST_N_MINIMUM);
     rst_n = 0;
-    #(RST_N_MINIMUM);
+    #(length);
     rst_n = 1;
   endtask
 
@@ -1362,6 +1397,410 @@ module reset_race_tb;
     finish_case(trials, $sformatf(", %0d raced reads with valid 1", valid));
   endtask
 
+  // CASE F: RST_N FALLS OVER A TABLE WRITE WHILE THE DATA PATH READS THE TABLE
+  // Every table is loaded with known words and bank 0 is in use while the stream runs. A write to a word of
+  // bank 1 meets rst_n 0.1 ns after an edge E of one of two kinds. At a pulse edge the write is registered and
+  // slot_live is 1 with a phase at which the table is not read, so a phase cleared early would read it. At an
+  // off edge the table is read while the write waits, so a slot_live or mod_valid_q cleared early would let
+  // the write through. That flop is cleared LEAD before E, and just after E the wrapper's input registers take
+  // the write decision from before or after the clear, and each address bit from either side, by split. After
+  // rst_n every word of the table must read as loaded, except the written one, which reads the old or the new
+  // value.
+  localparam int ROUTE_TABLE = 0;
+  localparam int COS_ANA_TABLE = 1;
+  localparam int COS_SYN_TABLE = 2;
+  localparam int EQ_COEF_TABLE = 3;
+  localparam int TABLES = 4;
+  localparam string TABLE_NAMES [TABLES] = '{"route", "cos_ana", "cos_syn", "eq_coef"};
+  localparam logic [15:0] TABLE_BASES [TABLES] = '{16'h2800, 16'h1000, 16'h1400, 16'h2000};
+  localparam int TABLE_REGISTERS [TABLES] = '{256, 256, 256, 512};
+  localparam int ADDRESS_SPLITS = 6;
+  localparam logic [7:0] ADDRESS_MASKS [ADDRESS_SPLITS] = '{8'h00, 8'hff, 8'h0f, 8'hf0, 8'h55, 8'haa};
+  localparam string ADDRESS_SPLIT_NAMES [ADDRESS_SPLITS] = '{"all old", "all new", "low half new", "high half new", "even bits new", "odd bits new"};
+  localparam logic [31:0] WRITE_PATTERN = 32'h0000_7e00;   // bits 14:9, kept by every table
+  localparam int SAMPLE_READS = 16;
+  localparam int TABLE_ATTEMPTS = 100;
+  localparam int TABLE_WATCH = 120;
+  localparam int STREAM_SLOTS = 16;
+  localparam real TABLE_RST_N = 300.0;
+
+  logic [31:0] table_model [TABLES][512];
+  logic [10:0] inputs_old;    // {access, read, write, address} of the wrapper before the early clear
+  logic [10:0] inputs_new;    // and just before E
+  logic [10:0] inputs_split;
+  logic [10:0] inputs_taken;
+  int raced_response;
+
+  // Loaded words are distinct within a table and between tables, and the low 9 bits give the register.
+  function automatic logic [31:0] loaded_word(int table_index, int index);
+    if (table_index == ROUTE_TABLE) return {16'd0, 7'(~index), 9'(index)};
+    return {4'ha, 4'(table_index), 8'(index * 37), 7'd0, 9'(index)};
+  endfunction
+
+  function automatic int wrapper_address(int table_index, int index);
+    return (table_index == EQ_COEF_TABLE) ? index / 2 : index;
+  endfunction
+
+  function automatic logic [10:0] wrapper_inputs(int table_index);
+    logic read;
+    logic write;
+    logic [7:0] address;
+    case (table_index)
+      ROUTE_TABLE: begin
+        read = dut.u_regroup.u_route.read;
+        write = dut.u_regroup.u_route.write;
+        address = dut.u_regroup.u_route.addr;
+      end
+      COS_ANA_TABLE: begin
+        read = dut.u_ana_mod.u_cos_ana.read;
+        write = dut.u_ana_mod.u_cos_ana.write;
+        address = dut.u_ana_mod.u_cos_ana.addr;
+      end
+      COS_SYN_TABLE: begin
+        read = dut.u_syn_mod.u_cos_syn.read;
+        write = dut.u_syn_mod.u_cos_syn.write;
+        address = dut.u_syn_mod.u_cos_syn.addr;
+      end
+      default: begin
+        read = dut.u_eq.u_eq_coef.read;
+        write = dut.u_eq.u_eq_coef.write;
+        address = dut.u_eq.u_eq_coef.addr;
+      end
+    endcase
+    return {read | write, read, write, address};
+  endfunction
+
+  function automatic logic [10:0] wrapper_registers(int table_index);
+    case (table_index)
+      ROUTE_TABLE: return {dut.u_regroup.u_route.access_q, dut.u_regroup.u_route.read_q, dut.u_regroup.u_route.write_q, dut.u_regroup.u_route.addr_q};
+      COS_ANA_TABLE: return {dut.u_ana_mod.u_cos_ana.access_q, dut.u_ana_mod.u_cos_ana.read_q, dut.u_ana_mod.u_cos_ana.write_q, dut.u_ana_mod.u_cos_ana.addr_q};
+      COS_SYN_TABLE: return {dut.u_syn_mod.u_cos_syn.access_q, dut.u_syn_mod.u_cos_syn.read_q, dut.u_syn_mod.u_cos_syn.write_q, dut.u_syn_mod.u_cos_syn.addr_q};
+      default: return {dut.u_eq.u_eq_coef.access_q, dut.u_eq.u_eq_coef.read_q, dut.u_eq.u_eq_coef.write_q, dut.u_eq.u_eq_coef.addr_q};
+    endcase
+  endfunction
+
+  task automatic set_wrapper_registers(input int table_index, input logic [10:0] value);
+    case (table_index)
+      ROUTE_TABLE: begin
+        dut.u_regroup.u_route.access_q = value[10];
+        dut.u_regroup.u_route.read_q = value[9];
+        dut.u_regroup.u_route.write_q = value[8];
+        dut.u_regroup.u_route.addr_q = value[7:0];
+      end
+      COS_ANA_TABLE: begin
+        dut.u_ana_mod.u_cos_ana.access_q = value[10];
+        dut.u_ana_mod.u_cos_ana.read_q = value[9];
+        dut.u_ana_mod.u_cos_ana.write_q = value[8];
+        dut.u_ana_mod.u_cos_ana.addr_q = value[7:0];
+      end
+      COS_SYN_TABLE: begin
+        dut.u_syn_mod.u_cos_syn.access_q = value[10];
+        dut.u_syn_mod.u_cos_syn.read_q = value[9];
+        dut.u_syn_mod.u_cos_syn.write_q = value[8];
+        dut.u_syn_mod.u_cos_syn.addr_q = value[7:0];
+      end
+      default: begin
+        dut.u_eq.u_eq_coef.access_q = value[10];
+        dut.u_eq.u_eq_coef.read_q = value[9];
+        dut.u_eq.u_eq_coef.write_q = value[8];
+        dut.u_eq.u_eq_coef.addr_q = value[7:0];
+      end
+    endcase
+  endtask
+
+  // The data path's read as the old RTL decodes it, from the flops that rst_n clears
+  function automatic bit decoded_read(int table_index);
+    case (table_index)
+      ROUTE_TABLE: return dut.u_regroup.slot_live && dut.u_regroup.phase == 3'd0;
+      COS_ANA_TABLE: return dut.u_ana_mod.slot_live && !dut.u_ana_mod.phase[0];
+      COS_SYN_TABLE: return dut.u_syn_mod.slot_live && !dut.u_syn_mod.phase[0];
+      default: return dut.u_eq.mod_valid_q;
+    endcase
+  endfunction
+
+  function automatic bit slot_live(int table_index);
+    case (table_index)
+      ROUTE_TABLE: return dut.u_regroup.slot_live;
+      COS_ANA_TABLE: return dut.u_ana_mod.slot_live;
+      COS_SYN_TABLE: return dut.u_syn_mod.slot_live;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  // The write of the given register waits in the unit, free to start unless the data path reads.
+  function automatic bit write_waiting(int table_index, int index);
+    case (table_index)
+      ROUTE_TABLE: return dut.u_regroup.table_request_q && dut.u_regroup.table_write_q && !dut.u_regroup.table_busy
+                          && dut.u_regroup.table_addr_q == 8'(index);
+      COS_ANA_TABLE: return dut.u_ana_mod.table_request_q && dut.u_ana_mod.table_write_q && !dut.u_ana_mod.table_busy
+                            && dut.u_ana_mod.table_addr_q == 8'(index);
+      COS_SYN_TABLE: return dut.u_syn_mod.table_request_q && dut.u_syn_mod.table_write_q && !dut.u_syn_mod.table_busy
+                            && dut.u_syn_mod.table_addr_q == 8'(index);
+      default: return dut.u_eq.table_request_q && dut.u_eq.table_write_q && !dut.u_eq.table_busy
+                      && dut.u_eq.table_addr_q == 8'(index / 2) && dut.u_eq.table_high_q == index[0];
+    endcase
+  endfunction
+
+  task automatic clear_early(input int table_index, input bit pulse);
+    case (table_index)
+      ROUTE_TABLE: if (pulse) dut.u_regroup.phase = 3'd0; else dut.u_regroup.slot_live = 1'b0;
+      COS_ANA_TABLE: if (pulse) dut.u_ana_mod.phase = 3'd0; else dut.u_ana_mod.slot_live = 1'b0;
+      COS_SYN_TABLE: if (pulse) dut.u_syn_mod.phase = 3'd0; else dut.u_syn_mod.slot_live = 1'b0;
+      default: dut.u_eq.mod_valid_q = 1'b0;
+    endcase
+  endtask
+
+  function automatic string edge_kind(bit pulse);
+    if (pulse) return "pulse";
+    return "off";
+  endfunction
+
+  function automatic string early_flop(int table_index, bit pulse);
+    if (table_index == EQ_COEF_TABLE) return "mod_valid_q";
+    return pulse ? "phase" : "slot_live";
+  endfunction
+
+  // Watches the clk edges while the write crosses. An edge of the wanted kind is raced, and a write that
+  // starts at an edge of the other kind ends the watch unraced.
+  task automatic race_table(input int table_index, input bit pulse, input int index, input bit decision_new,
+                            input int address_split, output bit placed, output bit started, output bit on_time);
+    realtime raced;
+    logic [7:0] mask;
+    bit wanted;
+    placed = 0;
+    started = 0;
+    on_time = 0;
+    mask = ADDRESS_MASKS[address_split];
+    for (int cycle = 0; cycle < TABLE_WATCH && !placed && !started; cycle++) begin
+      @(posedge clk);
+      #(CLK_PERIOD - LEAD - 0.05);
+      inputs_old = wrapper_inputs(table_index);
+      if (pulse) begin
+        wanted = inputs_old[8] && inputs_old[7:0] == 8'(wrapper_address(table_index, index)) && write_waiting(table_index, index)
+                 && slot_live(table_index) && !decoded_read(table_index);
+      end else begin
+        wanted = write_waiting(table_index, index) && decoded_read(table_index);
+      end
+      if (!wanted) begin
+        started = inputs_old[8] && write_waiting(table_index, index);
+        continue;
+      end
+
+      // The early clear breaks on purpose the decode invariants that the units assert, so assertions are
+      // off from the clear until rst_n ends.
+      raced = $realtime + LEAD + 0.05;
+      #0.05;
+      $assertoff;
+      clear_early(table_index, pulse);
+      #(LEAD - 0.02);
+      inputs_new = wrapper_inputs(table_index);
+      @(posedge clk);
+      placed = 1;
+      on_time = $realtime - raced < 0.002 && raced - $realtime < 0.002;
+      #0.01;
+      inputs_split[10:8] = decision_new ? inputs_new[10:8] : inputs_old[10:8];
+      inputs_split[7:0] = (inputs_old[7:0] & ~mask) | (inputs_new[7:0] & mask);
+      set_wrapper_registers(table_index, inputs_split);
+      #0.005;
+      inputs_taken = wrapper_registers(table_index);
+      #0.085;
+      stream_on = 0;
+      pulse_rst_n(TABLE_RST_N);
+      $asserton;
+    end
+  endtask
+
+  task automatic load_tables(output bit done);
+    done = 1;
+    for (int table_index = 0; table_index < TABLES && done; table_index++) begin
+      for (int index = 0; index < TABLE_REGISTERS[table_index] && done; index++) begin
+        table_model[table_index][index] = loaded_word(table_index, index);
+        transfer(TABLE_BASES[table_index] + 16'(4 * index), 1, table_model[table_index][index]);
+        done = response == OKAY;
+      end
+      for (int sample = 0; sample < SAMPLE_READS && done; sample++) begin
+        int index;
+        index = (sample * TABLE_REGISTERS[table_index] + $urandom_range(0, TABLE_REGISTERS[table_index] / SAMPLE_READS - 1)) / SAMPLE_READS;
+        transfer(TABLE_BASES[table_index] + 16'(4 * index), 0, 32'h0);
+        done = response == OKAY && rdata == table_model[table_index][index];
+      end
+    end
+  endtask
+
+  // Per table: trials, trials with the wrapper inputs changed by the early clear, written word old and new,
+  // unraced writes before the raced one
+  int table_trials [TABLES];
+  int table_different [TABLES];
+  int table_old [TABLES];
+  int table_new [TABLES];
+  int table_unraced [TABLES];
+  int table_failed [TABLES];
+
+  task automatic table_trial(input int table_index, input bit pulse, input bit decision_new, input int address_split,
+                             output bit stop);
+    string name;
+    string trial;
+    int index;
+    int running_polls;
+    logic [15:0] address;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    int changed [$];
+    bit placed;
+    bit started;
+    bit on_time;
+    bit alive;
+    stop = 0;
+    name = TABLE_NAMES[table_index];
+    table_trials[table_index]++;
+    start_trial();
+    index = TABLE_REGISTERS[table_index] / 2 + $urandom_range(0, TABLE_REGISTERS[table_index] / 2 - 1);
+    address = TABLE_BASES[table_index] + 16'(4 * index);
+    trial = $sformatf("trial %0d, %s word %0d, %s edge, %s cleared early, write decision %s, address %s", table_trials[table_index],
+                      name, index, edge_kind(pulse), early_flop(table_index, pulse), decision_new ? "new" : "old",
+                      ADDRESS_SPLIT_NAMES[address_split]);
+
+    // STREAM ON BANK 0
+    stream_on = 1;
+    running_polls = 0;
+    do begin
+      transfer(STATUS, 0, 32'h0);
+      running_polls++;
+    end while ((response != OKAY || !rdata[5]) && running_polls < POLL_LIMIT);
+    transfer(BANK, 0, 32'h0);
+    if (running_polls >= POLL_LIMIT || response != OKAY || rdata[0]) begin
+      fail("setup", $sformatf("%s: STATUS.RUNNING did not rise with bank 0 in use", trial));
+      stream_on = 0;
+      stop = 1;
+      return;
+    end
+    repeat (STREAM_SLOTS * 8) @(posedge clk);
+
+    // WRITE AND RACE
+    placed = 0;
+    for (int attempt = 0; attempt < TABLE_ATTEMPTS && !placed; attempt++) begin
+      old_value = table_model[table_index][index];
+      new_value = old_value ^ WRITE_PATTERN;
+      hclk_shift = random_time(0.0, 8.0);
+      repeat (2) @(posedge hclk);
+      repeat ($urandom_range(0, 7)) @(posedge clk);
+      fork
+        transfer(address, 1, new_value);
+        race_table(table_index, pulse, index, decision_new, address_split, placed, started, on_time);
+      join
+      if (!placed && response == OKAY) begin
+        table_model[table_index][index] = new_value;
+        table_unraced[table_index]++;
+      end else if (!placed) begin
+        fail("setup", $sformatf("%s: the unraced write ended with response %0d (%s)", trial, response, trace));
+        stream_on = 0;
+        stop = 1;
+        return;
+      end
+    end
+    if (!placed || !on_time) begin
+      if (!placed) fail("not placed", $sformatf("%s: no %s edge within %0d writes", trial, edge_kind(pulse), TABLE_ATTEMPTS));
+      else fail("not placed", $sformatf("%s: the raced clk edge did not come %0.1f ns after the early clear", trial, LEAD));
+      stream_on = 0;
+      stop = 1;
+      return;
+    end
+    raced_response = response;
+    if (inputs_old != inputs_new) table_different[table_index]++;
+    if (inputs_taken != inputs_split) fail("split not taken", $sformatf("%s: the wrapper registers hold %03h, not the split %03h", trial, inputs_taken, inputs_split));
+    trial = $sformatf("%s, wrapper inputs before %03h after %03h split %03h", trial, inputs_old, inputs_new, inputs_split);
+
+    // MEMORY CLEAR
+    repeat (2) @(posedge clk);
+    for (int cycle = 0; cycle < CLEAR_CYCLES + 64 && dut.clear_busy; cycle++) @(posedge clk);
+    wait_alive(alive);
+    if (dut.clear_busy || !alive) begin
+      fail("clk domain not back", $sformatf("%s: the memory clear or HSTATUS.CLK_ALIVE did not end after rst_n", trial));
+      stop = 1;
+      return;
+    end
+
+    // EVERY WORD OF THE TABLE
+    for (int word = 0; word < TABLE_REGISTERS[table_index]; word++) begin
+      transfer(TABLE_BASES[table_index] + 16'(4 * word), 0, 32'h0);
+      if (response != OKAY) begin
+        fail("read refused", $sformatf("%s: the read of word %0d ended with response %0d", trial, word, response));
+        stop = 1;
+        return;
+      end
+      if (word == index) begin
+        if (rdata == old_value) table_old[table_index]++;
+        else if (rdata == new_value) table_new[table_index]++;
+        else fail($sformatf("%s written word torn", name), $sformatf("%s: the written word reads %08h, neither the old %08h nor the new %08h", trial, rdata, old_value, new_value));
+        if (rdata == old_value && raced_response == OKAY) fail($sformatf("%s OKAY write lost", name), $sformatf("%s: the write ended OKAY and its word reads the old value", trial));
+        if (rdata == new_value) table_model[table_index][index] = new_value;
+        else if (rdata != old_value) changed.push_back(word);
+      end else if (rdata != table_model[table_index][word]) begin
+        fail($sformatf("%s other word changed", name), $sformatf("%s: word %0d (bank %0d) reads %08h, loaded %08h", trial, word,
+                                                                 wrapper_address(table_index, word) / 128, rdata, table_model[table_index][word]));
+        changed.push_back(word);
+      end
+    end
+    if (trial_failed) table_failed[table_index]++;
+
+    // REPAIR
+    // The core has not run since rst_n, so both banks take writes.
+    foreach (changed[k]) begin
+      transfer(TABLE_BASES[table_index] + 16'(4 * changed[k]), 1, table_model[table_index][changed[k]]);
+      if (response != OKAY) begin
+        fail("setup", $sformatf("%s: word %0d could not be restored", trial, changed[k]));
+        stop = 1;
+        return;
+      end
+    end
+  endtask
+
+  task automatic case_f();
+    int different;
+    bit done;
+    bit stop;
+    string figures;
+    table_trials = '{0, 0, 0, 0};
+    table_different = '{0, 0, 0, 0};
+    table_old = '{0, 0, 0, 0};
+    table_new = '{0, 0, 0, 0};
+    table_unraced = '{0, 0, 0, 0};
+    table_failed = '{0, 0, 0, 0};
+    power_up();
+    transfer(BANK, 0, 32'h0);
+    if (response != OKAY || rdata[0]) begin
+      fail("setup", "bank 0 is not in use after power-up");
+      finish_case(0, "");
+      return;
+    end
+    load_tables(done);
+    if (!done) begin
+      fail("load", $sformatf("a table load or its sample read failed at %04h (response %0d, read %08h)", haddr, response, rdata));
+      finish_case(0, "");
+      return;
+    end
+    stop = 0;
+    for (int table_index = 0; table_index < TABLES && !stop; table_index++) begin
+      for (int pulse = 1; pulse >= 0 && !stop; pulse--) begin
+        if (pulse && table_index == EQ_COEF_TABLE) continue;
+        for (int decision_new = 0; decision_new < 2 && !stop; decision_new++) begin
+          for (int address_split = 0; address_split < ADDRESS_SPLITS && !stop; address_split++) begin
+            table_trial(table_index, pulse[0], decision_new[0], address_split, stop);
+          end
+        end
+      end
+    end
+    different = 0;
+    for (int table_index = 0; table_index < TABLES; table_index++) begin
+      different += table_different[table_index];
+      $display("case f: table %s, %0d trials, %0d failed, %0d with old and new wrapper inputs different, written word old %0d new %0d, %0d unraced writes",
+               TABLE_NAMES[table_index], table_trials[table_index], table_failed[table_index], table_different[table_index],
+               table_old[table_index], table_new[table_index], table_unraced[table_index]);
+    end
+    figures = $sformatf(", %0d with old and new wrapper inputs different (0 when the select is a flop without reset)", different);
+    finish_case(table_trials.sum(), figures);
+  endtask
+
   // OKAY BOUND
   // rst_n falls over a CTRL write at offsets swept in sweep_step from the hclk edge that raised the request, and
   // LEAD before each of the first four hclk edges with the first flop of the acknowledge or alive synchronizer, or
@@ -1475,6 +1914,7 @@ module reset_race_tb;
 `ifndef UNMENDED
       "e": case_e();
 `endif
+      "f": case_f();
       "bound": case_bound();
       default: $display("CASE %s FAIL no such case", case_name.toupper());
     endcase
