@@ -291,7 +291,9 @@ Where requests meet
 - ``rst_n`` and a crossing access. The slave sees the ``clk`` domain go down by the fourth
   rising edge of ``hclk`` after ``rst_n`` falls. An access still waiting at that edge ends with
   ERROR, and one that ends earlier gets its normal response. A table write that the
-  ``clk`` side had already performed stays performed. A ``CTRL`` or ``SWAP`` write is kept when
+  ``clk`` side had already performed stays performed. A table write that ``rst_n`` meets while
+  the ``clk`` side performs it is written whole to its own word or not at all, and no other
+  word changes. A ``CTRL`` or ``SWAP`` write is kept when
   its acknowledge reaches the ``hclk`` side by the end of the access, whatever the response, and
   is undone otherwise, because the ``clk`` side restores bank and D from the ``hclk`` copy.
   Accesses that need the ``clk`` domain end with ERROR until ``CLK_ALIVE`` is 1 again, 4 to 5

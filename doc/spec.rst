@@ -349,6 +349,11 @@ Memories
 
 Every macro sits behind a wrapper that registers its inputs and its read data next to the
 macro, so a read costs 3 cycles (address register, array access, read data register).
+The wrapper's input registers have no reset. In front of a table memory, the data path's read
+decision selects the address and holds off an AHB access. It is a flop without reset, loaded a
+cycle ahead (``lane_read``, ``route_read``, ``sample_read``). When ``rst_n`` falls at an edge
+that registers a table write, the address that the wrapper samples stays still, and the write
+lands whole in its own word or not at all.
 ``A_DLY`` and ``B_DLY`` are tied to 1.
 
 .. list-table::

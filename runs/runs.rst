@@ -584,6 +584,10 @@ Records:
   detailed routing and the ECO stages, which were running when these notes were written
 - ci4: ``.ci/run`` in a fresh clone at commit 8958ceb with an empty HOME and THREADS=4, beside s21: 16 of 16
   steps passed in about 26 minutes, the reset race test with case e and both fault twins among them
+- v8: table writes that ``rst_n`` meets (RTL commit b029281), the reset race test's case f with its fault twin,
+  ``v8_table_writes.rst``
+- s21 was stopped in detailed routing when the RTL changed at commit b029281, and its databases were left unread.
+- s22: the layout of the RTL at commit b029281 from synthesis in a clean checkout at 8 threads
 - RTL freeze, ``rtl_freeze.rst``
 
 The layout pictures are drawn by ``flow/layout_image.py``, each unit's cells in its own colour and the macros
