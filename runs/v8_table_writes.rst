@@ -66,5 +66,14 @@ Weaknesses of case f
 - The stream stops when ``rst_n`` falls, so the core has not run on bank 0 when the table is
   read back.
 
-Not run here: coverage and mutants on the new RTL, and every layout check. Layout run s22 lays
-out this RTL from synthesis.
+Sign-off's lock, design, bench, coverage and mutants items at commit 0b9aae9 (RTL as at b029281,
+``-j 4``, beside the layout run s22): all pass (bench 15 of 15, coverage 3 of 3, mutants 2 of 2),
+with the survivors of record v7 and no new one: 10, 21, 90, 100, 101 and 107.
+
+Survivor 10 (``u_ana_mod.slot_block_q`` never reset) was read again on this RTL. The register loads
+at every ``slot_go``, and the first lane read after a reset comes one edge after the first
+``slot_go`` (``lane_read <= slot_go``). The tags that it feeds are taken only with a valid word
+(``read_pipe``, which has a reset). By that reading no run can tell the mutant from the design,
+but this was not proven, and the survivor stays listed.
+
+Not run here: every layout check. Layout run s22 lays out this RTL from synthesis.
