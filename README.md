@@ -16,13 +16,16 @@ several AHB state flops as data, a change of D written after slot 127 had starte
 design's assertions fired in scan shift (record v6, commits 99ea3b7 and 85c2023). It changed again at commit
 2fdc35b to mend reset-torn writes (record v7): an `hresetn` at the edge that wrote the `hclk` copy could tear it,
 so that `rst_n` alone soon after restored a D outside 2 to 7. The copy is now held in two halves with a pointer,
-and on every crossing the data is written one edge before its flag rises. On that RTL the bench passes 15 of 15
-(worst AHB wait 11 `hclk` cycles) and the reset race test passes with its new case e, which fails on the RTL
-before the change, while the older fault twin still fails on the unmended RTL (record v7). Coverage (3 of 3) and
-mutants (2 of 2) pass on it, with survivor 10 new and open (record v7). **No database of the mended RTL is signed off yet.** Layout run s20 (RTL at 85c2023, flow at
-03cd8ab, record s20) reached its GDS with clean routing but 0.314 ns short of setup, and is superseded; run s21
-lays out the RTL at 2fdc35b from synthesis (THREADS=8); it had passed global routing (setup -1.108 ns before
-detailed routing and the ECO stages) and was in detailed routing when these notes were written.
+and on every crossing the data is written one edge before its flag rises. It changed a third time at commit
+b029281 (record v8): a table write that `rst_n` met could land in another word, since the read that selects each
+table's address was decoded from flops that `rst_n` clears. That read is now a flop without reset, decided a
+cycle ahead. On the RTL at b029281 the bench passes 15 of 15, coverage 3 of 3 and mutants 2 of 2 with the
+survivors of record v7, and the reset race test passes cases a to f; each of its three fault twins sees its
+cases fail on the RTL before the matching mend (records v7 and v8). **No database of the mended RTL is signed
+off yet.** Layout run s20 (RTL at 85c2023, record s20) reached its GDS with clean routing but 0.314 ns short of
+setup; s21 (RTL at 2fdc35b) was stopped in detailed routing when the RTL changed again. Run s22 lays out the RTL
+at b029281 from synthesis in a clean checkout (THREADS=8); its global route ended at slow setup -0.444 ns and
+fast hold -0.105 ns after repair, with no overflow, and it was in detailed routing when these notes were written.
 
 The last signed-off database is therefore of the unmended RTL: release 1.4 (`make signoff` in run s17, commit
 7244555, **SIGNOFF PASS** with 29 items, and the release run r5, commit 81d994c, SIGNOFF PASS with 30 items and
@@ -114,7 +117,7 @@ Closed:
   v6).
 
 Open:
-- The layout of the RTL at 2fdc35b (s21) to its GDS, and everything measured on a layout: the whole sign-off run,
+- The layout of the RTL at b029281 (s22) to its GDS, and everything measured on a layout: the whole sign-off run,
   the gate-level bench with the new bench parts, the shift run, the own checks on the final database, the
   hand-off views and the IR maps. Every layout figure in the table above is of the unmended RTL. The antenna gate
   list for `eco_antenna` keeps only the rows at SRAM pins, since the two standard-cell gates of the old layout
@@ -123,10 +126,11 @@ Open:
   databases went through without it. It was read on every ECO stage of s20 (clean routing in each, record s20).
 - Setup on s20 ended at -0.314 ns at `u_ana_lattice.result_c[14]_reg` after `eco_size` gained 0.002 ns on it;
   the path was not read, and s21's placement is new (record s20).
-- A table write that `rst_n` meets can go to a mix of two addresses if the clears of the flops that decode the
-  SRAM address select reach them at different times (cos_ana, cos_syn, route, eq_coef). It needs a reset skew
-  that no check measures, and its mend changes the table ports' timing. Listed, not mended (record v7).
-- Mutant survivor 10 on the RTL at 2fdc35b (`u_ana_mod.slot_block_q` never reset) needs a better test (record v7).
+- Mutant survivor 10 (`u_ana_mod.slot_block_q` never reset) needs a better test. Read again on the RTL at
+  b029281, the register is loaded before any read uses it, so no run may be able to tell it from the design;
+  that was not proven (record v8).
+- Case f of the reset race test clears only the decode flop of each table's read early, not the request, busy
+  and direction flops, and every assertion of the design is off during its races (record v8).
 - A `trst_n` at the Update-DR of MBIST_CTRL leaves the mask unknown until the next one; the interface states it,
   and no run takes such a mask (record v7).
 - The strict antenna check (`make antenna-strict`, record a1) leaves one net over the ratio of 200 on release
