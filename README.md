@@ -79,6 +79,7 @@ in the release notes in `doc/`.
 | CI from a fresh clone, empty HOME | pass | 13 of 13 steps in 1,327 s | ci2 | d68c549 |
 | CI from a fresh clone, empty HOME, on the mended RTL | pass | 15 of 15 steps in 1,504 s (THREADS=4, beside the layout run) | ci3 | 4f331a3 |
 | CI from a fresh clone, empty HOME, on the RTL at 2fdc35b | pass | 16 of 16 steps in about 26 minutes (THREADS=4, beside s21) | ci4 | 8958ceb |
+| CI from a fresh clone, empty HOME, on the RTL at b029281 | pass | 17 of 17 steps in 1,777 s (THREADS=4, beside s22 and an ECO trial) | ci5 | 1c30c38 |
 
 The flow extracts as sign-off does. The hand-off views, their model check, the IR maps and the shift charge
 table were made again from s17 (records h1, i2 and w1). The model figures come from `python3 model/report.py`
@@ -88,7 +89,7 @@ and are explained in the reference model notes.
 
 Closed:
 - Specification, interface, design review, test and integration notes, the reference model, the RTL and its
-  testbench, with coverage and mutants in CI. CI passes from a fresh clone (runs ci1 to ci3).
+  testbench, with coverage and mutants in CI. CI passes from a fresh clone (runs ci1 to ci5).
 - The RTL is frozen. The rotator and the reset mend changed it after the freeze, and the RTL freeze record gives
   the reasons.
 - The five reset and crossing faults, mended in the RTL with a bench part or a reset race test for each that
