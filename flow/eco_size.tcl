@@ -10,8 +10,10 @@
 # size_target, tries each larger cell of the same function at every combinational stage of its worst path
 # (registers, clock cells and the useful-skew cells keep theirs), and keeps the one change that raises that
 # endpoint's slack most, if the worst setup slack does not fall and the functional hold at fast stays above
-# hold_floor. It stops when no endpoint is under the target or no change helps. The resized cells get room in their
-# rows, their nets are routed again in local guides and extracted, as in the final ECO.
+# hold_floor. An endpoint that no change helps is passed over, and the next worst one is taken, since on s20's
+# database the first such endpoint ended the sizing with fanout buffers of buf_1 driving 58 fF still on the paths
+# behind it. The resized cells get room in their rows, their nets are routed again in local guides and extracted,
+# as in the final ECO.
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/repair.tcl
 source [file dirname [info script]]/eco_route.tcl
@@ -32,7 +34,7 @@ slack_line "sizing on $input"
 # In ns
 set size_target 0.06
 set hold_floor 0.03
-set max_rounds 40
+set max_rounds 60
 
 # Cells of one function by strength, from the slow library, without the cells that synthesis may not use
 set families {}
@@ -84,6 +86,18 @@ proc endpoint_slack {pin} {
     set paths [find_timing_paths -path_delay max -to $pin -corner slow]
     return [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e9}]
 }
+# The worst endpoint under size_target that a pass has not passed over
+proc next_endpoint {passed} {
+    global size_target
+    foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
+        -slack_max $size_target -sort_by_slack -corner slow] {
+        set end [get_full_name [get_property $path endpoint]]
+        if {[lsearch -exact $passed $end] < 0} {
+            return $end
+        }
+    }
+    return {}
+}
 proc path_cells {pin} {
     global kept
     set cells {}
@@ -100,73 +114,200 @@ proc path_cells {pin} {
     return $cells
 }
 
-write_snapshot $build/${input}_size_snapshot.txt
-lassign [read_snapshot $build/${input}_size_snapshot.txt] snapshot_insts snapshot_nets
-set signatures [wire_signatures]
-remove_fillers
-global_route -start_incremental
+# BUFFERS AT WEAK DRIVERS
+# Run s20 ended here at -0.314 ns at u_ana_lattice.result_c[14]_reg. Its worst path crossed 430 um of the rotator's
+# adder, and its slowest stage was an o21ai_1, which the kit has at one strength only, driving 63 fF to two loads
+# 150 um away (0.879 ns, slew 0.962 ns). So, once sizing stops, a round takes the slowest stage on the worst
+# endpoint's path whose driver has loads over far_um away, hands those loads to a buffer beside the driver, and
+# keeps the strength that gains most, if the endpoint gains at least buffer_gain and neither the worst setup slack
+# nor the fast hold falls. The nets that a buffer splits are timed on the placement estimate and every other net on
+# the extraction, so the gain must cover the estimate's error (record e4). An endpoint that no buffer helps is
+# passed over. The net that a removed buffer joins is estimated from then on, since reading the extraction again
+# would put the whole wire back on a driver that a kept buffer has split.
+set far_um 40.0
+set buffer_gain 0.03
+set max_buffers 12
+set max_buffer_rounds 30
+set buffer_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 
-set resized {}
-for {set round 1} {$round <= $max_rounds} {incr round} {
-    set paths [find_timing_paths -path_delay max -group_path_count 1 -endpoint_path_count 1 -slack_max $size_target \
-        -sort_by_slack -corner slow]
-    if {![llength $paths]} {
-        puts "round $round: no endpoint under $size_target ns"
-        break
+proc pin_location {pin} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+    return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+proc far_loads {driver} {
+    global far_um
+    lassign [pin_location $driver] dx dy
+    set far {}
+    foreach load [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction==input"] {
+        lassign [pin_location $load] lx ly
+        if {abs($lx - $dx) + abs($ly - $dy) > $far_um} {
+            lappend far $load
+        }
     }
-    set end [get_full_name [get_property [lindex $paths 0] endpoint]]
-    set base_slack [endpoint_slack [get_pins $end]]
-    set base_wns [sta::worst_slack -corner slow -max]
-    set base_hold [sta::worst_slack -corner fast -min]
-    set best {}
-    set best_slack $base_slack
-    foreach name [path_cells [get_pins $end]] {
-        set cell [get_cells $name]
-        set own [get_property $cell ref_name]
-        foreach candidate [larger_cells $own] {
-            replace_cell $cell [lib_cell $candidate]
+    return $far
+}
+
+# The slowest stage on the worst path to pin whose driver has far loads: its output pin and delay
+proc slowest_far_stage {pin} {
+    global kept
+    set path [lindex [find_timing_paths -path_delay max -to $pin -corner slow] 0]
+    set slowest {}
+    set slowest_delay 0.0
+    set previous {}
+    foreach point [get_property $path points] {
+        set arrival [get_property $point arrival]
+        set pin_on_path [get_property $point pin]
+        if {$previous ne {} && [get_property $pin_on_path direction] eq "output"} {
+            set cell [get_full_name [get_cells -of_objects $pin_on_path]]
+            set delay [expr {$arrival - $previous}]
+            if {![dict exists $kept $cell] && $delay > $slowest_delay && [llength [far_loads $pin_on_path]]} {
+                set slowest [get_full_name $pin_on_path]
+                set slowest_delay $delay
+            }
+        }
+        set previous $arrival
+    }
+    return [list $slowest $slowest_delay]
+}
+
+
+proc size_round {round_name source} {
+    global build kept size_target hold_floor max_rounds far_um buffer_gain max_buffers max_buffer_rounds \
+        buffer_cells local_guide_um
+    write_snapshot $build/${round_name}_snapshot.txt
+    lassign [read_snapshot $build/${round_name}_snapshot.txt] snapshot_insts snapshot_nets
+    set signatures [wire_signatures]
+    remove_fillers
+    global_route -start_incremental
+
+    set resized {}
+    set passed {}
+    for {set round 1} {$round <= $max_rounds} {incr round} {
+        set end [next_endpoint $passed]
+        if {$end eq {}} {
+            puts "round $round: no endpoint under $size_target ns that sizing may still help"
+            break
+        }
+        set base_slack [endpoint_slack [get_pins $end]]
+        set base_wns [sta::worst_slack -corner slow -max]
+        set base_hold [sta::worst_slack -corner fast -min]
+        set best {}
+        set best_slack $base_slack
+        foreach name [path_cells [get_pins $end]] {
+            set cell [get_cells $name]
+            set own [get_property $cell ref_name]
+            foreach candidate [larger_cells $own] {
+                replace_cell $cell [lib_cell $candidate]
+                set slack [endpoint_slack [get_pins $end]]
+                set wns [sta::worst_slack -corner slow -max]
+                set hold [sta::worst_slack -corner fast -min]
+                if {$slack > $best_slack + 0.001 && $wns >= min($base_wns, $slack) - 0.0005 &&
+                    $hold >= min($base_hold, $hold_floor)} {
+                    set best [list $name $own $candidate]
+                    set best_slack $slack
+                }
+                replace_cell $cell [lib_cell $own]
+            }
+        }
+        if {$best eq {}} {
+            puts [format "round %d: %s at %.3f ns, no larger cell on its worst path helps" $round $end $base_slack]
+            lappend passed $end
+            continue
+        }
+        lassign $best name own candidate
+        replace_cell [get_cells $name] [lib_cell $candidate]
+        lappend resized $name
+        puts [format "round %d: %s at %.3f ns: %s %s -> %s, %.3f ns; worst setup %.3f, fast hold %.3f" $round $end \
+            $base_slack $name $own $candidate $best_slack [sta::worst_slack -corner slow -max] \
+            [sta::worst_slack -corner fast -min]]
+    }
+    puts "[llength [lsort -unique $resized]] cells resized"
+    slack_line "after sizing on the extraction"
+
+    # The resizer needs a source for the nets that a buffer makes (EST-0027 without one).
+    estimate_parasitics -placement
+    read_extracted $source
+    set buffered {}
+    set passed {}
+    for {set round 1} {$round <= $max_buffer_rounds && [llength $buffered] < $max_buffers} {incr round} {
+        set end [next_endpoint $passed]
+        if {$end eq {}} {
+            puts "buffer round $round: no endpoint under $size_target ns that a buffer may still help"
+            break
+        }
+        set base_slack [endpoint_slack [get_pins $end]]
+        set base_wns [sta::worst_slack -corner slow -max]
+        set base_hold [sta::worst_slack -corner fast -min]
+        lassign [slowest_far_stage [get_pins $end]] driver_name stage_delay
+        if {$driver_name eq {}} {
+            puts [format "buffer round %d: %s at %.3f ns, no driver on its worst path has far loads" $round $end $base_slack]
+            lappend passed $end
+            continue
+        }
+        set driver [get_pins $driver_name]
+        set far [far_loads $driver]
+        set index [llength $buffered]
+        set buffer [insert_buffer -buffer_cell [lindex $buffer_cells 0] -net [get_nets -of_objects $driver] \
+            -load_pins $far -location [pin_location $driver] -buffer_name sizebuf_$index -net_name sizebuf_net_$index]
+        set buffer_cell [get_cells [get_name $buffer]]
+        if {[llength $buffer_cell] != 1} {
+            error "buffer [get_name $buffer] is not one cell"
+        }
+        set best {}
+        set best_slack [expr {$base_slack + $buffer_gain}]
+        foreach candidate $buffer_cells {
+            replace_cell $buffer_cell [lib_cell $candidate]
             set slack [endpoint_slack [get_pins $end]]
             set wns [sta::worst_slack -corner slow -max]
             set hold [sta::worst_slack -corner fast -min]
-            if {$slack > $best_slack + 0.001 && $wns >= min($base_wns, $slack) - 0.0005 &&
-                $hold >= min($base_hold, $hold_floor)} {
-                set best [list $name $own $candidate]
+            if {$slack > $best_slack && $wns >= min($base_wns, $slack) - 0.0005 && $hold >= min($base_hold, $hold_floor)} {
+                set best $candidate
                 set best_slack $slack
             }
-            replace_cell $cell [lib_cell $own]
         }
+        if {$best eq {}} {
+            rsz::remove_buffers_cmd $buffer_cell
+            puts [format "buffer round %d: %s at %.3f ns, a buffer at %s (%.3f ns) gains less than %.3f ns" $round $end \
+                $base_slack $driver_name $stage_delay $buffer_gain]
+            lappend passed $end
+            continue
+        }
+        replace_cell $buffer_cell [lib_cell $best]
+        lappend buffered [get_name $buffer]
+        puts [format "buffer round %d: %s at %.3f ns: %s (%.3f ns) hands %d loads to %s %s, %.3f ns; worst setup %.3f, fast hold %.3f" \
+            $round $end $base_slack $driver_name $stage_delay [llength $far] [get_name $buffer] $best \
+            [endpoint_slack [get_pins $end]] [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -min]]
     }
-    if {$best eq {}} {
-        puts [format "round %d: %s at %.3f ns, no larger cell on its worst path helps" $round $end $base_slack]
-        break
-    }
-    lassign $best name own candidate
-    replace_cell [get_cells $name] [lib_cell $candidate]
-    lappend resized $name
-    puts [format "round %d: %s at %.3f ns: %s %s -> %s, %.3f ns; worst setup %.3f, fast hold %.3f" $round $end \
-        $base_slack $name $own $candidate $best_slack [sta::worst_slack -corner slow -max] \
-        [sta::worst_slack -corner fast -min]]
-}
-puts "[llength [lsort -unique $resized]] cells resized"
-slack_line "after sizing on the extraction"
+    puts "[llength $buffered] buffers inserted"
+    slack_line "after buffering, new nets estimated"
 
-shift_legalize $snapshot_insts 20.0
-legalize_changes $snapshot_insts
-check_placement -verbose
-set violations 0
-if {[clear_changed_wires $snapshot_insts $snapshot_nets $signatures]} {
-    set violations [route_changes $output $local_guide_um]
-} else {
-    global_route -end_incremental
-    filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-    global_connect
+    shift_legalize $snapshot_insts 20.0
+    legalize_changes $snapshot_insts
+    check_placement -verbose
+    set violations 0
+    if {[clear_changed_wires $snapshot_insts $snapshot_nets $signatures]} {
+        set violations [route_changes $round_name $local_guide_um]
+    } else {
+        global_route -end_incremental
+        filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+        global_connect
+    }
+    rename_nets_apart
+    write_db $build/$round_name.odb
+    if {$violations} {
+        error "the routing of the resized cells is not clean"
+    }
+    extract_corners $round_name
+    slack_line "$round_name: sizing routed, extracted"
 }
-rename_nets_apart
-write_db $build/$output.odb
-if {$violations} {
-    error "the routing of the resized cells is not clean"
-}
-extract_corners $output
-slack_line "sizing routed, extracted"
+
+# ROUNDS
+# The first round's routed nets differ from what its sizing and buffers saw (s20's database: -0.107 ns routed at
+# u_ana_lattice.result_saturated_reg after +0.017 ns estimated, record e7), so a second round sizes and buffers
+# again on the first one's extraction.
+size_round ${output}_round1 $input
+size_round $output ${output}_round1
+
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/${output}_electrical_after.txt
 report_checks -path_delay max -group_path_count 10 -format end -corner slow > $build/reports/${output}_setup.txt

@@ -125,8 +125,11 @@ Open:
   stand elsewhere on a new placement; the strict check must read the new GDS again.
 - The guide rule beside a macro (commit 03cd8ab) changes the ECO stages after `eco`, which s19's and s17's
   databases went through without it. It was read on every ECO stage of s20 (clean routing in each, record s20).
-- Setup on s20 ended at -0.314 ns at `u_ana_lattice.result_c[14]_reg` after `eco_size` gained 0.002 ns on it;
-  the path was not read, and s21's placement is new (record s20).
+- Setup on s20 ended at -0.314 ns at `u_ana_lattice.result_c[14]_reg`. The path was read: its slowest stage is an
+  `o21ai_1`, which the kit has at one strength only, driving 63 fF to loads 150 um away. The sizing ECO now hands
+  such loads to a buffer, passes over endpoints that it cannot help, and runs twice. On s20's database it ends at
+  -0.052 ns (TNS -0.165) routed and extracted, with four endpoints of the analysis rotator short (record e7); the
+  stages after it and s22's database with it were not run.
 - Mutant survivor 10 (`u_ana_mod.slot_block_q` never reset) needs a better test. Read again on the RTL at
   b029281, the register is loaded before any read uses it, so no run may be able to tell it from the design;
   that was not proven (record v8).
