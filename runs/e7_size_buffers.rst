@@ -65,7 +65,7 @@ it routed again moved their neighbours: ``u_ana_lattice.u_rotator.sin_a_high[23]
 -0.04 ns. Four endpoints end between -0.052 and -0.02 ns, fast hold at 0.027 ns. Each round
 takes about 35 minutes at 6 threads, most of it in the detailed routing of the changed nets.
 
-``flow/eco_size.tcl`` keeps trial 3's form (commit named in the run list). s22 runs its stages up to
+``flow/eco_size.tcl`` keeps trial 3's form at commit a582a6d. s22 runs its stages up to
 ``eco_stream`` with the earlier script and takes this one from ``eco_size`` on. Whether the
 stages after it (``eco_antenna``, ``eco_spare``) keep the figure, and whether the database of
 s22 closes, was not run here.

@@ -587,7 +587,9 @@ Records:
 - v8: table writes that ``rst_n`` meets (RTL commit b029281), the reset race test's case f with its fault twin,
   ``v8_table_writes.rst``
 - s21 was stopped in detailed routing when the RTL changed at commit b029281, and its databases were left unread.
-- s22: the layout of the RTL at commit b029281 from synthesis in a clean checkout at 8 threads
+- s22: the layout of the RTL at commit b029281 from synthesis in a clean checkout at 8 threads; functional ECO at
+  -0.319 ns and fast hold 0.031 ns routed and extracted, in ``eco_final`` when these notes were written, with its stage
+  times against s20's (``s22_layout.txt``)
 - e7: buffers at weak drivers and a second round in the sizing ECO, three trials on s20's ``eco_stream`` database,
   from -0.314 ns to -0.052 ns routed and extracted, ``e7_size_buffers.rst``
 - ci5: ``.ci/run`` in a fresh clone at commit 1c30c38 with an empty HOME and THREADS=4, beside s22: 17 of 17 steps

@@ -24,8 +24,11 @@ survivors of record v7, and the reset race test passes cases a to f; each of its
 cases fail on the RTL before the matching mend (records v7 and v8). **No database of the mended RTL is signed
 off yet.** Layout run s20 (RTL at 85c2023, record s20) reached its GDS with clean routing but 0.314 ns short of
 setup; s21 (RTL at 2fdc35b) was stopped in detailed routing when the RTL changed again. Run s22 lays out the RTL
-at b029281 from synthesis in a clean checkout (THREADS=8); its global route ended at slow setup -0.444 ns and
-fast hold -0.105 ns after repair, with no overflow, and it was in detailed routing when these notes were written.
+at b029281 from synthesis in a clean checkout (THREADS=8). Its global route ended at slow setup -0.444 ns and
+fast hold -0.105 ns after repair, with no overflow, detailed routing with 0 violations, and the functional ECO at
+-0.319 ns and 0.031 ns routed and extracted; it was in `eco_final` when these notes were written (record s22). From
+`eco_size` on it takes the sizing ECO of commit a582a6d, which brought s20's database from -0.314 to -0.052 ns
+(record e7).
 
 The last signed-off database is therefore of the unmended RTL: release 1.4 (`make signoff` in run s17, commit
 7244555, **SIGNOFF PASS** with 29 items, and the release run r5, commit 81d994c, SIGNOFF PASS with 30 items and
