@@ -27,9 +27,8 @@ setup; s21 (RTL at 2fdc35b) was stopped in detailed routing when the RTL changed
 at b029281 from synthesis in a clean checkout (THREADS=8). Its global route ended at slow setup -0.444 ns and
 fast hold -0.105 ns after repair, with no overflow, detailed routing with 0 violations, and the functional ECO at
 -0.319 ns and the final ECO at -0.259 ns (hold 0.034 ns) routed and extracted; it was in `eco_ports` when these
-notes were written (record s22). From
-`eco_size` on it takes the sizing ECO of commit a582a6d, which brought s20's database from -0.314 to -0.052 ns
-(record e7).
+notes were written (record s22). From `eco_size` on it takes the sizing ECO of commit a582a6d, which brought
+s20's database from -0.314 to -0.052 ns (record e7).
 
 The last signed-off database is therefore of the unmended RTL: release 1.4 (`make signoff` in run s17, commit
 7244555, **SIGNOFF PASS** with 29 items, and the release run r5, commit 81d994c, SIGNOFF PASS with 30 items and
