@@ -588,7 +588,7 @@ Records:
   ``v8_table_writes.rst``
 - s21 was stopped in detailed routing when the RTL changed at commit b029281, and its databases were left unread.
 - s22: the layout of the RTL at commit b029281 from synthesis in a clean checkout at 8 threads; functional ECO at
-  -0.319 ns, final ECO at -0.259 ns and fast hold 0.034 ns routed and extracted, in ``eco_ports`` when these notes were
+  -0.319 ns, final ECO at -0.259 ns and fast hold 0.034 ns routed and extracted, in ``eco_skew`` when these notes were
   written, with its stage
   times against s20's (``s22_layout.txt``)
 - e7: buffers at weak drivers and a second round in the sizing ECO, three trials on s20's ``eco_stream`` database,

@@ -26,7 +26,7 @@ off yet.** Layout run s20 (RTL at 85c2023, record s20) reached its GDS with clea
 setup; s21 (RTL at 2fdc35b) was stopped in detailed routing when the RTL changed again. Run s22 lays out the RTL
 at b029281 from synthesis in a clean checkout (THREADS=8). Its global route ended at slow setup -0.444 ns and
 fast hold -0.105 ns after repair, with no overflow, detailed routing with 0 violations, and the functional ECO at
--0.319 ns and the final ECO at -0.259 ns (hold 0.034 ns) routed and extracted; it was in `eco_ports` when these
+-0.319 ns and the final ECO at -0.259 ns (hold 0.034 ns) routed and extracted; it was in `eco_skew` when these
 notes were written (record s22). From `eco_size` on it takes the sizing ECO of commit a582a6d, which brought
 s20's database from -0.314 to -0.052 ns (record e7).
 
