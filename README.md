@@ -10,31 +10,28 @@ on staggered shift clocks and memory BIST under a TAP.
 
 ![Routed layout of run s19, each unit in its own colour and the spare cells in yellow](runs/route.png)
 
-The RTL changed after release 1.4 to mend five reset and crossing faults: `rst_n` soon after an `hresetn`
-restored bank 0 and D = 2, the load of the `hclk` copy of bank and D could tear, the fall of `rst_n` reached
-several AHB state flops as data, a change of D written after slot 127 had started waited a frame, and the
-design's assertions fired in scan shift (record v6, commits 99ea3b7 and 85c2023). It changed again at commit
-2fdc35b to mend reset-torn writes (record v7): an `hresetn` at the edge that wrote the `hclk` copy could tear it,
-so that `rst_n` alone soon after restored a D outside 2 to 7. The copy is now held in two halves with a pointer,
-and on every crossing the data is written one edge before its flag rises. It changed a third time at commit
-b029281 (record v8): a table write that `rst_n` met could land in another word, since the read that selects each
-table's address was decoded from flops that `rst_n` clears. That read is now a flop without reset, decided a
-cycle ahead. On the RTL at b029281 the bench passes 15 of 15, coverage 3 of 3 and mutants 2 of 2 with the
-survivors of record v7, and the reset race test passes cases a to f; each of its three fault twins sees its
-cases fail on the RTL before the matching mend (records v7 and v8). **No database of the mended RTL is signed
-off yet.** Layout run s20 (RTL at 85c2023, record s20) reached its GDS with clean routing but 0.314 ns short of
-setup; s21 (RTL at 2fdc35b) was stopped in detailed routing when the RTL changed again. Run s22 lays out the RTL
-at b029281 from synthesis in a clean checkout (THREADS=8). Its global route ended at slow setup -0.444 ns and
-fast hold -0.105 ns after repair, with no overflow, detailed routing with 0 violations, and the functional ECO at
--0.319 ns and the final ECO at -0.259 ns (hold 0.034 ns) routed and extracted; it was in `eco_skew` when these
-notes were written (record s22). From `eco_size` on it takes the sizing ECO of commit a582a6d, which brought
-s20's database from -0.314 to -0.052 ns (record e7).
+The RTL at commit b029281 mends seven reset and crossing faults (records v6, v7 and v8): `rst_n` soon after an
+`hresetn` restored bank 0 and D = 2; the fall of `rst_n` reached several AHB state flops as data; the clk side
+loaded bank and D into 20 flops while `hresetn` could clear the `hclk` copy; an `hresetn` at the edge that wrote the
+copy could tear it, so that `rst_n` alone soon after restored a D outside 2 to 7; a table write that `rst_n` met
+could land in another word; a change of D written after slot 127 had started took effect a frame late; and the
+design's assertions fired in scan shift. On that RTL, unchanged at the commit of these notes, `.ci/run` passes 17
+of 17 steps from a fresh clone (run ci6 at commit 08d103b): bench 15 of 15, coverage 3 of 3, mutants 2 of 2, and
+the reset race test's cases a to f, with each of its three fault twins failing on the RTL before its mend.
 
-The last signed-off database is therefore of the unmended RTL: release 1.4 (`make signoff` in run s17, commit
-7244555, **SIGNOFF PASS** with 29 items, and the release run r5, commit 81d994c, SIGNOFF PASS with 30 items and
-the record's 17 figures matched). Release 1.5's spare and decap stage (`eco_spare`, records x1 and s19) also ran
-on the unmended RTL: the whole sign-off run on s19 (commits 3916818 and 7f3da7d) ends in SIGNOFF PASS with 30
-items, but it was started by hand. Release 1.5 will be made from the mended RTL's layout.
+**No layout of the mended RTL is signed off, so every signed-off layout still holds all seven faults.** Run s23
+lays out the RTL at b029281 from synthesis in a clean checkout at commit 08d103b (THREADS=8), since the
+build folder of s22, its first layout, was lost with its machine. It repeats s22 line for line through the capture
+ECO: global route at -0.444 ns after repair with no overflow, detailed routing with 0 violations, and the
+functional ECO at -0.319 ns (fast hold 0.031 ns) routed and extracted. It was in `eco_final` when these notes were
+written and has no GDS and no sign-off (record s23). On s22 the final ECO ended at -0.259 ns and the port ECO routed
+clean (record s22).
+
+The last signed-off layout is release 1.4: `make signoff` in run s17 (commit 7244555, **SIGNOFF PASS** with 29
+items) and the release run r5 (commit 81d994c, SIGNOFF PASS with 30 items and the record's 17 figures matched).
+It holds the seven faults, as does s19, the database of the spare and decap stage (`eco_spare`, records x1 and
+s19), whose whole sign-off run (commits 3916818 and 7f3da7d) ends in SIGNOFF PASS with 30 items but was started
+by hand. Release 1.5 will be made from the mended RTL's layout.
 
 The table below gives release 1.4's figures from s17 at commit 7244555, and the release run's from r5 at commit
 81d994c, all on the unmended RTL. A row that names another run gives that run's commit. How the final database
@@ -92,12 +89,13 @@ and are explained in the reference model notes.
 
 Closed:
 - Specification, interface, design review, test and integration notes, the reference model, the RTL and its
-  testbench, with coverage and mutants in CI. CI passes from a fresh clone (runs ci1 to ci5).
+  testbench, with coverage and mutants in CI. CI passes from a fresh clone (runs ci1 to ci6).
 - The RTL is frozen. The rotator and the reset mend changed it after the freeze, and the RTL freeze record gives
   the reasons.
-- The five reset and crossing faults, mended in the RTL with a bench part or a reset race test for each that
-  fails on the RTL before the mend (record v6). The documents state the mended behaviour: the reset race of bank
-  and D, the rst_n rule of a crossing access, the window of a change of D and the crossing list.
+- The RTL mends of the seven reset and crossing faults, each with a bench part or a reset race case that fails on
+  the RTL before its mend (records v6, v7 and v8). The documents state the mended behaviour: the reset race of
+  bank and D, the rst_n rule of a crossing access, the window of a change of D, the table writes and the crossing
+  list. The faults stay open in the layout until a layout of the mended RTL is signed off (Open, below).
 - Three false statements and six gaps of the interface and the specification (input ready with 3 samples in the
   FIFO, the output window after a change of D, route and eq_coef read-back bits, MBIST_CTRL while busy, the tag
   check ahead of the FIFO, rst_n and a crossing access or an MBIST start, a write of the D in use).
@@ -121,18 +119,20 @@ Closed:
   v6).
 
 Open:
-- The layout of the RTL at b029281 (s22) to its GDS, and everything measured on a layout: the whole sign-off run,
-  the gate-level bench with the new bench parts, the shift run, the own checks on the final database, the
-  hand-off views and the IR maps. Every layout figure in the table above is of the unmended RTL. The antenna gate
-  list for `eco_antenna` keeps only the rows at SRAM pins, since the two standard-cell gates of the old layout
-  stand elsewhere on a new placement; the strict check must read the new GDS again.
+- The seven faults in the layout: every signed-off layout (release 1.4, s17 and r5) and s19 are of the RTL before
+  the mends. The layout of the RTL at b029281 (s23) to its GDS, and everything measured on a layout: the whole
+  sign-off run, the gate-level bench with the new bench parts, the shift run, the own checks on the final
+  database, the hand-off views and the IR maps. Every layout figure in the table above is of the unmended RTL.
+  The antenna gate list for `eco_antenna` keeps only the rows at SRAM pins, since the two standard-cell gates of
+  the old layout stand elsewhere on a new placement; the strict check must read the new GDS again.
 - The guide rule beside a macro (commit 03cd8ab) changes the ECO stages after `eco`, which s19's and s17's
   databases went through without it. It was read on every ECO stage of s20 (clean routing in each, record s20).
-- Setup on s20 ended at -0.314 ns at `u_ana_lattice.result_c[14]_reg`. The path was read: its slowest stage is an
-  `o21ai_1`, which the kit has at one strength only, driving 63 fF to loads 150 um away. The sizing ECO now hands
-  such loads to a buffer, passes over endpoints that it cannot help, and runs twice. On s20's database it ends at
-  -0.052 ns (TNS -0.165) routed and extracted, with four endpoints of the analysis rotator short (record e7); the
-  stages after it and s22's database with it were not run.
+- Setup closure of the mended RTL's layout. The sizing ECO (`eco_size`) hands the loads of weak drivers to
+  buffers and runs two routed rounds; on s20's database it ended at -0.052 ns (record e7). On s23's functional ECO
+  database (trial A, record e8) its first round reached +0.030 ns on the estimate and -0.140 ns routed and
+  extracted: a buffer kept for one endpoint cost another endpoint 0.22 ns while the worst slack held, and the
+  split nets routed slower than estimated. The script does not yet weigh what every endpoint under its target
+  loses. s23's own `eco_size` has not run.
 - Mutant survivor 10 (`u_ana_mod.slot_block_q` never reset) needs a better test. Read again on the RTL at
   b029281, the register is loaded before any read uses it, so no run may be able to tell it from the design;
   that was not proven (record v8).
@@ -209,7 +209,7 @@ sign-off. Only a run that ends in SIGNOFF PASS is signed off.
 | `tests/` | test inputs written by the model, the scan, four-state and faulty-SRAM testbenches |
 | `tests/faults/` | deliberate faults that the project's own checks must catch |
 | `constraints/` | one SDC per mode |
-| `flow/` | Yosys and OpenROAD scripts, one per stage |
+| `flow/` | Yosys and OpenROAD scripts, one per stage; `flow/eco_setup.tcl`, a setup repair by the resizer, is outside the chain and CI and runs at commit 0942f6c on run b11's database (record e4) |
 | `scripts/` | project checks that the sign-off command does not make |
 | `signoff/` | sign-off configurations and locked limits |
 | `runs/` | run table, run records and the layout pictures |
