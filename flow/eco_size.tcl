@@ -7,13 +7,13 @@
 #
 # Run b14 (the register pull) left cos_a_low[23] at -0.001 ns, with its two worst paths from cos_q[0] and cos_q[2]
 # through buffer trees of buf_1 and buf_2 cells that drive 62 to 111 fF. A round takes the worst endpoint under
-# size_target, tries each larger cell of the same function at every combinational stage of its worst path
-# (registers, clock cells and the useful-skew cells keep theirs), and keeps the one change that raises that
-# endpoint's slack most, if the worst setup slack does not fall and the functional hold at fast stays above
-# hold_floor. An endpoint that no change helps is passed over, and the next worst one is taken, since on s20's
-# database the first such endpoint ended the sizing with fanout buffers of buf_1 driving 58 fF still on the paths
-# behind it. The resized cells get room in their rows, their nets are routed again in local guides and extracted,
-# as in the final ECO.
+# size_target, tries each larger cell of the same function at every combinational stage of its worst path (registers,
+# clock cells and the useful-skew cells keep theirs), and keeps the change that raises that endpoint's slack most, if
+# the worst setup slack does not fall, the shortfall of all endpoints under size_target does not grow, and the
+# functional hold at fast stays above hold_floor. An endpoint that no change helps is passed over, and the next worst
+# one is taken, since on s20's database the first such endpoint ended the sizing with fanout buffers of buf_1 driving
+# 58 fF still on the paths behind it. The resized cells get room in their rows, their nets are routed again in local
+# guides and extracted, as in the final ECO.
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/repair.tcl
 source [file dirname [info script]]/eco_route.tcl
@@ -86,6 +86,24 @@ proc endpoint_slack {pin} {
     set paths [find_timing_paths -path_delay max -to $pin -corner slow]
     return [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e9}]
 }
+# The sum of each endpoint's shortfall under size_target. On s23's functional ECO database (record e8) a buffer
+# that gained 0.017 ns at its own endpoint cost cos_a_low[19] 0.22 ns while the worst slack held, and routing took
+# the rest of that endpoint's margin, so a change is kept only where this sum does not grow.
+set shortfall_paths 5000
+proc shortfall {} {
+    global size_target shortfall_paths
+    set sum 0.0
+    set paths [find_timing_paths -path_delay max -group_path_count $shortfall_paths -endpoint_path_count 1 \
+        -slack_max $size_target -corner slow]
+    if {[llength $paths] >= $shortfall_paths} {
+        error "more than $shortfall_paths endpoints under $size_target ns: the shortfall would be cut short"
+    }
+    foreach path $paths {
+        set sum [expr {$sum + $size_target - [get_property $path slack]}]
+    }
+    return $sum
+}
+
 # The worst endpoint under size_target that a pass has not passed over
 proc next_endpoint {passed} {
     global size_target
@@ -116,14 +134,14 @@ proc path_cells {pin} {
 
 # BUFFERS AT WEAK DRIVERS
 # Run s20 ended here at -0.314 ns at u_ana_lattice.result_c[14]_reg. Its worst path crossed 430 um of the rotator's
-# adder, and its slowest stage was an o21ai_1, which the kit has at one strength only, driving 63 fF to two loads
-# 150 um away (0.879 ns, slew 0.962 ns). So, once sizing stops, a round takes the slowest stage on the worst
-# endpoint's path whose driver has loads over far_um away, hands those loads to a buffer beside the driver, and
-# keeps the strength that gains most, if the endpoint gains at least buffer_gain and neither the worst setup slack
-# nor the fast hold falls. The nets that a buffer splits are timed on the placement estimate and every other net on
-# the extraction, so the gain must cover the estimate's error (record e4). An endpoint that no buffer helps is
-# passed over. The net that a removed buffer joins is estimated from then on, since reading the extraction again
-# would put the whole wire back on a driver that a kept buffer has split.
+# adder, and its slowest stage was an o21ai_1, which the kit has at one strength only, driving 63 fF to two loads 150 um
+# away (0.879 ns, slew 0.962 ns). So, once sizing stops, a round takes the slowest stage on the worst endpoint's path
+# whose driver has loads over far_um away, hands those loads to a buffer beside the driver, and keeps the strength that
+# gains most, if the endpoint and the shortfall of all endpoints under size_target each gain at least buffer_gain and
+# neither the worst setup slack nor the fast hold falls. The nets that a buffer splits are timed on the placement
+# estimate and every other net on the extraction, so the gain must cover the estimate's error (record e4). An endpoint
+# that no buffer helps is passed over. The net that a removed buffer joins is estimated from then on, since reading the
+# extraction again would put the whole wire back on a driver that a kept buffer has split.
 set far_um 40.0
 set buffer_gain 0.03
 set max_buffers 12
@@ -183,6 +201,7 @@ proc size_round {round_name source} {
 
     set resized {}
     set passed {}
+    set refused 0
     for {set round 1} {$round <= $max_rounds} {incr round} {
         set end [next_endpoint $passed]
         if {$end eq {}} {
@@ -192,8 +211,8 @@ proc size_round {round_name source} {
         set base_slack [endpoint_slack [get_pins $end]]
         set base_wns [sta::worst_slack -corner slow -max]
         set base_hold [sta::worst_slack -corner fast -min]
-        set best {}
-        set best_slack $base_slack
+        set base_shortfall [shortfall]
+        set helps {}
         foreach name [path_cells [get_pins $end]] {
             set cell [get_cells $name]
             set own [get_property $cell ref_name]
@@ -202,27 +221,39 @@ proc size_round {round_name source} {
                 set slack [endpoint_slack [get_pins $end]]
                 set wns [sta::worst_slack -corner slow -max]
                 set hold [sta::worst_slack -corner fast -min]
-                if {$slack > $best_slack + 0.001 && $wns >= min($base_wns, $slack) - 0.0005 &&
+                if {$slack > $base_slack + 0.001 && $wns >= min($base_wns, $slack) - 0.0005 &&
                     $hold >= min($base_hold, $hold_floor)} {
-                    set best [list $name $own $candidate]
-                    set best_slack $slack
+                    lappend helps [list $slack $name $own $candidate]
                 }
                 replace_cell $cell [lib_cell $own]
             }
         }
+        # The change that helps the endpoint most and does not add to the shortfall of the others
+        set best {}
+        foreach help [lsort -real -decreasing -index 0 $helps] {
+            lassign $help slack name own candidate
+            replace_cell [get_cells $name] [lib_cell $candidate]
+            set total [shortfall]
+            if {$total <= $base_shortfall - 0.0005} {
+                set best $help
+                break
+            }
+            replace_cell [get_cells $name] [lib_cell $own]
+            incr refused
+        }
         if {$best eq {}} {
-            puts [format "round %d: %s at %.3f ns, no larger cell on its worst path helps" $round $end $base_slack]
+            puts [format "round %d: %s at %.3f ns, no larger cell on its worst path helps (%d refused for the others)" \
+                $round $end $base_slack [llength $helps]]
             lappend passed $end
             continue
         }
-        lassign $best name own candidate
-        replace_cell [get_cells $name] [lib_cell $candidate]
+        lassign $best best_slack name own candidate
         lappend resized $name
-        puts [format "round %d: %s at %.3f ns: %s %s -> %s, %.3f ns; worst setup %.3f, fast hold %.3f" $round $end \
-            $base_slack $name $own $candidate $best_slack [sta::worst_slack -corner slow -max] \
-            [sta::worst_slack -corner fast -min]]
+        puts [format "round %d: %s at %.3f ns: %s %s -> %s, %.3f ns; worst setup %.3f, fast hold %.3f, shortfall %.3f -> %.3f" \
+            $round $end $base_slack $name $own $candidate $best_slack [sta::worst_slack -corner slow -max] \
+            [sta::worst_slack -corner fast -min] $base_shortfall $total]
     }
-    puts "[llength [lsort -unique $resized]] cells resized"
+    puts "[llength [lsort -unique $resized]] cells resized, $refused changes refused for the shortfall of other endpoints"
     slack_line "after sizing on the extraction"
 
     # The resizer needs a source for the nets that a buffer makes (EST-0027 without one).
@@ -239,6 +270,7 @@ proc size_round {round_name source} {
         set base_slack [endpoint_slack [get_pins $end]]
         set base_wns [sta::worst_slack -corner slow -max]
         set base_hold [sta::worst_slack -corner fast -min]
+        set base_shortfall [shortfall]
         lassign [slowest_far_stage [get_pins $end]] driver_name stage_delay
         if {$driver_name eq {}} {
             puts [format "buffer round %d: %s at %.3f ns, no driver on its worst path has far loads" $round $end $base_slack]
@@ -261,23 +293,25 @@ proc size_round {round_name source} {
             set slack [endpoint_slack [get_pins $end]]
             set wns [sta::worst_slack -corner slow -max]
             set hold [sta::worst_slack -corner fast -min]
-            if {$slack > $best_slack && $wns >= min($base_wns, $slack) - 0.0005 && $hold >= min($base_hold, $hold_floor)} {
+            if {$slack > $best_slack && $wns >= min($base_wns, $slack) - 0.0005 && $hold >= min($base_hold, $hold_floor) &&
+                [shortfall] <= $base_shortfall - $buffer_gain} {
                 set best $candidate
                 set best_slack $slack
             }
         }
         if {$best eq {}} {
             rsz::remove_buffers_cmd $buffer_cell
-            puts [format "buffer round %d: %s at %.3f ns, a buffer at %s (%.3f ns) gains less than %.3f ns" $round $end \
-                $base_slack $driver_name $stage_delay $buffer_gain]
+            puts [format "buffer round %d: %s at %.3f ns, a buffer at %s (%.3f ns) gains less than %.3f ns here or in the shortfall" \
+                $round $end $base_slack $driver_name $stage_delay $buffer_gain]
             lappend passed $end
             continue
         }
         replace_cell $buffer_cell [lib_cell $best]
         lappend buffered [get_name $buffer]
-        puts [format "buffer round %d: %s at %.3f ns: %s (%.3f ns) hands %d loads to %s %s, %.3f ns; worst setup %.3f, fast hold %.3f" \
+        puts [format "buffer round %d: %s at %.3f ns: %s (%.3f ns) hands %d loads to %s %s, %.3f ns; worst setup %.3f, fast hold %.3f, shortfall %.3f -> %.3f" \
             $round $end $base_slack $driver_name $stage_delay [llength $far] [get_name $buffer] $best \
-            [endpoint_slack [get_pins $end]] [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -min]]
+            [endpoint_slack [get_pins $end]] [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -min] \
+            $base_shortfall [shortfall]]
     }
     puts "[llength $buffered] buffers inserted"
     slack_line "after buffering, new nets estimated"

@@ -131,8 +131,9 @@ Open:
   buffers and runs two routed rounds; on s20's database it ended at -0.052 ns (record e7). On s23's functional ECO
   database (trial A, record e8) its first round reached +0.030 ns on the estimate and -0.140 ns routed and
   extracted: a buffer kept for one endpoint cost another endpoint 0.22 ns while the worst slack held, and the
-  split nets routed slower than estimated. The script does not yet weigh what every endpoint under its target
-  loses. s23's own `eco_size` has not run.
+  split nets routed slower than estimated. The script now keeps a change only where the shortfall of all endpoints
+  under its target does not grow; whether that closes has not been measured on a routed database, and s23's own
+  `eco_size` has not run.
 - Mutant survivor 10 (`u_ana_mod.slot_block_q` never reset) needs a better test. Read again on the RTL at
   b029281, the register is loaded before any read uses it, so no run may be able to tell it from the design;
   that was not proven (record v8).
