@@ -15,11 +15,12 @@ Round                  after sizing            after buffers            routed, 
 =====================  ======================  =======================  ===========================
 input (``eco_func``)   -0.319 ns, TNS -5.446   --                       --
 round 1                -0.114 ns (56 cells)    +0.030 ns (10 buffers)   -0.140 ns, TNS -0.755
-round 2                -0.060 ns (24 cells)    -0.042 ns (1 buffer)     ROUND2_RESULT
+round 2                -0.060 ns (24 cells)    -0.042 ns (1 buffer)     stopped, no result
 =====================  ======================  =======================  ===========================
 
 Fast hold stayed at 0.030 to 0.031 ns. The first round's changed nets routed with 0 violations; its routing step
-inserted 2 antenna diodes and routed again.
+inserted 2 antenna diodes and routed again. The second round's routing still had 9 violations after an iteration
+of 17 minutes, with trial B sharing its cores, and was stopped to give trial B the cores; it has no result.
 
 Reading
 -------

@@ -21,11 +21,11 @@ the reset race test's cases a to f, with each of its three fault twins failing o
 
 **No layout of the mended RTL is signed off, so every signed-off layout still holds all seven faults.** Run s23
 lays out the RTL at b029281 from synthesis in a clean checkout at commit 08d103b (THREADS=8), since the
-build folder of s22, its first layout, was lost with its machine. It repeats s22 line for line through the capture
-ECO: global route at -0.444 ns after repair with no overflow, detailed routing with 0 violations, and the
-functional ECO at -0.319 ns (fast hold 0.031 ns) routed and extracted. It was in `eco_final` when these notes were
-written and has no GDS and no sign-off (record s23). On s22 the final ECO ended at -0.259 ns and the port ECO routed
-clean (record s22).
+build folder of s22, its first layout, was lost with its machine. It repeats s22 line for line through the final
+ECO: global route at -0.444 ns after repair with no overflow, detailed routing with 0
+violations, the functional ECO at -0.319 ns and the final ECO at -0.259 ns (TNS -2.0, fast hold 0.034 ns), routed
+clean and extracted. It was in `eco_ports` when these notes were written and has no GDS and no sign-off (record
+s23). On s22 the port ECO routed clean with capture hold at 0.033 ns (record s22).
 
 The last signed-off layout is release 1.4: `make signoff` in run s17 (commit 7244555, **SIGNOFF PASS** with 29
 items) and the release run r5 (commit 81d994c, SIGNOFF PASS with 30 items and the record's 17 figures matched).
