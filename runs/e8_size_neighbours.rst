@@ -49,5 +49,44 @@ sizing of the round (fanout buffers to ``buf_16``) had moved its worst path to a
 
 So a change that helps one endpoint may push another below the target while the worst slack holds, and the
 nets that a buffer splits routed slower than their placement estimate. A change that counts what every endpoint
-under the target loses (the sum of each one's shortfall under the target) would have refused this buffer. That
-change to the script has not run here.
+under the target loses (the sum of each one's shortfall under the target) would have refused this buffer.
+
+Trial B: the shortfall rule
+---------------------------
+
+Commit 4ce03f4 keeps a sizing change only where the sum of the shortfalls under ``size_target`` falls, and a
+buffer only where that sum falls by ``buffer_gain`` as well. Trial B runs that script on the same database in the
+same way (THREADS=6; trial A shared its cores until its second round was stopped).
+
+=====================  ======================  =======================  ===========================
+Round                  after sizing            after buffers            routed, extracted
+=====================  ======================  =======================  ===========================
+round 1                -0.114 ns (59 cells)    +0.007 ns (8 buffers)    -0.204 ns, TNS -0.891
+=====================  ======================  =======================  ===========================
+
+The rule refused one sizing change and, among others, the buffer at ``_102739_`` that had cost ``cos_a_low[19]``
+0.22 ns in trial A; the round's changed nets routed with 0 violations (one antenna diode) and fast hold stayed at
+0.031 ns. Routed, it is 0.064 ns worse than trial A's first round. Its worst endpoint is ``cos_a_low[23]_reg``,
+read at +0.036 ns on the estimate before the buffers and -0.204 ns routed. Its worst path now starts at
+``cos_q[0]`` and runs through ``sizebuf_616344``, the buffer kept for ``cos_a_low[24]`` at ``_102781_`` (shortfall
+0.229 to 0.184 ns on the estimate): ``_102781_`` 0.490 ns, the buffer 0.256 ns, ``rebuffer15547`` 0.134 ns.
+
+Where the buffers stand
+-----------------------
+
+A buffer is timed at its driver's location, and the rows' room is found for it only after the last round. Read
+on each trial's first-round database (a script of its own listing each ``sizebuf`` cell and the driver of its
+input):
+
+=======  =========  =================================  ==========================
+Trial    buffers    buffers over 25 um from driver     farthest
+=======  =========  =================================  ==========================
+A        10         5 (26.9 to 39.7 um)                ``sizebuf_416342``, 39.7 um
+B        8          4 (32.2 to 51.1 um)                ``sizebuf_616344``, 51.1 um
+=======  =========  =================================  ==========================
+
+The far ones stand in the rotators' rows, where the legaliser found no room beside the driver, so their input
+nets carry up to 51 um of wire that the estimate did not have. This, rather than the neighbours' losses, is the
+larger part of the gap in both trials. Timing a buffer at the site that the legaliser will give it, or refusing a
+buffer that gets no room near its driver, has not been run. Trial B's second round was running when this record
+was written.

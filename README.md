@@ -132,8 +132,9 @@ Open:
   database (trial A, record e8) its first round reached +0.030 ns on the estimate and -0.140 ns routed and
   extracted: a buffer kept for one endpoint cost another endpoint 0.22 ns while the worst slack held, and the
   split nets routed slower than estimated. The script now keeps a change only where the shortfall of all endpoints
-  under its target does not grow; whether that closes has not been measured on a routed database, and s23's own
-  `eco_size` has not run.
+  under its target does not grow (commit 4ce03f4); on the same database its first round read -0.204 ns routed
+  (trial B), since the buffers are timed at their drivers while the legaliser put four of eight 32 to 51 um away.
+  s23's own `eco_size` has not run.
 - Mutant survivor 10 (`u_ana_mod.slot_block_q` never reset) needs a better test. Read again on the RTL at
   b029281, the register is loaded before any read uses it, so no run may be able to tell it from the design;
   that was not proven (record v8).
