@@ -113,7 +113,8 @@ eco-pull: eco-skew
 eco-stream: eco-pull
 	$(call run_stage,eco_stream,,$(BUILD)/eco_pull.odb $(SETUP) flow/repair.tcl flow/eco_route.tcl flow/macro_guides.tcl flow/eco_stream.tcl constraints/func.sdc,$(BUILD)/eco_stream.odb,$(OPENROAD) flow/eco_stream.tcl)
 
-# Setup sizing and buffers at weak drivers on the extraction of the output stream's move, in two routed rounds
+# Setup sizing and buffers at weak drivers on the extraction of the output stream's move, in two routed rounds;
+# whichever of the input and the two rounds has the best setup is kept
 eco-size: eco-stream
 	$(call run_stage,eco_size,,$(BUILD)/eco_stream.odb $(SETUP) flow/repair.tcl flow/eco_route.tcl flow/macro_guides.tcl flow/eco_size.tcl constraints/func.sdc,$(BUILD)/eco_size.odb,$(OPENROAD) flow/eco_size.tcl)
 

@@ -249,11 +249,11 @@ proc size_round {round_name source} {
         }
         lassign $best best_slack name own candidate
         lappend resized $name
-        puts [format "round %d: %s at %.3f ns: %s %s -> %s, %.3f ns; worst setup %.3f, fast hold %.3f, shortfall %.3f -> %.3f" \
+        puts [format "round %d: %s at %.3f ns: %s %s -> %s, %.3f ns; worst setup %.3f, fast hold %.3f, %s" \
             $round $end $base_slack $name $own $candidate $best_slack [sta::worst_slack -corner slow -max] \
-            [sta::worst_slack -corner fast -min] $base_shortfall $total]
+            [sta::worst_slack -corner fast -min] [format "shortfall %.3f -> %.3f" $base_shortfall $total]]
     }
-    puts "[llength [lsort -unique $resized]] cells resized, $refused changes refused for the shortfall of other endpoints"
+    puts "[llength [lsort -unique $resized]] cells resized, $refused changes refused for the shortfall of others"
     slack_line "after sizing on the extraction"
 
     # The resizer needs a source for the nets that a buffer makes (EST-0027 without one).
@@ -293,25 +293,25 @@ proc size_round {round_name source} {
             set slack [endpoint_slack [get_pins $end]]
             set wns [sta::worst_slack -corner slow -max]
             set hold [sta::worst_slack -corner fast -min]
-            if {$slack > $best_slack && $wns >= min($base_wns, $slack) - 0.0005 && $hold >= min($base_hold, $hold_floor) &&
-                [shortfall] <= $base_shortfall - $buffer_gain} {
+            if {$slack > $best_slack && $wns >= min($base_wns, $slack) - 0.0005 &&
+                $hold >= min($base_hold, $hold_floor) && [shortfall] <= $base_shortfall - $buffer_gain} {
                 set best $candidate
                 set best_slack $slack
             }
         }
         if {$best eq {}} {
             rsz::remove_buffers_cmd $buffer_cell
-            puts [format "buffer round %d: %s at %.3f ns, a buffer at %s (%.3f ns) gains less than %.3f ns here or in the shortfall" \
-                $round $end $base_slack $driver_name $stage_delay $buffer_gain]
+            puts [format "buffer round %d: %s at %.3f ns, a buffer at %s (%.3f ns) gains less than %.3f ns %s" \
+                $round $end $base_slack $driver_name $stage_delay $buffer_gain "here or in the shortfall"]
             lappend passed $end
             continue
         }
         replace_cell $buffer_cell [lib_cell $best]
         lappend buffered [get_name $buffer]
-        puts [format "buffer round %d: %s at %.3f ns: %s (%.3f ns) hands %d loads to %s %s, %.3f ns; worst setup %.3f, fast hold %.3f, shortfall %.3f -> %.3f" \
+        puts [format "buffer round %d: %s at %.3f ns: %s (%.3f ns) hands %d loads to %s %s, %.3f ns; %s" \
             $round $end $base_slack $driver_name $stage_delay [llength $far] [get_name $buffer] $best \
-            [endpoint_slack [get_pins $end]] [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -min] \
-            $base_shortfall [shortfall]]
+            [endpoint_slack [get_pins $end]] [format "worst setup %.3f, fast hold %.3f, shortfall %.3f -> %.3f" \
+            [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -min] $base_shortfall [shortfall]]]
     }
     puts "[llength $buffered] buffers inserted"
     slack_line "after buffering, new nets estimated"
@@ -339,9 +339,40 @@ proc size_round {round_name source} {
 # ROUNDS
 # The first round's routed nets differ from what its sizing and buffers saw (s20's database: -0.107 ns routed at
 # u_ana_lattice.result_saturated_reg after +0.017 ns estimated, record e7), so a second round sizes and buffers
-# again on the first one's extraction.
+# again on the first one's extraction. On s23's functional database both trials' first rounds routed worse than
+# their estimates (-0.140 and -0.204 ns after +0.030 and +0.007 ns, record e8), and a round may end worse than its
+# input. So the stage keeps whichever of its input and the two rounds' routed and extracted databases has the best
+# worst slow setup slack, then total, among those whose fast hold stays at or above the input's or hold_floor, and
+# writes it as its output with its extraction and reports.
+proc round_figures {name} {
+    global build
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/${name}_electrical_after.txt
+    report_checks -path_delay max -group_path_count 10 -format end -corner slow > $build/reports/${name}_setup.txt
+    return [list $name [sta::worst_slack -corner slow -max] [sta::total_negative_slack -corner slow -max] \
+        [sta::worst_slack -corner fast -min]]
+}
+set candidates [list [round_figures $input]]
+set input_hold [lindex $candidates 0 3]
 size_round ${output}_round1 $input
-size_round $output ${output}_round1
+lappend candidates [round_figures ${output}_round1]
+size_round ${output}_round2 ${output}_round1
+lappend candidates [round_figures ${output}_round2]
 
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/${output}_electrical_after.txt
-report_checks -path_delay max -group_path_count 10 -format end -corner slow > $build/reports/${output}_setup.txt
+set best_db [lindex $candidates 0]
+foreach candidate $candidates {
+    lassign $candidate name wns tns hold
+    puts [format "candidate %s: slow setup wns %.3f tns %.3f, fast hold wns %.3f" $name $wns $tns $hold]
+    lassign $best_db best_name best_wns best_tns
+    if {$hold >= min($input_hold, $hold_floor) &&
+        ($wns > $best_wns + 0.0005 || (abs($wns - $best_wns) <= 0.0005 && $tns > $best_tns + 0.0005))} {
+        set best_db $candidate
+    }
+}
+set best_name [lindex $best_db 0]
+foreach suffix {.odb .spef _slow.spef _fast.spef} {
+    file copy -force $build/$best_name$suffix $build/$output$suffix
+}
+foreach report {electrical_after setup} {
+    file copy -force $build/reports/${best_name}_$report.txt $build/reports/${output}_$report.txt
+}
+puts [format "%s: kept %s, slow setup wns %.3f tns %.3f, fast hold wns %.3f" $output {*}$best_db]
