@@ -22,10 +22,11 @@ the reset race test's cases a to f, with each of its three fault twins failing o
 **No layout of the mended RTL is signed off, so every signed-off layout still holds all seven faults.** Run s23
 lays out the RTL at b029281 from synthesis in a clean checkout at commit 08d103b (THREADS=8), since the
 build folder of s22, its first layout, was lost with its machine. It repeats s22 line for line through the final
-ECO: global route at -0.444 ns after repair with no overflow, detailed routing with 0
+ECO and the port ECO: global route at -0.444 ns after repair with no overflow, detailed routing with 0
 violations, the functional ECO at -0.319 ns and the final ECO at -0.259 ns (TNS -2.0, fast hold 0.034 ns), routed
-clean and extracted. It was in `eco_ports` when these notes were written and has no GDS and no sign-off (record
-s23). On s22 the port ECO routed clean with capture hold at 0.033 ns (record s22).
+clean and extracted. After them the useful-skew ECO read -0.023 ns and the register pull +0.014 ns (TNS 0, fast
+hold 0.033 ns), each routed clean and extracted, in the flow's own timing. It was in `eco_stream` when these notes
+were written and has no GDS and no sign-off (record s23).
 
 The last signed-off layout is release 1.4: `make signoff` in run s17 (commit 7244555, **SIGNOFF PASS** with 29
 items) and the release run r5 (commit 81d994c, SIGNOFF PASS with 30 items and the record's 17 figures matched).
@@ -134,7 +135,8 @@ Open:
   split nets routed slower than estimated. The script now keeps a change only where the shortfall of all endpoints
   under its target does not grow (commit 4ce03f4); on the same database its first round read -0.204 ns routed
   (trial B), since the buffers are timed at their drivers while the legaliser put four of eight 32 to 51 um away.
-  s23's own `eco_size` has not run.
+  The stage now keeps whichever of its input and its two routed rounds has the best setup (commit 1a0a4ac); that
+  form has not run on a database. s23's own `eco_size` has not run.
 - Mutant survivor 10 (`u_ana_mod.slot_block_q` never reset) needs a better test. Read again on the RTL at
   b029281, the register is loaded before any read uses it, so no run may be able to tell it from the design;
   that was not proven (record v8).
