@@ -62,6 +62,7 @@ same way (THREADS=6; trial A shared its cores until its second round was stopped
 Round                  after sizing            after buffers            routed, extracted
 =====================  ======================  =======================  ===========================
 round 1                -0.114 ns (59 cells)    +0.007 ns (8 buffers)    -0.204 ns, TNS -0.891
+round 2                -0.085 ns               -0.016 ns                -0.123 ns, TNS -0.300
 =====================  ======================  =======================  ===========================
 
 The rule refused one sizing change and, among others, the buffer at ``_102739_`` that had cost ``cos_a_low[19]``
@@ -88,5 +89,5 @@ B        8          4 (32.2 to 51.1 um)                ``sizebuf_616344``, 51.1 
 The far ones stand in the rotators' rows, where the legaliser found no room beside the driver, so their input
 nets carry up to 51 um of wire that the estimate did not have. This, rather than the neighbours' losses, is the
 larger part of the gap in both trials. Timing a buffer at the site that the legaliser will give it, or refusing a
-buffer that gets no room near its driver, has not been run. Trial B's second round was running when this record
-was written.
+buffer that gets no room near its driver, has not been run. Trial B's second round ended at -0.123 ns routed and
+extracted (fast hold 0.031 ns), again below its estimate, by 0.107 ns.
