@@ -597,7 +597,8 @@ Records:
   passed in 1,777 s, the reset race test with case f and its three fault twins among them
 - s23: the layout of the RTL at commit b029281 from synthesis in a clean checkout at commit 08d103b, 8 threads,
   repeating s22 (whose build folder was lost) line for line through the port ECO; the useful skew at -0.023 ns and
-  the register pull at +0.014 ns routed and extracted, ``s23_layout.txt``
+  the register pull at +0.014 ns, and the output-stream move at -0.250 ns setup and -0.021 ns hold, routed and
+  extracted, ``s23_layout.txt``
 - e8: the sizing ECO of commit a582a6d on s23's functional ECO database (trial A): a buffer for one endpoint cost
   another 0.22 ns while the worst slack held, ``e8_size_neighbours.rst``
 - ci6: ``.ci/run`` in a fresh clone at commit 08d103b with an empty HOME, on 7 cores of its own beside s23: 17 of 17
