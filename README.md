@@ -26,8 +26,9 @@ ECO and the port ECO: global route at -0.444 ns after repair with no overflow, d
 violations, the functional ECO at -0.319 ns and the final ECO at -0.259 ns (TNS -2.0, fast hold 0.034 ns), routed
 clean and extracted. After them the useful-skew ECO read -0.023 ns and the register pull +0.014 ns (TNS 0, fast
 hold 0.033 ns), but the output-stream move (`eco_stream`) ended at -0.250 ns setup and **-0.021 ns fast hold**,
-each routed clean and extracted, in the flow's own timing; its paths are not yet read, and the sizing ECO after it
-repairs no hold. It was in `eco_size` when these notes were written and has no GDS and no sign-off (record s23).
+each routed clean and extracted, in the flow's own timing, at eight bits of `u_axis_out.entry[3]` and at the scan
+input of the moved `m_axis_tdata[15]` register; the paths are not yet read, and the sizing ECO after it repairs no
+hold. It was in `eco_size` when these notes were written and has no GDS and no sign-off (record s23).
 
 The last signed-off layout is release 1.4: `make signoff` in run s17 (commit 7244555, **SIGNOFF PASS** with 29
 items) and the release run r5 (commit 81d994c, SIGNOFF PASS with 30 items and the record's 17 figures matched).
