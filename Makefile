@@ -221,7 +221,7 @@ four-state-fault:
 	@echo "four-state-fault passed"
 
 # MEMORY BIST WITH A FAULTY SRAM
-.PHONY: mbist-fault-sim mbist-status-fault
+.PHONY: mbist-fault-sim mbist-status-fault mbist-restart-fault
 
 # MBIST on the RTL reports a stuck bit with its macro and address
 mbist-fault-sim:
@@ -240,6 +240,19 @@ mbist-status-fault:
 	@grep "MBIST FAULT FAIL failing macro 10, expected 7" $(BUILD)/logs/mbist_status_fault.log || \
 		{ echo "mbist-fault-sim failed, but not on the status fields"; tail -5 $(BUILD)/logs/mbist_status_fault.log; exit 1; }
 	@echo "mbist-status-fault passed"
+
+# The bench's MBIST run must fail on a copy of the RTL in which a start leaves the March element where the last run
+# ended, so that a second run with no reset between begins at the last element and ends far too soon.
+mbist-restart-fault:
+	@rm -rf $(BUILD)/fault/mbist_restart_rtl && mkdir -p $(BUILD)/fault/mbist_restart_rtl $(BUILD)/logs
+	@cp -r rtl design.json $(BUILD)/fault/mbist_restart_rtl/
+	@patch -s -d $(BUILD)/fault/mbist_restart_rtl -p1 < tests/faults/mbist_restart_element.patch
+	@if scripts/bench_sim.sh $(BUILD)/fault/mbist_restart_rtl $(BUILD)/fault/mbist_restart +test=mbist > $(BUILD)/logs/mbist_restart_fault.log 2>&1; then \
+		echo "the bench's MBIST run passed the RTL whose second run begins at the last element"; exit 1; \
+	fi
+	@grep "MBIST run on mask 4A5 ended .* sooner than the 5120 port A accesses" $(BUILD)/logs/mbist_restart_fault.log || \
+		{ echo "the bench's MBIST run failed, but not on the length of a run"; tail -5 $(BUILD)/logs/mbist_restart_fault.log; exit 1; }
+	@echo "mbist-restart-fault passed"
 
 # RESET RACES
 .PHONY: reset-race-sim reset-race-fault reset-race-copy-fault reset-race-table-fault
@@ -536,6 +549,7 @@ ci:
 	step four-state-fault $(MAKE) --no-print-directory four-state-fault; \
 	step mbist-fault-sim $(MAKE) --no-print-directory mbist-fault-sim; \
 	step mbist-status-fault $(MAKE) --no-print-directory mbist-status-fault; \
+	step mbist-restart-fault $(MAKE) --no-print-directory mbist-restart-fault; \
 	step reset-race-sim $(MAKE) --no-print-directory reset-race-sim; \
 	step reset-race-fault $(MAKE) --no-print-directory reset-race-fault; \
 	step reset-race-copy-fault $(MAKE) --no-print-directory reset-race-copy-fault; \

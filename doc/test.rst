@@ -300,6 +300,9 @@ bench ``test=shift``: random shift, capture, leaving    pass on the RTL and on b
 test mode, short functional check                       netlists
 bench ``test=mbist``: all 11 macros, a partial mask, a  pass on the RTL and on both  s17
 second start while busy, table access while busy        netlists
+bench ``test=mbist``: each run at least as long as the   pass on the RTL, about       bench1
+5,120 port A accesses of March C-, and its fault twin   50.1 us against 42.7 us;
+                                                        the twin fails at 6.7 us
 faulty-SRAM MBIST test, a stuck bit in seven macros     pass on the RTL and on the   s17
 and at seven addresses, a masked fault and no fault     final netlist, with both
                                                         fault twins failing as they
@@ -313,6 +316,17 @@ extracted
 The simulations on the final netlist are our own checks in ``make signoff``, and the gate-level
 bench runs are sign-off's (gatesim, 20 of 20 in s17, on the synthesized and the final netlist).
 No ATPG has been run, so we have no pattern set and no fault coverage figure.
+
+The bench's MBIST run also times each run from the Update-DR of its start to the MBIST_STAT
+capture that reads done, and requires at least the 5,120 ``clk`` cycles of March C- on port A
+(six elements over 512 addresses, four of them with two accesses), since a port takes one
+access a cycle. The second run, on mask 4A5, follows the first with no reset between, so a
+controller that began a run at the element where the last one ended would end it after the
+port B element alone. The fault twin (``make mbist-restart-fault``, in CI) patches a copy of the
+RTL so that a start leaves the element as it was, runs the bench's MBIST run on it with
+``scripts/bench_sim.sh``, and requires the second run to fail on its length. The check bounds a
+run from below only: a run that took too long is caught by the poll limit of the bench, not by
+its length.
 
 The faulty-SRAM test checks that MBIST names the failing macro and address. It runs on the RTL
 (``make mbist-fault-sim``, in CI) and on the final netlist (``make mbist-fault-final``, in

@@ -1220,11 +1220,26 @@ module squall_chn_tb;
     fail("MBIST did not finish");
   endtask
 
+  // March C- on port A is six elements over 512 addresses, two of them with one access per address and four
+  // with two, so no run can end sooner than this many clk cycles after its start: a port takes one access a
+  // cycle. A run that starts from a later element than the first ends far sooner.
+  localparam int MARCH_PORT_A_ACCESSES = 512 * (1 + 2 + 2 + 2 + 2 + 1);
+
+  function automatic void check_run_length(realtime started, string run);
+    realtime length;
+    length = $realtime - started;
+    $display("[%0t] MBIST %s ended at most %0.1f ns after its start", $realtime, run, length);
+    check(length >= MARCH_PORT_A_ACCESSES * clk_period,
+      $sformatf("MBIST %s ended %0.1f ns after its start, sooner than the %0d port A accesses of March C- (%0.1f ns)",
+        run, length, MARCH_PORT_A_ACCESSES, MARCH_PORT_A_ACCESSES * clk_period));
+  endfunction
+
   task automatic run_mbist();
     logic [11:0] captured;
     logic [25:0] status;
     logic [3:0] instruction;
     logic [63:0] data_out;
+    realtime started;
     power_on();
     check_idcode();
 
@@ -1245,6 +1260,7 @@ module squall_chn_tb;
 
     // ALL ELEVEN MACROS
     mbist_start(11'h7FF, captured);
+    started = $realtime;
     check(captured[11] == 0, "MBIST busy before the start");
     mbist_read(status);
     check(status[0] == 0 && status[1] == 1, $sformatf("MBIST status %h right after the start", status));
@@ -1264,12 +1280,16 @@ module squall_chn_tb;
     check(status[1] == 0, "MBIST busy when done");
     check(status[12:2] == 11'h7FF, $sformatf("MBIST pass flags %h", status[12:2]));
     check(status[25:13] == 0, $sformatf("MBIST failure fields %h", status[25:13]));
+    check_run_length(started, "run on mask 7FF");
     read_expect(STATUS, 0, '1, OKAY);
     u_model.forget_memories(0);
 
     // PART OF THE MACROS
+    // A second run with no reset between starts again from the first element
     mbist_start(11'h4A5, captured);
+    started = $realtime;
     mbist_poll(status);
+    check_run_length(started, "run on mask 4A5");
     check(status[12:2] == 11'h4A5, $sformatf("MBIST pass flags %h for mask 4A5", status[12:2]));
     check(status[25:13] == 0, $sformatf("MBIST failure fields %h", status[25:13]));
 
