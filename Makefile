@@ -241,17 +241,24 @@ mbist-status-fault:
 		{ echo "mbist-fault-sim failed, but not on the status fields"; tail -5 $(BUILD)/logs/mbist_status_fault.log; exit 1; }
 	@echo "mbist-status-fault passed"
 
-# The bench's MBIST run must fail on a copy of the RTL in which a start leaves the March element where the last run
-# ended, so that a second run with no reset between begins at the last element and ends far too soon.
+# The bench's MBIST run must fail on two copies of the RTL, in which a start leaves the March element, or the
+# address, where the last run ended. A second run with no reset between then begins at the last element and ends
+# far too soon, or writes 0 at the last address alone and reads the words written after the first run as faults.
 mbist-restart-fault:
-	@rm -rf $(BUILD)/fault/mbist_restart_rtl && mkdir -p $(BUILD)/fault/mbist_restart_rtl $(BUILD)/logs
-	@cp -r rtl design.json $(BUILD)/fault/mbist_restart_rtl/
-	@patch -s -d $(BUILD)/fault/mbist_restart_rtl -p1 < tests/faults/mbist_restart_element.patch
-	@if scripts/bench_sim.sh $(BUILD)/fault/mbist_restart_rtl $(BUILD)/fault/mbist_restart +test=mbist > $(BUILD)/logs/mbist_restart_fault.log 2>&1; then \
-		echo "the bench's MBIST run passed the RTL whose second run begins at the last element"; exit 1; \
-	fi
-	@grep "MBIST run on mask 4A5 ended .* sooner than the 5120 port A accesses" $(BUILD)/logs/mbist_restart_fault.log || \
-		{ echo "the bench's MBIST run failed, but not on the length of a run"; tail -5 $(BUILD)/logs/mbist_restart_fault.log; exit 1; }
+	@mkdir -p $(BUILD)/logs
+	@for fault in element address; do \
+		rm -rf $(BUILD)/fault/mbist_restart_$${fault}_rtl && mkdir -p $(BUILD)/fault/mbist_restart_$${fault}_rtl && \
+		cp -r rtl design.json $(BUILD)/fault/mbist_restart_$${fault}_rtl/ && \
+		patch -s -d $(BUILD)/fault/mbist_restart_$${fault}_rtl -p1 < tests/faults/mbist_restart_$$fault.patch || exit 1; \
+		if scripts/bench_sim.sh $(BUILD)/fault/mbist_restart_$${fault}_rtl $(BUILD)/fault/mbist_restart_$$fault +test=mbist \
+			> $(BUILD)/logs/mbist_restart_$${fault}_fault.log 2>&1; then \
+			echo "the bench's MBIST run passed the RTL whose start leaves the $$fault as it was"; exit 1; \
+		fi; \
+	done
+	@grep "MBIST run on mask 4A5 ended .* sooner than the 5120 port A accesses" $(BUILD)/logs/mbist_restart_element_fault.log || \
+		{ echo "the bench's MBIST run failed, but not on the length of a run"; tail -5 $(BUILD)/logs/mbist_restart_element_fault.log; exit 1; }
+	@grep "MBIST pass flags 421 for mask 4A5" $(BUILD)/logs/mbist_restart_address_fault.log || \
+		{ echo "the bench's MBIST run failed, but not on the two written macros"; tail -5 $(BUILD)/logs/mbist_restart_address_fault.log; exit 1; }
 	@echo "mbist-restart-fault passed"
 
 # RESET RACES

@@ -300,9 +300,11 @@ bench ``test=shift``: random shift, capture, leaving    pass on the RTL and on b
 test mode, short functional check                       netlists
 bench ``test=mbist``: all 11 macros, a partial mask, a  pass on the RTL and on both  s17
 second start while busy, table access while busy        netlists
-bench ``test=mbist``: each run at least as long as the   pass on the RTL, about       bench1
-5,120 port A accesses of March C-, and its fault twin   50.1 us against 42.7 us;
-                                                        the twin fails at 6.7 us
+bench ``test=mbist``: each run at least the 5,120       pass on the RTL (runs of     m1
+port A accesses of March C-, a second run after table   about 50.1 us against
+writes with no reset between, and its two fault twins   42.7 us); the twins fail at
+                                                        6.7 us and with macros 2
+                                                        and 7 failing
 faulty-SRAM MBIST test, a stuck bit in seven macros     pass on the RTL and on the   s17
 and at seven addresses, a masked fault and no fault     final netlist, with both
                                                         fault twins failing as they
@@ -320,13 +322,18 @@ No ATPG has been run, so we have no pattern set and no fault coverage figure.
 The bench's MBIST run also times each run from the Update-DR of its start to the MBIST_STAT
 capture that reads done, and requires at least the 5,120 ``clk`` cycles of March C- on port A
 (six elements over 512 addresses, four of them with two accesses), since a port takes one
-access a cycle. The second run, on mask 4A5, follows the first with no reset between, so a
+access a cycle. The second run, on mask 4A5, follows the first with no reset between, after a
+word is written in the route table and in the analysis cosine table, both in the mask. A
 controller that began a run at the element where the last one ended would end it after the
-port B element alone. The fault twin (``make mbist-restart-fault``, in CI) patches a copy of the
-RTL so that a start leaves the element as it was, runs the bench's MBIST run on it with
-``scripts/bench_sim.sh``, and requires the second run to fail on its length. The check bounds a
-run from below only: a run that took too long is caught by the poll limit of the bench, not by
-its length.
+port B element alone, and one that began at the address where the last one ended would write 0
+at that address alone and read the written words as faults. The fault twin (``make
+mbist-restart-fault``, in CI) patches each of these into a copy of the RTL, runs the bench's
+MBIST run on it with ``scripts/bench_sim.sh``, and requires the second run to fail on its length
+and on the pass flags of the two written macros. The length is bounded from below only: a run
+that took too long is caught by the poll limit of the bench. A start that left the lead counter
+as it was would shorten the lead before the first access from two cycles to one; in a
+simulation without delays no output shows that but the run's length, one cycle shorter, and
+the bench does not time a run to the cycle.
 
 The faulty-SRAM test checks that MBIST names the failing macro and address. It runs on the RTL
 (``make mbist-fault-sim``, in CI) and on the final netlist (``make mbist-fault-final``, in

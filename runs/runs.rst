@@ -603,6 +603,8 @@ Records:
   another 0.22 ns while the worst slack held, ``e8_size_neighbours.rst``
 - ci6: ``.ci/run`` in a fresh clone at commit 08d103b with an empty HOME, on 7 cores of its own beside s23: 17 of 17
   steps passed in about 36 minutes
+- m1: the bench's MBIST run timed against the 5,120 port A accesses of March C-, table writes before its second
+  run, and the fault twin of a start that leaves the element or the address as it was, ``m1_mbist_restart.rst``
 - RTL freeze, ``rtl_freeze.rst``
 
 The layout pictures are drawn by ``flow/layout_image.py``, each unit's cells in its own colour and the macros

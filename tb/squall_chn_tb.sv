@@ -1285,7 +1285,10 @@ module squall_chn_tb;
     u_model.forget_memories(0);
 
     // PART OF THE MACROS
-    // A second run with no reset between starts again from the first element
+    // A second run with no reset between starts again from the first element, at its first address: words
+    // written after the first run in two macros of the mask must not read as faults
+    write_expect(ROUTE + 16'(4), 32'h0000_8001, OKAY);
+    write_expect(COS_ANA + 16'(4), 32'h0001_2345, OKAY);
     mbist_start(11'h4A5, captured);
     started = $realtime;
     mbist_poll(status);
