@@ -603,6 +603,11 @@ Records:
   another 0.22 ns while the worst slack held, ``e8_size_neighbours.rst``
 - ci6: ``.ci/run`` in a fresh clone at commit 08d103b with an empty HOME, on 7 cores of its own beside s23: 17 of 17
   steps passed in about 36 minutes
+- q1: ``make signoff`` of a clean checkout at commit cb81a0d on two other machines, SIGNOFF FAIL on setup (-0.097 ns),
+  hold (-0.0205 ns), slew and capacitance, and clock-pin slew (704.29 ps), from its printed lines only,
+  ``q1_signoff.txt``
+- s24: the layout of cb81a0d again from synthesis in a clean checkout (THREADS=8), to read q1's misses; in its
+  early stages when these notes were written, no record yet
 - m1: the bench's MBIST run timed against the 5,120 port A accesses of March C-, table writes before its second
   run, and the fault twin of a start that leaves the element or the address as it was, ``m1_mbist_restart.rst``
 - RTL freeze, ``rtl_freeze.rst``

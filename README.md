@@ -19,16 +19,26 @@ design's assertions fired in scan shift. On that RTL, unchanged at the commit of
 of 17 steps from a fresh clone (run ci6 at commit 08d103b): bench 15 of 15, coverage 3 of 3, mutants 2 of 2, and
 the reset race test's cases a to f, with each of its three fault twins failing on the RTL before its mend.
 
-**No layout of the mended RTL is signed off, so every signed-off layout still holds all seven faults.** Run s23
-lays out the RTL at b029281 from synthesis in a clean checkout at commit 08d103b (THREADS=8), since the
-build folder of s22, its first layout, was lost with its machine. It repeats s22 line for line through the final
-ECO and the port ECO: global route at -0.444 ns after repair with no overflow, detailed routing with 0
-violations, the functional ECO at -0.319 ns and the final ECO at -0.259 ns (TNS -2.0, fast hold 0.034 ns), routed
-clean and extracted. After them the useful-skew ECO read -0.023 ns and the register pull +0.014 ns (TNS 0, fast
-hold 0.033 ns), but the output-stream move (`eco_stream`) ended at -0.250 ns setup and **-0.021 ns fast hold**,
-each routed clean and extracted, in the flow's own timing, at eight bits of `u_axis_out.entry[3]` and at the scan
-input of the moved `m_axis_tdata[15]` register; the paths are not yet read, and the sizing ECO after it repairs no
-hold. It was in `eco_size` when these notes were written and has no GDS and no sign-off (record s23).
+**No layout of the mended RTL is signed off, so every signed-off layout still holds all seven faults.** A `make
+signoff` of a clean checkout at commit cb81a0d, on two other machines (run q1, of which only the printed lines of
+its sign-off run are here), built the layout of the RTL at b029281 to its GDS and ended in **SIGNOFF FAIL** on
+three checks. These are misses of the specification's limits, not met, each listed with its figure in
+`signoff/pending`, so that a sign-off run of that layout ends in SIGNOFF OPEN at best:
+
+| Check | Limit | q1's worst (from its printed lines) |
+|---|---|---|
+| setup, func at slow | 0 ns | -0.097 ns, `syn_coef_index[1]_reg` to `syn_coef[16]_reg/D`, 2 of 20,398 endpoints |
+| hold, func at fast and typical | 0 ns | -0.0205 ns and -0.0189 ns, `m_axis_tdata[13]_reg` to the scan input of `m_axis_tdata[15]_reg`, 1 endpoint |
+| slew at slow, func and shift | Liberty, 2.507 ns | 3.31 ns at `fanout16393/A`, 6 pins |
+| capacitance, func at slow | Liberty, 64 fF | 64.23 fF at `B_DOUT[15]` of `u_regroup.u_rg_buf0`, 1 pin |
+| clock-pin slew at typical, func, shift and capture | 150 ps | 704.29 ps at `u_ana_mod.table_request_q_reg/CLK`, 17 of 9,514 pins |
+
+By the counts it printed, the same kinds failed in the other modes (record q1). Their causes are not read: q1's
+databases are not here, and the build folder of run s23, the same layout made here up to the output-stream move,
+was lost with its machine. Run s24 builds the layout of cb81a0d again here (THREADS=8) and had not reached its
+ECO stages when these notes were written. From the flow's scripts alone: no stage after the final ECO repairs
+slew, capacitance or hold, and none checks clock-pin slew at typical, while the useful-skew ECO can move a launch
+register's clock pin up to three buffer levels up its tree with only a fanout limit (record q1).
 
 The last signed-off layout is release 1.4: `make signoff` in run s17 (commit 7244555, **SIGNOFF PASS** with 29
 items) and the release run r5 (commit 81d994c, SIGNOFF PASS with 30 items and the record's 17 figures matched).
@@ -117,6 +127,10 @@ Closed:
   (run v5).
 - The spare and decap stage (records x1 and s19): routed clean, 282 nets moved by the router, setup and hold
   within 1 ps of release 1.4's, and sign-off's routing, DRC and LVS pass with the new cells.
+- An MBIST start that left the March element or address as the last run ended it passed every test in CI. The
+  bench's MBIST run now times each run against the 5,120 port A accesses of March C- and writes two table words
+  before a second run with no reset between; `make mbist-restart-fault` (in CI) plants each fault in a copy of the
+  RTL and requires the bench to fail (record m1, commit bbc6773).
 - Mutant survivor 30, which a pipelined AHB master in the bench catches (run v4). Run on them by hand, the
   faulty-SRAM test catches survivors 90, 100 and 101, and the scan shift simulation catches 21 (records v1 and
   v6).
@@ -130,6 +144,9 @@ Open:
   the old layout stand elsewhere on a new placement; the strict check must read the new GDS again.
 - The guide rule beside a macro (commit 03cd8ab) changes the ECO stages after `eco`, which s19's and s17's
   databases went through without it. It was read on every ECO stage of s20 (clean routing in each, record s20).
+- The sign-off misses of run q1 on the mended RTL's layout (setup -0.097 ns, hold -0.0205 ns, slew 3.31 ns,
+  capacitance 64.23 fF, clock-pin slew 704.29 ps; table above, `signoff/pending`, record q1), their causes, and
+  a flow that meets them. Run s24 rebuilds the layout to read them.
 - Setup closure of the mended RTL's layout. The sizing ECO (`eco_size`) hands the loads of weak drivers to
   buffers and runs two routed rounds; on s20's database it ended at -0.052 ns (record e7). On s23's functional ECO
   database (trial A, record e8) its first round reached +0.030 ns on the estimate and -0.140 ns routed and
@@ -144,6 +161,9 @@ Open:
   that was not proven (record v8).
 - Case f of the reset race test clears only the decode flop of each table's read early, not the request, busy
   and direction flops, and every assertion of the design is off during its races (record v8).
+- An MBIST start that left the lead counter as the last run ended it would shorten the lead before the first
+  access from two cycles to one. It passes the bench: in a simulation without delays only the run's length shows
+  it, by one cycle, and every path from the controller to the macros is timed in one cycle (record m1).
 - A `trst_n` at the Update-DR of MBIST_CTRL leaves the mask unknown until the next one; the interface states it,
   and no run takes such a mask (record v7).
 - The strict antenna check (`make antenna-strict`, record a1) leaves one net over the ratio of 200 on release
@@ -174,7 +194,8 @@ the early constraint check on the placed database, the floorplan check, the scan
 its group shares and shift simulation, the four-state simulation of the RTL and of the
 stitched netlist, the faulty-SRAM MBIST test and the reset race test. The floorplan, shift,
 four-state, MBIST and reset race checks each run once more on a deliberately broken input and
-must fail there.
+must fail there, and the bench's MBIST run must fail on two broken MBIST controllers
+(`scripts/bench_sim.sh` builds the bench for them).
 
 `make signoff` builds everything from a clean checkout to GDS, runs the whole sign-off with
 `--record` (which writes `runs/signoff.csv`), power and IR again with the shift workload
