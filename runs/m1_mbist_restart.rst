@@ -69,7 +69,7 @@ the same, start without the mask (aa22e6b)                        fails
 ``make mbist-restart-fault``                                      passes
 ================================================================  =============================================
 
-The whole of ``make ci`` at this commit is run ci7 (run table).
+The whole of ``.ci/run`` with these checks is run ci8 at commit 39400e0: 18 of 18 steps pass (run table).
 
 Open
 ----

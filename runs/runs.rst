@@ -608,6 +608,10 @@ Records:
   ``q1_signoff.txt``
 - s24: the layout of cb81a0d again from synthesis in a clean checkout (THREADS=8), to read q1's misses; in its
   early stages when these notes were written, no record yet
+- ci7: ``.ci/run`` in a fresh clone at commit aa22e6b, stopped by hand after its first step (passed) when commit
+  bbc6773 changed the bench and the new twin; no result
+- ci8: ``.ci/run`` in a fresh clone at commit 39400e0 with an empty HOME, THREADS=7 on 7 cores of its own beside s24:
+  18 of 18 steps passed in 2,066 s (sum of the step times), ``mbist-restart-fault`` in 77 s
 - m1: the bench's MBIST run timed against the 5,120 port A accesses of March C-, table writes before its second
   run, and the fault twin of a start that leaves the element or the address as it was, ``m1_mbist_restart.rst``
 - RTL freeze, ``rtl_freeze.rst``

@@ -15,9 +15,10 @@ The RTL at commit b029281 mends seven reset and crossing faults (records v6, v7 
 loaded bank and D into 20 flops while `hresetn` could clear the `hclk` copy; an `hresetn` at the edge that wrote the
 copy could tear it, so that `rst_n` alone soon after restored a D outside 2 to 7; a table write that `rst_n` met
 could land in another word; a change of D written after slot 127 had started took effect a frame late; and the
-design's assertions fired in scan shift. On that RTL, unchanged at the commit of these notes, `.ci/run` passes 17
-of 17 steps from a fresh clone (run ci6 at commit 08d103b): bench 15 of 15, coverage 3 of 3, mutants 2 of 2, and
-the reset race test's cases a to f, with each of its three fault twins failing on the RTL before its mend.
+design's assertions fired in scan shift. On that RTL, unchanged at the commit of these notes, `.ci/run` passes 18
+of 18 steps from a fresh clone in 2,066 s (run ci8 at commit 39400e0): bench 15 of 15, coverage 3 of 3, mutants 2
+of 2, the reset race test's cases a to f, with each of its three fault twins failing on the RTL before its mend,
+and the bench's MBIST run failing on both broken MBIST controllers.
 
 **No layout of the mended RTL is signed off, so every signed-off layout still holds all seven faults.** A `make
 signoff` of a clean checkout at commit cb81a0d, on two other machines (run q1, of which only the printed lines of
@@ -93,6 +94,7 @@ in the release notes in `doc/`.
 | CI from a fresh clone, empty HOME, on the mended RTL | pass | 15 of 15 steps in 1,504 s (THREADS=4, beside the layout run) | ci3 | 4f331a3 |
 | CI from a fresh clone, empty HOME, on the RTL at 2fdc35b | pass | 16 of 16 steps in about 26 minutes (THREADS=4, beside s21) | ci4 | 8958ceb |
 | CI from a fresh clone, empty HOME, on the RTL at b029281 | pass | 17 of 17 steps in 1,777 s (THREADS=4, beside s22 and an ECO trial) | ci5 | 1c30c38 |
+| CI from a fresh clone, empty HOME, with the MBIST start twins | pass | 18 of 18 steps in 2,066 s (THREADS=7, beside s24) | ci8 | 39400e0 |
 
 The flow extracts as sign-off does. The hand-off views, their model check, the IR maps and the shift charge
 table were made again from s17 (records h1, i2 and w1). The model figures come from `python3 model/report.py`
