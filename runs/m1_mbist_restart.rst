@@ -1,9 +1,8 @@
 Record m1: an MBIST run that begins at the element where the last one ended
 ===========================================================================
 
-Commits aa22e6b and the one that adds this record (bench, script, faults and Makefile). The RTL at b029281 is
-unchanged. What was
-added, the runs made on it, and what is still open.
+Commits aa22e6b and bbc6773 (bench, script, faults and Makefile). The RTL at b029281 is
+unchanged. What was added, the runs made on it, and what is still open.
 
 Fault
 -----
