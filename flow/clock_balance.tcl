@@ -294,8 +294,16 @@ proc clock_arrival {pin scene} {
 # put flops up to 0.33 ns earlier than the extraction on the upper tree nets (run k1). A delay is therefore taken
 # as the change in delay from the moved pin down to its earliest flop, later passes work on the arrivals so
 # predicted, and the extraction is read again at the end.
+proc sink_slew {pins} {
+    set worst 0.0
+    foreach pin $pins {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+
 proc balance_clock_skew {target_ns extraction} {
-    global clock_spans clock_flops
+    global clock_spans clock_flops sink_slew_ns
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set arrivals [clock_arrivals slow]
     clock_branch_table $arrivals
@@ -350,9 +358,13 @@ proc balance_clock_skew {target_ns extraction} {
             set count [llength $loads]
             set location [list [expr {$x / double($count) / $dbu}] [expr {$y / double($count) / $dbu}]]
 
-            # Chain at the loads' centre, each cell the fastest of the ladder that reaches the aim
+            # Chain at the loads' centre, each cell the fastest of the ladder that reaches the aim. The cell that
+            # drives register clock pins keeps their slew within sink_slew_ns at slow on the estimate, since a
+            # dlygate4sd1_1 on four of them reads 0.704 ns at typical against sign-off's 150 ps (run s24). The rest
+            # of the delay then comes from cells ahead of it, which drive one buffer input each.
             set cells {}
             set load_pins $pins
+            set sink_pins [lmap pin $pins {expr {[get_property $pin is_register_clock] ? $pin : [continue]}}]
             set delay 0.0
             while {$delay < $aim && [llength $cells] < 4} {
                 insert_buffer -buffer_cell [lindex $ladder 0] -net [get_nets -of_objects [lindex $load_pins 0]] \
@@ -364,7 +376,7 @@ proc balance_clock_skew {target_ns extraction} {
                 foreach master $ladder {
                     replace_cell [get_cells $name] $master
                     set delay [expr {[clock_arrival $low_pin slow] - [clock_arrival [get_pins $name/A] slow] - $below}]
-                    if {$delay > $room - 0.01 && $previous ne ""} {
+                    if {($delay > $room - 0.01 || [sink_slew $sink_pins] > $sink_slew_ns) && $previous ne ""} {
                         replace_cell [get_cells $name] $previous
                         set delay [expr {[clock_arrival $low_pin slow] - [clock_arrival [get_pins $name/A] slow] - $below}]
                         break
@@ -373,6 +385,7 @@ proc balance_clock_skew {target_ns extraction} {
                     set previous $master
                 }
                 set load_pins [get_pins $name/A]
+                set sink_pins {}
             }
             foreach load $loads {
                 foreach pin $clock_flops($load) {

@@ -124,6 +124,39 @@ foreach pin_name [violating_pins -max_fanout] {
 }
 puts "$mended capacitance and fanout pins mended"
 
+# Slew over its limit where a buffer drives the net: repair_design leaves a net that the functional mode holds
+# constant, though sign-off judges its slew in every mode, and the capture pass's repair of the test_mode tree routes
+# longer than its estimate (run s24: fanout16394, a buf_1, drives 2 mm of wire to fanout16390 and fanout16393, 3.30 ns
+# at slow against 2.51 ns). Such a buffer takes the smallest stronger size that brings the net's pins within their
+# limits with 15% to spare, or the strongest.
+set slew_target_ns [expr {2.507 * 0.85}]
+set resized_for_slew {}
+foreach pin_name [violating_pins -max_slew] {
+    set net [get_nets -of_objects [get_pins $pin_name]]
+    set driver [get_pins -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} continue
+    set cell [get_cells -of_objects $driver]
+    if {[get_full_name $cell] in $resized_for_slew} continue
+    set own [get_property $cell ref_name]
+    if {![regexp {^sg13g2_buf_([0-9]+)$} $own -> own_strength]} {
+        puts "slew: $pin_name is driven by [get_full_name $cell] ($own), left as it is"
+        continue
+    }
+    foreach strength {2 4 8 16} {
+        if {$strength <= $own_strength} continue
+        replace_cell $cell [lindex [get_lib_cells */sg13g2_buf_$strength] 0]
+        set worst 0.0
+        foreach pin [get_pins -of_objects $net] {
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+        if {$worst <= $slew_target_ns} break
+    }
+    puts [format "slew: %s, driver %s %s -> %s, worst slew on its net %.3f ns" $pin_name [get_full_name $cell] $own \
+        [get_property $cell ref_name] $worst]
+    lappend resized_for_slew [get_full_name $cell]
+}
+puts "[llength $resized_for_slew] buffers resized for slew"
+
 # SETUP BY SIZING
 # Registers keep their cells, so that no scan path of the shift mode, whose hold this session does not time,
 # changes its clock-to-output delay; the clock tree keeps its cells too. A round sizes on the extraction, makes room
