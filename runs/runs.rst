@@ -606,8 +606,12 @@ Records:
 - q1: ``make signoff`` of a clean checkout at commit cb81a0d on two other machines, SIGNOFF FAIL on setup (-0.097 ns),
   hold (-0.0205 ns), slew and capacitance, and clock-pin slew (704.29 ps), from its printed lines only,
   ``q1_signoff.txt``
-- s24: the layout of cb81a0d again from synthesis in a clean checkout (THREADS=8), to read q1's misses; in its
-  early stages when these notes were written, no record yet
+- s24: the layout of cb81a0d again from synthesis in a clean checkout (THREADS=8), to read q1's misses, stopped
+  after the port ECO; the causes of q1's clock-pin slew and slew misses, ``e9_clock_pin_slew.rst``
+- e9: the functional ECO with the clock balancing's slew limit (commit b4f6aa6) on s24's routed database: 4 clock
+  pins over 0.16 ns at slow after the balancing, setup -0.315 ns and hold 0.032 ns routed, ``e9_clock_pin_slew.rst``
+- e10: ``eco_final`` with the slew resizing (commit b4f6aa6) on s24's capture pass database,
+  ``e9_clock_pin_slew.rst``
 - ci7: ``.ci/run`` in a fresh clone at commit aa22e6b, stopped by hand after its first step (passed) when commit
   bbc6773 changed the bench and the new twin; no result
 - ci8: ``.ci/run`` in a fresh clone at commit 39400e0 with an empty HOME, THREADS=7 on 7 cores of its own beside s24:

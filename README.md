@@ -34,12 +34,16 @@ three checks. These are misses of the specification's limits, not met, each list
 | capacitance, func at slow | Liberty, 64 fF | 64.23 fF at `B_DOUT[15]` of `u_regroup.u_rg_buf0`, 1 pin |
 | clock-pin slew at typical, func, shift and capture | 150 ps | 704.29 ps at `u_ana_mod.table_request_q_reg/CLK`, 17 of 9,514 pins |
 
-By the counts it printed, the same kinds failed in the other modes (record q1). Their causes are not read: q1's
-databases are not here, and the build folder of run s23, the same layout made here up to the output-stream move,
-was lost with its machine. Run s24 builds the layout of cb81a0d again here (THREADS=8) and had not reached its
-ECO stages when these notes were written. From the flow's scripts alone: no stage after the final ECO repairs
-slew, capacitance or hold, and none checks clock-pin slew at typical, while the useful-skew ECO can move a launch
-register's clock pin up to three buffer levels up its tree with only a fanout limit (record q1).
+By the counts it printed, the same kinds failed in the other modes (record q1). Run s24 built the same layout
+here up to the port ECO and shows two of the causes (record e9): the functional ECO's clock balancing put a
+dlygate4sd1_1 on four register clock pins, `u_ana_mod.table_request_q_reg` among them at 0.704 ns at typical,
+and 13 pins were over 150 ps after that stage; and the capture pass's repair of the `test_mode` tree left a buf_1
+(`fanout16394`) driving 2 mm of wire to `fanout16390` and `fanout16393`, 3.30 ns at slow, which the flow's own
+reports listed and no stage repaired. Commit b4f6aa6 mends both in the flow; the functional ECO with it (trial e9)
+leaves 4 clock pins over 0.16 ns at slow after the balancing, each given its leaf buffer, with setup -0.315 ns and
+hold 0.032 ns routed, but no chain has run from it and nothing of it is signed off. The capacitance, setup and hold
+misses come from the later ECO stages, which s24 did not reach (it was stopped for the trials), and are not read.
+The pending rows keep q1's figures, which are of commit cb81a0d.
 
 The last signed-off layout is release 1.4: `make signoff` in run s17 (commit 7244555, **SIGNOFF PASS** with 29
 items) and the release run r5 (commit 81d994c, SIGNOFF PASS with 30 items and the record's 17 figures matched).
@@ -147,8 +151,9 @@ Open:
 - The guide rule beside a macro (commit 03cd8ab) changes the ECO stages after `eco`, which s19's and s17's
   databases went through without it. It was read on every ECO stage of s20 (clean routing in each, record s20).
 - The sign-off misses of run q1 on the mended RTL's layout (setup -0.097 ns, hold -0.0205 ns, slew 3.31 ns,
-  capacitance 64.23 fF, clock-pin slew 704.29 ps; table above, `signoff/pending`, record q1), their causes, and
-  a flow that meets them. Run s24 rebuilds the layout to read them.
+  capacitance 64.23 fF, clock-pin slew 704.29 ps; table above, `signoff/pending`, record q1). The causes of the
+  clock-pin slew and slew misses are read and mended in the flow (commit b4f6aa6, records e9 and e10) but not
+  through a whole chain or sign-off; the causes of the capacitance, setup and hold misses are not read.
 - Setup closure of the mended RTL's layout. The sizing ECO (`eco_size`) hands the loads of weak drivers to
   buffers and runs two routed rounds; on s20's database it ended at -0.052 ns (record e7). On s23's functional ECO
   database (trial A, record e8) its first round reached +0.030 ns on the estimate and -0.140 ns routed and
