@@ -64,16 +64,26 @@ routed after setup repair, extracted              -0.319 ns           -0.315 ns
 after hold repair, fast hold                      0.031 ns            0.032 ns
 ================================================  ==================  ==================
 
+Read with the same diagnostic on e9's routed and extracted result: 5 register clock pins over 150 ps at typical
+(against 13), worst ``u_ana_mod.table_request_q_reg`` and ``u_eq.table_request_q_reg`` at 0.178 ns (against
+0.704 ns) behind ``clkskew16154``, now a buf_4, and three at 0.161 to 0.166 ns behind another buf_4. buf_4 is the
+strongest cell of the ladder, and the estimate of these new nets read under 0.16 ns at slow, so neither the ladder
+nor the list of slow pins after the balancing caught them. Commit 3 of this work (see the run table) gives every
+register clock pin that the functional ECO's first extraction shows over 0.16 ns at slow a leaf buffer, routed with
+the hold repair; trial e11 runs the stage with it.
+
 Trial e10: eco_final with the third mend
 ----------------------------------------
 
-On s24's ``eco`` database (the functional ECO of cb81a0d, not e9's), THREADS=8 on 8 cores. Its figures are in the
-run table when it ended before these notes; otherwise it has none.
+On s24's ``eco`` database (the functional ECO of cb81a0d, not e9's), THREADS=8 on 8 cores. The slew mend resized
+``fanout16394`` from buf_1 to buf_2, and the worst slew on its net read 1.786 ns at slow on the extraction (against
+3.30 ns, limit 2.507 ns); its first sizing round read -0.054 ns on the extraction, as s24's did. Its routed result
+is in the run table when it ended before these notes; otherwise it has none.
 
 Open
 ----
 
-- Neither trial has a sign-off run, and no chain has run from e9's database onward. The typical-corner clock-pin
-  slews of e9's routed result were not read when this record was written.
+- No trial has a sign-off run, and no chain has run from their databases onward. e9 still leaves 5 register clock
+  pins over 150 ps at typical (0.178 ns worst), by the diagnostic.
 - q1's capacitance miss (``B_DOUT[15]`` of ``u_regroup.u_rg_buf0``), its setup miss at ``syn_coef[16]`` and its hold
   miss at ``m_axis_tdata[15]_reg/SCD`` are not read.
