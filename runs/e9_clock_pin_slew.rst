@@ -68,7 +68,7 @@ Read with the same diagnostic on e9's routed and extracted result: 5 register cl
 (against 13), worst ``u_ana_mod.table_request_q_reg`` and ``u_eq.table_request_q_reg`` at 0.178 ns (against
 0.704 ns) behind ``clkskew16154``, now a buf_4, and three at 0.161 to 0.166 ns behind another buf_4. buf_4 is the
 strongest cell of the ladder, and the estimate of these new nets read under 0.16 ns at slow, so neither the ladder
-nor the list of slow pins after the balancing caught them. Commit 3 of this work (see the run table) gives every
+nor the list of slow pins after the balancing caught them. Commit a839224 gives every
 register clock pin that the functional ECO's first extraction shows over 0.16 ns at slow a leaf buffer, routed with
 the hold repair; trial e11 runs the stage with it.
 

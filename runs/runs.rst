@@ -608,10 +608,13 @@ Records:
   ``q1_signoff.txt``
 - s24: the layout of cb81a0d again from synthesis in a clean checkout (THREADS=8), to read q1's misses, stopped
   after the port ECO; the causes of q1's clock-pin slew and slew misses, ``e9_clock_pin_slew.rst``
-- e9: the functional ECO with the clock balancing's slew limit (commit b4f6aa6) on s24's routed database: 4 clock
-  pins over 0.16 ns at slow after the balancing, setup -0.315 ns and hold 0.032 ns routed, ``e9_clock_pin_slew.rst``
-- e10: ``eco_final`` with the slew resizing (commit b4f6aa6) on s24's capture pass database,
-  ``e9_clock_pin_slew.rst``
+- e9: the functional ECO with the clock balancing's slew limit (commit b4f6aa6) on s24's routed database: setup
+  -0.315 ns and hold 0.031 ns routed and extracted, 5 register clock pins over 150 ps at typical (0.178 ns, against
+  13 and 0.704 ns), ``e9_clock_pin_slew.rst``
+- e10: ``eco_final`` with the slew resizing (commit b4f6aa6) on s24's capture pass database: ``fanout16394`` from
+  buf_1 to buf_2, 1.786 ns at slow on the extraction against 3.30 ns, ``e9_clock_pin_slew.rst``
+- e11: the functional ECO of commit a839224 (leaf buffers at clock pins over 0.16 ns at slow on the first
+  extraction) on s24's routed database, ``e9_clock_pin_slew.rst``
 - ci7: ``.ci/run`` in a fresh clone at commit aa22e6b, stopped by hand after its first step (passed) when commit
   bbc6773 changed the bench and the new twin; no result
 - ci8: ``.ci/run`` in a fresh clone at commit 39400e0 with an empty HOME, THREADS=7 on 7 cores of its own beside s24:

@@ -39,9 +39,12 @@ here up to the port ECO and shows two of the causes (record e9): the functional 
 dlygate4sd1_1 on four register clock pins, `u_ana_mod.table_request_q_reg` among them at 0.704 ns at typical,
 and 13 pins were over 150 ps after that stage; and the capture pass's repair of the `test_mode` tree left a buf_1
 (`fanout16394`) driving 2 mm of wire to `fanout16390` and `fanout16393`, 3.30 ns at slow, which the flow's own
-reports listed and no stage repaired. Commit b4f6aa6 mends both in the flow; the functional ECO with it (trial e9)
-leaves 4 clock pins over 0.16 ns at slow after the balancing, each given its leaf buffer, with setup -0.315 ns and
-hold 0.032 ns routed, but no chain has run from it and nothing of it is signed off. The capacitance, setup and hold
+reports listed and no stage repaired. Commit b4f6aa6 mends both in the flow. The functional ECO with it (trial e9)
+took the worst register clock pin from 0.704 to 0.178 ns at typical, still over 150 ps at 5 pins, with setup
+-0.315 ns and hold 0.031 ns routed and extracted; commit a839224 adds leaf buffers at the pins that the stage's
+first extraction shows slow (trial e11, no result yet). eco_final with the slew mend (trial e10) brought the
+test_mode net from 3.30 to 1.786 ns at slow on the extraction. No chain has run with these commits, and nothing of
+them is signed off. The capacitance, setup and hold
 misses come from the later ECO stages, which s24 did not reach (it was stopped for the trials), and are not read.
 The pending rows keep q1's figures, which are of commit cb81a0d.
 
@@ -152,8 +155,8 @@ Open:
   databases went through without it. It was read on every ECO stage of s20 (clean routing in each, record s20).
 - The sign-off misses of run q1 on the mended RTL's layout (setup -0.097 ns, hold -0.0205 ns, slew 3.31 ns,
   capacitance 64.23 fF, clock-pin slew 704.29 ps; table above, `signoff/pending`, record q1). The causes of the
-  clock-pin slew and slew misses are read and mended in the flow (commit b4f6aa6, records e9 and e10) but not
-  through a whole chain or sign-off; the causes of the capacitance, setup and hold misses are not read.
+  clock-pin slew and slew misses are read and mended in the flow (commits b4f6aa6 and a839224, record e9) but
+  not through a whole chain or sign-off; the causes of the capacitance, setup and hold misses are not read.
 - Setup closure of the mended RTL's layout. The sizing ECO (`eco_size`) hands the loads of weak drivers to
   buffers and runs two routed rounds; on s20's database it ended at -0.052 ns (record e7). On s23's functional ECO
   database (trial A, record e8) its first round reached +0.030 ns on the estimate and -0.140 ns routed and
