@@ -77,8 +77,11 @@ Trial e10: eco_final with the third mend
 
 On s24's ``eco`` database (the functional ECO of cb81a0d, not e9's), THREADS=8 on 8 cores. The slew mend resized
 ``fanout16394`` from buf_1 to buf_2, and the worst slew on its net read 1.786 ns at slow on the extraction (against
-3.30 ns, limit 2.507 ns); its first sizing round read -0.054 ns on the extraction, as s24's did. Its routed result
-is in the run table when it ended before these notes; otherwise it has none.
+3.30 ns, limit 2.507 ns); its first sizing round read -0.054 ns on the extraction, as s24's did. Routed with 0 violations and extracted,
+the stage ends at -0.242 ns setup (TNS -1.813) and 0.034 ns fast hold, against s24's -0.259 ns (TNS -1.999) and
+0.034 ns, and its slew, capacitance and fanout report after extraction is empty, where s24's listed 6 pins
+(``fanout16393/A`` at 3.30 ns among them). That report is the flow's, in the functional mode at slow and fast; no
+sign-off run read the database.
 
 Open
 ----

@@ -612,7 +612,8 @@ Records:
   -0.315 ns and hold 0.031 ns routed and extracted, 5 register clock pins over 150 ps at typical (0.178 ns, against
   13 and 0.704 ns), ``e9_clock_pin_slew.rst``
 - e10: ``eco_final`` with the slew resizing (commit b4f6aa6) on s24's capture pass database: ``fanout16394`` from
-  buf_1 to buf_2, 1.786 ns at slow on the extraction against 3.30 ns, ``e9_clock_pin_slew.rst``
+  buf_1 to buf_2, 1.786 ns at slow on the extraction against 3.30 ns; routed and extracted -0.242 ns setup, 0.034 ns
+  hold, and no slew, capacitance or fanout pin over in the flow's report, ``e9_clock_pin_slew.rst``
 - e11: the functional ECO of commit a839224 (leaf buffers at clock pins over 0.16 ns at slow on the first
   extraction) on s24's routed database, ``e9_clock_pin_slew.rst``
 - ci7: ``.ci/run`` in a fresh clone at commit aa22e6b, stopped by hand after its first step (passed) when commit

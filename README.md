@@ -43,7 +43,8 @@ reports listed and no stage repaired. Commit b4f6aa6 mends both in the flow. The
 took the worst register clock pin from 0.704 to 0.178 ns at typical, still over 150 ps at 5 pins, with setup
 -0.315 ns and hold 0.031 ns routed and extracted; commit a839224 adds leaf buffers at the pins that the stage's
 first extraction shows slow (trial e11, no result yet). eco_final with the slew mend (trial e10) brought the
-test_mode net from 3.30 to 1.786 ns at slow on the extraction. No chain has run with these commits, and nothing of
+test_mode net from 3.30 to 1.786 ns at slow and ended with no slew, capacitance or fanout pin over in the flow's
+report, at -0.242 ns setup and 0.034 ns hold routed and extracted (against -0.259 and 0.034 ns). No chain has run with these commits, and nothing of
 them is signed off. The capacitance, setup and hold
 misses come from the later ECO stages, which s24 did not reach (it was stopped for the trials), and are not read.
 The pending rows keep q1's figures, which are of commit cb81a0d.
