@@ -72,6 +72,15 @@ nor the list of slow pins after the balancing caught them. Commit a839224 gives 
 register clock pin that the functional ECO's first extraction shows over 0.16 ns at slow a leaf buffer, routed with
 the hold repair; trial e11 runs the stage with it.
 
+Trial e11: the functional ECO of commit a839224
+-----------------------------------------------
+
+On s24's routed database, THREADS=7 on 7 cores. The first extraction showed 6 register clock pins over 0.16 ns
+at slow (``u_eq.table_request_q_reg`` at 0.329 ns, ``u_cfg.u_core.table_ack_q[1]_reg`` at 0.263 ns among them),
+and each got a buf_8 beside it. Routed and extracted: setup -0.315 ns (TNS -3.797) and fast hold 0.031 ns. Read
+with the diagnostic: 0 of 9,586 register clock pins over 150 ps at typical, ``u_ana_mod.table_request_q_reg`` at
+0.025 ns. This is the stage's own result and a diagnostic's reading, not sign-off's.
+
 Trial e10: eco_final with the third mend
 ----------------------------------------
 
@@ -87,6 +96,6 @@ Open
 ----
 
 - No trial has a sign-off run, and no chain has run from their databases onward. e9 still leaves 5 register clock
-  pins over 150 ps at typical (0.178 ns worst), by the diagnostic.
+  pins over 150 ps at typical (0.178 ns worst), by the diagnostic; e11 leaves none.
 - q1's capacitance miss (``B_DOUT[15]`` of ``u_regroup.u_rg_buf0``), its setup miss at ``syn_coef[16]`` and its hold
   miss at ``m_axis_tdata[15]_reg/SCD`` are not read.

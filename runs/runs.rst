@@ -615,7 +615,8 @@ Records:
   buf_1 to buf_2, 1.786 ns at slow on the extraction against 3.30 ns; routed and extracted -0.242 ns setup, 0.034 ns
   hold, and no slew, capacitance or fanout pin over in the flow's report, ``e9_clock_pin_slew.rst``
 - e11: the functional ECO of commit a839224 (leaf buffers at clock pins over 0.16 ns at slow on the first
-  extraction) on s24's routed database, ``e9_clock_pin_slew.rst``
+  extraction) on s24's routed database: 6 leaf buffers, setup -0.315 ns and hold 0.031 ns routed and extracted,
+  no register clock pin over 150 ps at typical by the diagnostic, ``e9_clock_pin_slew.rst``
 - ci7: ``.ci/run`` in a fresh clone at commit aa22e6b, stopped by hand after its first step (passed) when commit
   bbc6773 changed the bench and the new twin; no result
 - ci8: ``.ci/run`` in a fresh clone at commit 39400e0 with an empty HOME, THREADS=7 on 7 cores of its own beside s24:

@@ -42,7 +42,8 @@ and 13 pins were over 150 ps after that stage; and the capture pass's repair of 
 reports listed and no stage repaired. Commit b4f6aa6 mends both in the flow. The functional ECO with it (trial e9)
 took the worst register clock pin from 0.704 to 0.178 ns at typical, still over 150 ps at 5 pins, with setup
 -0.315 ns and hold 0.031 ns routed and extracted; commit a839224 adds leaf buffers at the pins that the stage's
-first extraction shows slow (trial e11, no result yet). eco_final with the slew mend (trial e10) brought the
+first extraction shows slow, and with it (trial e11) no register clock pin is over 150 ps at typical by the
+project's diagnostic reading, at the same setup and hold. eco_final with the slew mend (trial e10) brought the
 test_mode net from 3.30 to 1.786 ns at slow and ended with no slew, capacitance or fanout pin over in the flow's
 report, at -0.242 ns setup and 0.034 ns hold routed and extracted (against -0.259 and 0.034 ns). No chain has run with these commits, and nothing of
 them is signed off. The capacitance, setup and hold
