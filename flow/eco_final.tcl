@@ -124,6 +124,81 @@ foreach pin_name [violating_pins -max_fanout] {
 }
 puts "$mended capacitance and fanout pins mended"
 
+# Memory outputs near their capacitance limit. The memories' Liberty sets max_capacitance on each output bus (A_DOUT,
+# B_DOUT: 0.064 pF), and the resizer's checks do not apply a bus's limit to its bits: run s24's register-pull
+# database held u_regroup.u_rg_buf0's B_DOUT[15] at 64.23 fF at slow, the figure sign-off q1 gave against 64 fF,
+# with none of the flow's electrical reports listing it. Each memory output whose net is loaded above
+# macro_cap_share of its bus's limit at slow gets a buffer just outside the macro by the pin, which then drives the
+# net's wire; the later stages move no memory output's load. On that database four outputs stood above 90%.
+set macro_cap_share 0.90
+set macro_output_clearance_um 2.0
+proc macro_bus_limits {master} {
+    global sram
+    set file $sram/lib/${master}_slow_1p08V_125C.lib
+    set in [open $file]
+    set text [read $in]
+    close $in
+    if {![regexp {capacitive_load_unit\s*\(\s*1\s*,\s*pf\s*\)} $text]} {
+        error "$file: a capacitance unit other than 1 pF, which this reader does not take"
+    }
+    set limits [dict create]
+    foreach {all bus limit} [regexp -all -inline {bus\s*\(\s*(\w+)\s*\)\s*\{[^{}]*?max_capacitance\s*:\s*([0-9.]+)\s*;} $text] {
+        dict set limits $bus $limit
+    }
+    return $limits
+}
+proc net_capacitance_slow {net} {
+    sta::redirect_string_begin
+    report_net -digits 5 [get_full_name $net]
+    set text [sta::redirect_string_end]
+    if {![regexp {Total capacitance: (\S+)-(\S+)} $text -> low high]} {
+        error "report_net [get_full_name $net]: no total capacitance in its report"
+    }
+    return [expr {max($low, $high)}]
+}
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set bus_limits [dict create]
+set macro_buffered 0
+foreach inst [macro_instances] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $bus_limits $master]} {
+        dict set bus_limits $master [macro_bus_limits $master]
+    }
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set bit [[$iterm getMTerm] getName]
+        if {![regexp {^(\w+)\[[0-9]+\]$} $bit -> bus] || ![dict exists $bus_limits $master $bus]} {
+            error "[$inst getName]/$bit: an output with no bus capacitance limit in the Liberty of $master"
+        }
+        set limit [dict get $bus_limits $master $bus]
+        set pin_name [$inst getName]/$bit
+        set net [get_nets -of_objects [get_pins $pin_name]]
+        set load [net_capacitance_slow $net]
+        if {$load <= $macro_cap_share * $limit} continue
+        set loads [get_pins -of_objects $net -filter "direction==input"]
+        if {![llength $loads]} continue
+        # just outside the macro's edge nearest the pin
+        lassign [$iterm getAvgXY] found px py
+        if {!$found} {
+            error "$pin_name: no pin shape"
+        }
+        set clearance [expr {round($macro_output_clearance_um * $dbu)}]
+        set edges [list [list [expr {$px - [$box xMin]}] [expr {[$box xMin] - $clearance}] $py] \
+            [list [expr {[$box xMax] - $px}] [expr {[$box xMax] + $clearance}] $py] \
+            [list [expr {$py - [$box yMin]}] $px [expr {[$box yMin] - $clearance}]] \
+            [list [expr {[$box yMax] - $py}] $px [expr {[$box yMax] + $clearance}]]]
+        lassign [lindex [lsort -integer -index 0 $edges] 0] distance bx by
+        insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins $loads \
+            -location [list [expr {double($bx) / $dbu}] [expr {double($by) / $dbu}]] \
+            -buffer_name macrobuf_$macro_buffered -net_name macrobuf_net_$macro_buffered
+        puts [format "memory output: %s at %.2f fF against %.1f fF hands %d loads to macrobuf_%d" $pin_name \
+            [expr {$load * 1000.0}] [expr {$limit * 1000.0}] [llength $loads] $macro_buffered]
+        incr macro_buffered
+    }
+}
+puts "$macro_buffered memory outputs given a buffer"
+
 # Slew over its limit where a buffer drives the net: repair_design leaves a net that the functional mode holds
 # constant, though sign-off judges its slew in every mode, and the capture pass's repair of the test_mode tree routes
 # longer than its estimate (run s24: fanout16394, a buf_1, drives 2 mm of wire to fanout16390 and fanout16393, 3.30 ns
