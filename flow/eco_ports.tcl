@@ -69,7 +69,8 @@ proc violating_pins {check} {
     report_check_types $check -violators -digits 3
     set report [sta::redirect_string_end]
     set found {}
-    set lines [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)\s*$} $report]
+    # a fanout line has no slack figure before its mark
+    set lines [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+(?:-\S+\s+)?\(VIOLATED\)\s*$} $report]
     if {[regexp -all {VIOLATED} $report] != [llength $lines] / 2} {
         error "report_check_types $check: a violation line that this reader does not parse"
     }
@@ -102,6 +103,39 @@ foreach pin_name [violating_pins -max_capacitance] {
     incr mended
 }
 puts "$mended capacitance pins mended"
+# A driver over its fanout limit in this mode hands its farthest loads to a buffer at their centre, as in the final
+# ECO. The functional mode holds the scan enable constant, and its checks there leave out the pins of the nets it
+# holds: run s24's capture-mode reports listed fanout16387/X with 9 loads against 8 from the capture pass onwards,
+# while the final ECO's functional reports listed no fanout pin.
+set fanned 0
+foreach pin_name [violating_pins -max_fanout] {
+    set pin [get_pins $pin_name]
+    set net [get_nets -of_objects $pin]
+    lassign [pin_location $pin] dx dy
+    set loads {}
+    foreach load [get_pins -of_objects $net -filter "direction==input"] {
+        lassign [pin_location $load] lx ly
+        lappend loads [list [expr {abs($lx - $dx) + abs($ly - $dy)}] $load $lx $ly]
+    }
+    set count [llength $loads]
+    set moved [expr {min(8, max($count - 7, $count / 2))}]
+    set far [lrange [lsort -real -decreasing -index 0 $loads] 0 [expr {$moved - 1}]]
+    set sx 0.0
+    set sy 0.0
+    set pins {}
+    foreach entry $far {
+        lassign $entry distance load lx ly
+        set sx [expr {$sx + $lx}]
+        set sy [expr {$sy + $ly}]
+        lappend pins $load
+    }
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins $pins \
+        -location [list [expr {$sx / $moved}] [expr {$sy / $moved}]] -buffer_name testbuf_$mended -net_name testbuf_net_$mended
+    puts "fanout: $pin_name hands $moved of $count loads to testbuf_$mended"
+    incr mended
+    incr fanned
+}
+puts "$fanned fanout pins mended"
 
 shift_legalize $snapshot_insts 20.0
 legalize_changes $snapshot_insts
