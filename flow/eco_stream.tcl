@@ -538,5 +538,36 @@ if {$violations} {
 }
 extract_corners $output
 slack_line "output stream routed, extracted"
+
+# HOLD
+# The moved registers stand side by side at their ports, and their scan paths lose the wire that gave them hold:
+# sign-off q1 on the stage's result of cb81a0d found m_axis_tdata[13]_reg/Q to m_axis_tdata[15]_reg/SCD at -0.0205 ns
+# at fast and -0.0189 ns at typical, and the sizing after this stage keeps the hold that it is given. Hold is
+# repaired here on the extraction of the move, as in the final ECO, and the changed nets are routed again.
+write_snapshot $build/${output}_hold_snapshot.txt
+lassign [read_snapshot $build/${output}_hold_snapshot.txt] snapshot_insts snapshot_nets
+set signatures [wire_signatures]
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin 0.03 -max_buffer_percent 10 -max_utilization 75
+slack_line "after hold repair"
+shift_legalize $snapshot_insts 20.0
+legalize_changes $snapshot_insts
+check_placement -verbose
+set violations 0
+if {[clear_changed_wires $snapshot_insts $snapshot_nets $signatures]} {
+    set violations [route_changes ${output}_hold $local_guide_um]
+} else {
+    global_route -end_incremental
+    filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+}
+rename_nets_apart
+write_db $build/$output.odb
+if {$violations} {
+    error "the routing after the hold repair is not clean"
+}
+extract_corners $output
+slack_line "output stream's hold repaired, routed, extracted"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/${output}_electrical_after.txt
 report_checks -path_delay max -group_path_count 10 -format end -corner slow > $build/reports/${output}_setup.txt
