@@ -14,7 +14,7 @@ threads, with the stage ``eco_spare`` (spare and decap cells) after the stages o
 Its whole sign-off run ended in SIGNOFF PASS with 30 items, its shift-workload run passed power
 and IR, and every one of our own checks passed on it, but the last two of those with a corrected
 script run by hand (record s19). That database is of the RTL before the reset mend (record v6).
-The mended RTL's layout (run s20) has not reached its GDS yet, so its figures will differ from
+The mended RTL's layout (run c9) has not passed sign-off yet, so its figures will differ from
 those below. Release 1.5 will be made from it, and ``make signoff`` with the record, the release
 run, DRC with the kit's extra rules, ``make handoff`` and the timing-model check are still to run. Until then release 1.4 (run s17, release run r5) is the signed-off release, and the
 figures below that name s17 or an earlier run are release 1.4's. Every figure below names its

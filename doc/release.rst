@@ -4,19 +4,22 @@ Squall-CHN release notes
 Release 1.5, in preparation
 ---------------------------
 
-Release 1.5 is not made yet. It will be the final database of the mended RTL's layout (run s20, commit 85c2023),
-which had not reached its GDS when these notes were written. Changes from release 1.4:
+Release 1.5 is not made yet. It will be the final database of the mended RTL's layout, run c9 (commit 779d212,
+RTL of commit b029281), once its ``make signoff`` passes. Changes from release 1.4:
 
-- The RTL mends five reset and crossing faults (record v6). The ``hclk`` copy of bank and D has no reset and a
-  void flag, and the ``clk`` side restores bank and D 12 cycles after its reset, so ``rst_n`` alone keeps them
-  after an ``hresetn`` and the race of the two resets gives exactly the old setting or the default. The alive
-  flag reaches the AHB state machine only through a second synchronizer on ``hclk``. The MBIST result fields keep
-  their values across ``rst_n``. A change of D written after slot 127 has started takes effect at the next slot
-  0. The assertions are disabled in test mode.
-- The bench checks the five cases, and the reset race test with its fault twin models the split edges that a
-  zero-delay simulation cannot show (record v6).
-- The spare-cell reserve and the decap cells of the stage ``eco_spare`` (records x1 and s19, run on the unmended
-  RTL).
+- The RTL mends seven reset and crossing faults (records v6, v7 and v8). The ``hclk`` copy of bank and D has no
+  reset and a void flag, and the ``clk`` side restores bank and D 12 cycles after its reset, so ``rst_n`` alone
+  keeps them after an ``hresetn`` and the race of the two resets gives exactly the old setting or the default.
+  The copy is kept in two halves, and a write goes to the half not in use, so an ``hresetn`` at its edge
+  cannot tear the half that ``rst_n`` restores. The alive flag reaches the AHB state
+  machine only through a second synchronizer on ``hclk``. A table write that ``rst_n`` meets lands whole or not
+  at all. The MBIST result fields keep their values across ``rst_n``. A change of D written after slot 127 has
+  started takes effect at the next slot 0. The assertions are disabled in test mode.
+- The bench checks these cases, and the reset race test (cases a to f) with its fault twins models the split
+  edges that a zero-delay simulation cannot show.
+- The spare-cell reserve and the decap cells of the stage ``eco_spare`` (records x1 and s19).
+- The flow's ECO stages keep register clock pins within 150 ps at typical, buffer memory outputs near their bus's
+  capacitance limit, mend capture-mode fanout and repair hold after the output-stream move.
 - The interface and the specification close three false statements and six gaps, and state the mended reset
   behaviour.
 

@@ -617,6 +617,13 @@ Records:
 - e11: the functional ECO of commit a839224 (leaf buffers at clock pins over 0.16 ns at slow on the first
   extraction) on s24's routed database: 6 leaf buffers, setup -0.315 ns and hold 0.031 ns routed and extracted,
   no register clock pin over 150 ps at typical by the diagnostic, ``e9_clock_pin_slew.rst``
+- e12: the memory-output buffers of ``eco_final`` (commit 3389017) alone on s24's capture database: 5 outputs
+  above 57.6 fF buffered, ``B_DOUT[15]`` of ``u_regroup.u_rg_buf0`` at 64.27 fF among them, not routed,
+  ``e12_memory_outputs.rst``
+- e13: the capture-mode fanout mend of ``eco_ports`` (commit 8415505) on s24's ``eco_final`` database:
+  ``fanout16387/X`` hands 4 of 9 loads to a buffer, not routed, ``e12_memory_outputs.rst``
+- e14: a trial chain at commit 245eed6 from e11's functional database, stopped with the session in its capture
+  pass; shift hold 0.022 ns after ``eco_shift``, ``e12_memory_outputs.rst``
 - ci7: ``.ci/run`` in a fresh clone at commit aa22e6b, stopped by hand after its first step (passed) when commit
   bbc6773 changed the bench and the new twin; no result
 - ci8: ``.ci/run`` in a fresh clone at commit 39400e0 with an empty HOME, THREADS=7 on 7 cores of its own beside s24:
