@@ -291,7 +291,7 @@ proc clock_arrival {pin scene} {
 # all take it, aimed 0.04 ns past the need (or at the middle of the window) for the wire that routing adds. The hclk
 # and tck trees and the SRAM clocks are left as they are, and the latest flops are not sped up.
 # The resizer estimates every net that insert_buffer touches on its own model, the global route in the ECO, which
-# put flops up to 0.33 ns earlier than the extraction on the upper tree nets (run k1). A delay is therefore taken
+# puts flops up to 0.33 ns earlier than the extraction on the upper tree nets. A delay is therefore taken
 # as the change in delay from the moved pin down to its earliest flop, later passes work on the arrivals so
 # predicted, and the extraction is read again at the end.
 proc sink_slew {pins} {
@@ -360,7 +360,7 @@ proc balance_clock_skew {target_ns extraction} {
 
             # Chain at the loads' centre, each cell the fastest of the ladder that reaches the aim. The cell that
             # drives register clock pins keeps their slew within sink_slew_ns at slow on the estimate, since a
-            # dlygate4sd1_1 on four of them reads 0.704 ns at typical against sign-off's 150 ps (run s24). The rest
+            # dlygate4sd1_1 on four of them reads 0.704 ns at typical against sign-off's 150 ps. The rest
             # of the delay then comes from cells ahead of it, which drive one buffer input each.
             set cells {}
             set load_pins $pins

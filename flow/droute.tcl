@@ -12,7 +12,7 @@ detailed_route {*}$route_args
 write_db $build/route.odb
 
 # ANTENNAS AFTER ROUTING
-# The global route's repair leaves some nets over the ratio once the real wires are in (21 in run b1), so diodes
+# The global route's repair leaves some nets over the ratio once the real wires are in, so diodes
 # are added on the routed nets and the router runs again, up to three rounds. The filler cells make way for the
 # diodes and are placed again after them.
 set rounds 0

@@ -5,7 +5,7 @@ set eco_flow [file dirname [file normalize [info script]]]
 # The detailed router reads a wire back from the database as straight segments, but ends a segment at a bend only
 # when the next point has no extension (OpenROAD 26Q2, io::Parser::updateNetRouting). A bend into a point with an
 # extension, as an extraction leaves at off-grid macro pins, is read as one diagonal segment, and the router stops
-# on it (DRT-1010, run b3). This is the reader's walk, and it returns the diagonal segments that it would make.
+# on it (DRT-1010). This is the reader's walk, and it returns the diagonal segments that it would make.
 proc misread_segments {wire} {
     global wire_decoder
     if {![info exists wire_decoder]} {
@@ -73,8 +73,8 @@ proc wire_signatures {} {
     return $signatures
 }
 
-# OpenRCX rewrites every signal wire of the block that it extracts: it drops the router's patches (132,309 on the
-# routed database of run b4) and joins segments into the bends that the router misreads (702 nets). A detailed
+# OpenRCX rewrites every signal wire of the block that it extracts: it drops the router's patches and joins
+# segments into the bends that the router misreads. A detailed
 # route after an extraction in the same session therefore starts from broken wires. Extraction runs in an OpenROAD
 # process of its own on the written database, and this session reads the SPEF files that it leaves.
 proc extract_apart {database name} {
@@ -200,8 +200,8 @@ proc local_guides {max_um} {
 }
 
 # The detailed router refuses guides that the global router marked congested (DRT-0352). With local guides, the
-# antenna repair's own global route of the nets that gained a diode left such guides in the fourth run of the final
-# ECO on b7's database, after a clean detailed route. Those nets take local guides, and the marks are dropped.
+# antenna repair's own global route of the nets that gained a diode can leave such guides after a clean detailed
+# route. Those nets take local guides, and the marks are dropped.
 proc clear_congested_guides {local_um} {
     local_guides $local_um
     set count 0
@@ -226,7 +226,7 @@ proc clear_congested_guides {local_um} {
 # local_um above zero, the nets that span at most that many um take local guides.
 proc route_changes {output {local_um 0}} {
     global build
-    # A few overflowing edges stopped the functional pass of run b6 here (GRT-0116) with 526 changed nets. The
+    # A few overflowing edges can stop a pass of several hundred changed nets here (GRT-0116). The
     # detailed router clears such spots, and its violations are counted below, so the global route may end with them.
     global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_$output.rpt
     if {$local_um > 0} {
@@ -266,10 +266,9 @@ proc route_changes {output {local_um 0}} {
     return $violations
 }
 
-# Room in the row for cells that an ECO resized or added. With every other cell locked, the legalizer moved resized
-# cells of the functional pass of run b7 up to 115 um from their places (42 of 196 by more than 20 um), since the
-# rotator's rows have no free span as wide as the larger cell nearby; the pass read -0.417 ns after the sizing and
-# -0.669 ns once the moved cells were routed. Here the neighbours in the same row move aside instead: the cells of a
+# Room in the row for cells that an ECO resized or added. With every other cell locked, the legalizer moves resized
+# cells up to 115 um from their places, since the rotator's rows have no free span as wide as the larger cell
+# nearby, and the moved cells then route far slower than the sizing saw. Here the neighbours in the same row move aside instead: the cells of a
 # window around each changed cell are packed in their order, each as near its place as the others allow, and the
 # window grows a cell at a time on each side up to max_um. Clock tree cells and locked cells bound a window. What does
 # not fit is left to the legalizer. Returns the number of cells placed so.
