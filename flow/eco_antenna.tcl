@@ -1,8 +1,7 @@
 # Antenna diodes at the gates that break the antenna ratio when it is decided layer by layer, on the routed result
 # of the sizing. The kit's antenna deck, which sign-off reads, decides on the whole net whether a gate has a diode,
-# so it counts a driver's diffusion that only a higher metal joins. Decided layer by layer (scripts/antenna_strict.sh,
-# record a1), ten nets break the ratio of 200 on Metal3 or Metal4, up to 235.1, eight of them at SRAM address pins:
-# the macros' gates and internal Metal2 on those nets are larger in the layout than in the LEF, which the router's
+# so it counts a driver's diffusion that only a higher metal joins. Decided layer by layer (scripts/antenna_strict.sh),
+# nets at SRAM address pins break the ratio of 200 on Metal3 or Metal4: the macros' gates and internal Metal2 on those nets are larger in the layout than in the LEF, which the router's
 # own antenna repair reads, so the router repaired none of them.
 #
 # The gates are listed in flow/antenna_gates.txt, the table that the strict check writes. The cell under each gate
@@ -10,9 +9,8 @@
 # layout, and that pin gets an sg13g2_antennanp. A gate on a clock net is listed and left: this stage does not
 # route clock wiring again. Each diode goes into one of the rows nearest to its pin, their cells moved aside; the
 # rows outside the macros' 20 um halo are 92 to 100% full. The nets that gained a diode and those of the moved
-# cells are routed again and extracted, as in the other ECO stages. Trials a3 (record a1) led here: diodes at every
-# address pin were legalized up to 100 um from their pins, and diodes at the pins nearest to each gate along x
-# missed the gates' own pins.
+# cells are routed again and extracted, as in the other ECO stages. A diode at every address pin would be legalized
+# up to 100 um from its pin, so only the listed gates get one.
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/repair.tcl
 source [file dirname [info script]]/eco_route.tcl
@@ -157,9 +155,9 @@ if {![llength $gates]} {
 }
 
 # The cell under each gate, and the input pin whose net the gate is on: pin key -> {inst net x y}. The gate's place
-# is taken into the cell's own coordinates and traced in the cell's own layout (scripts/gate_pins.py): a first trial
-# that took the pins nearest to each gate along x put diodes on the wrong SRAM pins, since the address gates stand
-# up to 25 um along the edge from their pins. A gate on a clock net is listed and left: this stage does not route
+# is taken into the cell's own coordinates and traced in the cell's own layout (scripts/gate_pins.py), since the
+# SRAM address gates stand up to 25 um along the edge from their pins, so the pin nearest to a gate along x is often
+# another one. A gate on a clock net is listed and left: this stage does not route
 # clock wiring again.
 set clock_nets {}
 foreach net [$block getNets] {

@@ -1,6 +1,5 @@
 # ECO on the routed database after the three mode passes, on its own extraction: the capacitance and fanout pins
-# that the last passes left (run b7 at sign-off s5: three pins at 306 to 319 fF against 300 fF, one buffer of the
-# capture pass driving 10 pins against 8), then setup by sizing with the resized cells kept in their rows, then hold.
+# that the last passes left, then setup by sizing with the resized cells kept in their rows, then hold.
 # Each step routes again only the nets that it changed, in this session, and reads them extracted.
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/repair.tcl
@@ -15,17 +14,15 @@ read_sdc $constraints/func.sdc
 source $platform/setRC.tcl
 
 # The global router counts the routed wires of every net that stays. With the flow's adjustments on top (0.65 on
-# Metal2, 0.4 on Metal3), the rotator's edges had no capacity left: the first run of this stage on b7's database
-# ended its incremental global route with congestion (GRT-0115), and the 442 nets routed again came out with up to
-# 15 times their capacitance (net15050 from 11.8 to 177.6 fF), so that setup went from -0.310 ns after the sizing
-# to -2.209 ns routed. The few nets of an ECO take the tracks as they are; the detailed router shares them out.
+# Metal2, 0.4 on Metal3), the rotator's edges have no capacity left, so the incremental global route ends with
+# congestion (GRT-0115) and the nets routed again come out with up to 15 times their capacitance. The few nets of an
+# ECO take the tracks as they are, and the detailed router shares them out.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2-Metal5 0.0
 
-# Nets that this stage routes again take local guides up to this span (local_guides in eco_route.tcl). With 150 um,
-# the longer nets kept the global router's guides, and three of them doubled their capacitance (net3354, net7925,
-# net7927, third run on b7's database), so every net takes them, except one whose box takes in part of a macro
-# (macro_guides.tcl).
+# Nets that this stage routes again take local guides up to this span (local_guides in eco_route.tcl). Longer nets
+# left on the global router's guides can double their capacitance, so every net takes them, except one whose box
+# takes in part of a macro (macro_guides.tcl).
 set local_guide_um 5000.0
 
 # The capture pass extracted its own routed result, which is this input.
@@ -51,7 +48,7 @@ slack_line "after repair_design on the extraction"
 
 # That repair left every pin as it was (13 over the margin, one fanout pin), so the pins over their limits are
 # mended here. The Q pin of the AHB acknowledge synchronizer's first stage drove its second stage beside it and a
-# repair buffer 1 mm away on the scan path (run b7, 319 fF against 300 fF): loads over 40 um from a driver that is
+# repair buffer 1 mm away on the scan path, over its limit. Loads over 40 um from a driver that is
 # over its capacitance limit go behind a buffer at the driver. A driver over its fanout limit hands its farthest
 # loads to a buffer at their centre.
 proc violating_pins {check} {
@@ -125,11 +122,10 @@ foreach pin_name [violating_pins -max_fanout] {
 puts "$mended capacitance and fanout pins mended"
 
 # Memory outputs near their capacitance limit. The memories' Liberty sets max_capacitance on each output bus (A_DOUT,
-# B_DOUT: 0.064 pF), and the resizer's checks do not apply a bus's limit to its bits: run s24's register-pull
-# database held u_regroup.u_rg_buf0's B_DOUT[15] at 64.23 fF at slow, the figure sign-off q1 gave against 64 fF,
-# with none of the flow's electrical reports listing it. Each memory output whose net is loaded above
-# macro_cap_share of its bus's limit at slow gets a buffer just outside the macro by the pin, which then drives the
-# net's wire; the later stages move no memory output's load. On that database four outputs stood above 90%.
+# B_DOUT: 0.064 pF), and the resizer's checks do not apply a bus's limit to its bits, so no electrical report of the
+# flow lists such an output. Each memory output whose net is loaded above macro_cap_share of its bus's limit at slow
+# gets a buffer just outside the macro by the pin, which then drives the net's wire. The later stages move no
+# memory output's load, so the share leaves them room.
 set macro_cap_share 0.90
 set macro_output_clearance_um 2.0
 proc macro_bus_limits {master} {
@@ -201,8 +197,7 @@ puts "$macro_buffered memory outputs given a buffer"
 
 # Slew over its limit where a buffer drives the net: repair_design leaves a net that the functional mode holds
 # constant, though sign-off judges its slew in every mode, and the capture pass's repair of the test_mode tree routes
-# longer than its estimate (run s24: fanout16394, a buf_1, drives 2 mm of wire to fanout16390 and fanout16393, 3.30 ns
-# at slow against 2.51 ns). Such a buffer takes the smallest stronger size that brings the net's pins within their
+# longer than its estimate (a buf_1 can drive 2 mm of it). Such a buffer takes the smallest stronger size that brings the net's pins within their
 # limits with 15% to spare, or the strongest.
 set slew_target_ns [expr {2.507 * 0.85}]
 set resized_for_slew {}
@@ -236,9 +231,8 @@ puts "[llength $resized_for_slew] buffers resized for slew"
 # Registers keep their cells, so that no scan path of the shift mode, whose hold this session does not time,
 # changes its clock-to-output delay; the clock tree keeps its cells too. A round sizes on the extraction, makes room
 # for the resized cells in their rows, routes the changed nets again in local guides and extracts them. The routed
-# nets differ from those that the sizing saw (in the third run of this stage on b7's database, fanout3354 went from
-# 48 to 95 fF and its buf_1 from 0.45 to 0.89 ns, with global-route guides), so a second round may size on the first
-# one's extraction. One round is set; two have not been run to the end.
+# nets differ from those that the sizing saw (a net on global-route guides can double its load), so a second round
+# may size on the first one's extraction. One round is set; two have not been run to the end.
 set kept [all_registers -cells]
 foreach inst [get_cells *] {
     set name [get_full_name $inst]

@@ -1,12 +1,10 @@
 # ECO for the test modes on the result of the final ECO: a buffer at every output port that a gate drives, and the
-# capacitance and fanout pins of the capture mode. Sign-off s7 on run b9 found the eight scan_out ports driven by
-# their and2 gates with no buffer between (electrical, port_buffers), and fanout7983/X at 304.4 fF against 300 fF in
-# capture mode at slow, on a net that the functional mode holds constant and the final ECO therefore left alone.
-# The first run of this stage (b10) gave every changed net a local guide over its whole span: the scan_out gates
-# stand at their chains' ends, up to 2.3 mm from the ports in the south-west pin zone, so the guides covered most of
-# the die on five layers, and the detailed route went from 2062 violations to 127..222 and stopped converging by
-# its 26th iteration (record e3). Here a port's buffer stands at its gate and drives the long net, and only nets
-# within local_guide_um take local guides; the long ones take the incremental global route's.
+# capacitance and fanout pins of the capture mode. The eight scan_out ports are driven by their and2 gates, which
+# sign-off's port_buffers item refuses, and the capture mode's nets that the functional mode holds constant are
+# left alone by the final ECO. The scan_out gates stand at their chains' ends, up to 2.3 mm from the ports in the
+# south-west pin zone, and local guides over such spans cover most of the die on five layers, where the detailed
+# route stops converging. So a port's buffer stands at its gate and drives the long net, and only nets within
+# local_guide_um take local guides; the long ones take the incremental global route's.
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/repair.tcl
 source [file dirname [info script]]/eco_route.tcl
@@ -105,8 +103,7 @@ foreach pin_name [violating_pins -max_capacitance] {
 puts "$mended capacitance pins mended"
 # A driver over its fanout limit in this mode hands its farthest loads to a buffer at their centre, as in the final
 # ECO. The functional mode holds the scan enable constant, and its checks there leave out the pins of the nets it
-# holds: run s24's capture-mode reports listed fanout16387/X with 9 loads against 8 from the capture pass onwards,
-# while the final ECO's functional reports listed no fanout pin.
+# holds, so a scan-enable buffer over its fanout limit shows in the capture mode's reports alone.
 set fanned 0
 foreach pin_name [violating_pins -max_fanout] {
     set pin [get_pins $pin_name]

@@ -1,10 +1,9 @@
 # Setup endpoints' registers moved to the gates that drive their D pins, on the routed result of the useful skew.
-# Sign-off s9 on run b11 left three endpoints short: sin_a_high[20] at -0.149 ns, whose register stands 101 um from
-# the xnor2_1 that drives its D pin (a 32 fF net at 0.44 ns of slew, and 0.457 ns of setup time behind it), and
-# cos_a_low[23] and [24] at -0.014 and -0.004 ns, 136 and 145 um from their shared nand2_2. Both skew mechanisms
-# stop at the specification's clk skew (record e4), the xnor2 has one strength in the kit, and a repair buffer on
-# such a net gained 0.04 ns once routed (eco_setup.tcl, run b12). A register beside its driver takes the long wire on
-# its Q side instead, where the paths out of these registers have 1.0 to 2.8 ns to spare.
+# An endpoint can stay short because its register stands 100 um or more from the single-strength gate (xnor2_1,
+# nand2_2) that drives its D pin, where a slow edge also lengthens the setup time. Both skew mechanisms stop at the
+# specification's clk skew, and a repair buffer on such a net gains little once routed. A register beside its
+# driver takes the long wire on its Q side instead, where the paths out of these registers have 1.0 to 2.8 ns to
+# spare.
 #
 # An endpoint within pull_margin moves when its D net's driver stands more than pull_min_um away, the paths out of
 # it keep out_margin, and its hold slack at D in the functional mode at fast exceeds hold_margin (the move takes

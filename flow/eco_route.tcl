@@ -145,8 +145,8 @@ proc clear_changed_wires {snapshot_insts snapshot_nets signatures} {
 
 # Guides for the short nets that an ECO routes again, in place of the global router's. Its incremental route
 # counts the wires of every net that stays, so in the rotator of the synthesis lattice it finds no capacity and
-# detours: in the first runs of the final ECO on b7's database, _072998_, whose three pins lie within 50 um, got
-# guides 230 um to the west and back, and 407 um of wire (6.0 fF before, 119 fF after). A net whose pins span at
+# detours: a net whose three pins lie within 50 um can get guides 230 um away and back, and 20 times its wire. A
+# net whose pins span at
 # most max_um gets its pins' box, widened by one global routing cell and aligned to them, on every routing layer,
 # with the via guides between them; the detailed router then finds its tracks there, moving others if it must.
 proc local_guides {max_um} {

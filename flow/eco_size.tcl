@@ -1,18 +1,18 @@
 # Setup sizing on the extraction of the output stream's move (eco_stream.tcl, after the register pull), with every
 # net's extracted parasitics kept. The resizer's own repair estimates each net that it touches again from the
-# placement (eco_setup.tcl, run b12: +0.048 ns after the repair, -0.109 ns routed), so its choices rest on wires
+# placement, so its choices rest on wires
 # shorter than the routed ones. A resized cell keeps its nets and their wires, so the extraction stays valid for
 # them: here each candidate size is timed on it, and only the rows' room and the pins' places change when the nets
 # are routed again.
 #
-# Run b14 (the register pull) left cos_a_low[23] at -0.001 ns, with its two worst paths from cos_q[0] and cos_q[2]
-# through buffer trees of buf_1 and buf_2 cells that drive 62 to 111 fF. A round takes the worst endpoint under
+# The endpoints left after the register pull sit behind buffer trees of buf_1 and buf_2 cells that drive 60 to
+# 110 fF. A round takes the worst endpoint under
 # size_target, tries each larger cell of the same function at every combinational stage of its worst path (registers,
 # clock cells and the useful-skew cells keep theirs), and keeps the change that raises that endpoint's slack most, if
 # the worst setup slack does not fall, the shortfall of all endpoints under size_target does not grow, and the
 # functional hold at fast stays above hold_floor. An endpoint that no change helps is passed over, and the next worst
-# one is taken, since on s20's database the first such endpoint ended the sizing with fanout buffers of buf_1 driving
-# 58 fF still on the paths behind it. The resized cells get room in their rows, their nets are routed again in local
+# one is taken, since the sizing would otherwise end at the first such endpoint with weak fanout buffers still on
+# the paths behind it. The resized cells get room in their rows, their nets are routed again in local
 # guides and extracted, as in the final ECO.
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/repair.tcl
@@ -86,9 +86,9 @@ proc endpoint_slack {pin} {
     set paths [find_timing_paths -path_delay max -to $pin -corner slow]
     return [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e9}]
 }
-# The sum of each endpoint's shortfall under size_target. On s23's functional ECO database (record e8) a buffer
-# that gained 0.017 ns at its own endpoint cost cos_a_low[19] 0.22 ns while the worst slack held, and routing took
-# the rest of that endpoint's margin, so a change is kept only where this sum does not grow.
+# The sum of each endpoint's shortfall under size_target. A buffer that gains a little at its own endpoint can
+# cost another endpoint far more while the worst slack holds, and routing then takes the rest of that endpoint's
+# margin, so a change is kept only where this sum does not grow.
 set shortfall_paths 5000
 proc shortfall {} {
     global size_target shortfall_paths
@@ -133,13 +133,12 @@ proc path_cells {pin} {
 }
 
 # BUFFERS AT WEAK DRIVERS
-# Run s20 ended here at -0.314 ns at u_ana_lattice.result_c[14]_reg. Its worst path crossed 430 um of the rotator's
-# adder, and its slowest stage was an o21ai_1, which the kit has at one strength only, driving 63 fF to two loads 150 um
-# away (0.879 ns, slew 0.962 ns). So, once sizing stops, a round takes the slowest stage on the worst endpoint's path
+# Sizing stops at a gate that the kit has at one strength only (o21ai_1 among them) driving loads 150 um away
+# across the rotator's adder. So, once sizing stops, a round takes the slowest stage on the worst endpoint's path
 # whose driver has loads over far_um away, hands those loads to a buffer beside the driver, and keeps the strength that
 # gains most, if the endpoint and the shortfall of all endpoints under size_target each gain at least buffer_gain and
 # neither the worst setup slack nor the fast hold falls. The nets that a buffer splits are timed on the placement
-# estimate and every other net on the extraction, so the gain must cover the estimate's error (record e4). An endpoint
+# estimate and every other net on the extraction, so the gain must cover the estimate's error. An endpoint
 # that no buffer helps is passed over. The net that a removed buffer joins is estimated from then on, since reading the
 # extraction again would put the whole wire back on a driver that a kept buffer has split.
 set far_um 40.0
@@ -337,11 +336,9 @@ proc size_round {round_name source} {
 }
 
 # ROUNDS
-# The first round's routed nets differ from what its sizing and buffers saw (s20's database: -0.107 ns routed at
-# u_ana_lattice.result_saturated_reg after +0.017 ns estimated, record e7), so a second round sizes and buffers
-# again on the first one's extraction. On s23's functional database both trials' first rounds routed worse than
-# their estimates (-0.140 and -0.204 ns after +0.030 and +0.007 ns, record e8), and a round may end worse than its
-# input. So the stage keeps whichever of its input and the two rounds' routed and extracted databases has the best
+# The first round's routed nets differ from what its sizing and buffers saw, so a second round sizes and buffers
+# again on the first one's extraction. A round can route worse than its estimate and end worse than its input, so
+# the stage keeps whichever of its input and the two rounds' routed and extracted databases has the best
 # worst slow setup slack, then total, among those whose fast hold stays at or above the input's or hold_floor, and
 # writes it as its output with its extraction and reports.
 proc round_figures {name} {

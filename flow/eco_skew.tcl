@@ -1,8 +1,7 @@
 # Useful skew on the routed result of the port ECO, within the clk skew limit of the specification (Clock trees).
-# Sign-off s7 on run b9 left 24 functional setup endpoints at -0.522 ns to -0.002 ns, all in the two lattice
-# engines: the rotator products (cos_a_low, sin_a_high, sin_d_high) and the result registers behind them. The
-# worst path's capture clock arrives 0.41 ns before its launch clock (leaves 197 and 149 of the synthesis side),
-# and the paths out of these registers have 1.3 to 7.2 ns to spare, so a later clock at the capture register
+# The setup endpoints left after sizing lie in the two lattice engines: the rotator products (cos_a_low,
+# sin_a_high, sin_d_high) and the result registers behind them. A capture clock there can arrive 0.41 ns before
+# its launch clock, and the paths out of these registers have 1.3 to 7.2 ns to spare, so a later clock at the capture register
 # serves where the cells of the path can no longer be sized (single-strength xnor2, xor2, a22oi, nand3).
 #
 # A failing endpoint's register gets a delay cell at its clock pin: the smallest of buf_1, dlygate4sd1_1 and
@@ -234,10 +233,8 @@ foreach choice $choices {
 }
 # Rounds: every register that launches a path short of launch_target into a failing endpoint is tried, and the
 # endpoints are timed again with the moved nets estimated, since other registers may then launch paths that fall
-# short, up to six rounds. The target is above zero because the estimate read 0.12 ns better than the routed
-# extraction in the first run of this stage on b10 (-0.161 against -0.284 ns), where only the worst path's
-# startpoint was tried, one a round for four rounds: the registers that take moved wires to the branch nets are
-# timed here without them.
+# short, up to six rounds. The target is above zero because the estimate reads about 0.12 ns better than the
+# routed extraction: the registers that take moved wires to the branch nets are timed here without them.
 set launch_target 0.10
 set advanced 0
 set moved {}

@@ -1,11 +1,10 @@
 # Output registers that stand past a macro from their ports, moved beside the ports with the cells that feed only
-# them, on the routed result of the register pull, ahead of the sizing. On b7's placement, which the clean build keeps, 13 of the 20 output
-# stream registers and their select gates stand north of syn_state while the m_axis pins lie south of it on the
-# east edge: the project's macro-path check then finds two hops past the macro among the 100 worst paths (runs s13
-# and b15; record p9). A fence in placement removes the hops but costs setup elsewhere (run b16, record p9); this
-# stage moves only the cells concerned, once the rest is routed, and the sizing after it times the cells on the
-# extracted wires of the result: a trial of this stage after the sizing (record e6) left the ready select's paths
-# 0.2 ns short, where the buffers of the select fan-out drive the longer nets of their moved loads.
+# them, on the routed result of the register pull, ahead of the sizing. The placer puts most of the 20 output
+# stream registers and their select gates north of syn_state while the m_axis pins lie south of it on the east
+# edge, so the project's macro-path check finds hops past the macro among the 100 worst paths. A fence in
+# placement removes the hops but costs setup elsewhere. This stage moves only the cells concerned, once the rest
+# is routed, and the sizing after it times the cells on the extracted wires of the result, since the buffers of
+# the ready select's fan-out then drive the longer nets of their moved loads.
 #
 # A register of the output stream (ports stream_ports) is moved when it drives its port, directly or through
 # buffers, and the box between its Q pin and the port pin, widened by port_reach_um on each side, takes in part of
@@ -32,8 +31,8 @@ source $platform/setRC.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2-Metal5 0.0
 # Local guides are the box of a net's pins; across a macro they led the router onto its Metal4 and the Metal5
-# straps (a trial of this stage with 300 um ended its third iteration with 269 violations, 189 of them Metal4
-# shorts over syn_state). The macro is 137 um tall, so nets that cross it take the global route.
+# straps, where Metal4 shorts over syn_state do not clear. The macro is 137 um tall, so nets that cross it take
+# the global route.
 set local_guide_um 100.0
 read_extracted $input
 slack_line "output stream on $input"
@@ -179,8 +178,8 @@ for {set level 1} {$level <= $fanin_levels} {incr level} {
 
 # DETOURS
 # A cell past a macro whose inputs all come from the port's side and whose loads all stand there too, alone or in a
-# chain of such cells, carries a net between two cells of the port's side around the macro (on b15, the or2 and
-# the buffer that take the ready select from fanout428 north of syn_state and back). Such chains are looked for
+# chain of such cells, carries a net between two cells of the port's side around the macro (an or2 and a buffer
+# that take the ready select north of syn_state and back). Such chains are looked for
 # on the nets that the moving cells and their drivers drive, and move as well.
 proc on_port_side {iterm px py} {
     global moving port_reach_um dbu
@@ -436,9 +435,8 @@ dict for {net_name regs} $clock_nets {
 }
 # CONTROL NETS
 # The scan enable and the reset of a moved register come from buffer trees that span the die. Left on their nets,
-# the moved registers drag those nets past the macro: in run s14, m_axis_tdata[8]'s scan enable kept the net of
-# fanout7940, a buf_1 north of syn_state, which then drove 300.3 fF in capture mode against 300 fF (sign-off's
-# electrical item; the functional mode holds the scan enable constant, so no functional check saw it). Each such
+# the moved registers drag those nets past the macro, and a buf_1 north of syn_state then drives its moved load
+# over its capacitance limit in capture mode, which no functional check sees. Each such
 # pin moves to the net of the same tree, below the same root, whose driver stands nearest to the register's new
 # place with room under the fanout limit. A tree is followed up through buffers to its root, and down again.
 set control_pins {SCE RESET_B}
@@ -540,9 +538,9 @@ extract_corners $output
 slack_line "output stream routed, extracted"
 
 # HOLD
-# The moved registers stand side by side at their ports, and their scan paths lose the wire that gave them hold:
-# sign-off q1 on the stage's result of cb81a0d found m_axis_tdata[13]_reg/Q to m_axis_tdata[15]_reg/SCD at -0.0205 ns
-# at fast and -0.0189 ns at typical, and the sizing after this stage keeps the hold that it is given. Hold is
+# The moved registers stand side by side at their ports, and their scan paths lose the wire that gave them hold
+# (m_axis_tdata[13]_reg/Q to m_axis_tdata[15]_reg/SCD), while the sizing after this stage keeps the hold that it is
+# given. Hold is
 # repaired here on the extraction of the move, as in the final ECO, and the changed nets are routed again.
 write_snapshot $build/${output}_hold_snapshot.txt
 lassign [read_snapshot $build/${output}_hold_snapshot.txt] snapshot_insts snapshot_nets

@@ -1,9 +1,8 @@
 # Local guides near the macros, for the ECO stages that route their changed nets again (sourced after
 # eco_route.tcl). local_guides gives a net the box of its pins on every routing layer. Over a macro, Metal1 to
 # Metal4 are the macro's obstruction and Metal5 carries the macro grid's straps, so a net whose box takes in part
-# of a macro must cross the straps: in the first run of eco_final on s20's database, the repair net net10844 (a
-# buf_4 at x 2008, y 408 um, loads at 2117, 393 and 2126, 635 um, across syn_state's macro) took local guides, ran
-# upright on Metal5 across the straps, and kept 11 shorts with VDD and VSS through 64 router iterations. A net
+# of a macro must cross the straps. Such a net, routed upright on Metal5 across the straps in local guides, keeps
+# shorts with VDD and VSS through every router iteration. A net
 # whose box, widened as local_guides widens it, takes in part of a macro keeps the incremental global route's
 # guides instead, which go round the macro. A net that the global route left without guides takes local guides as
 # before.
