@@ -10,8 +10,7 @@ slack_line "func after the test-mode hold repair"
 
 # GLOBAL ROUTE
 # Metal2 is kept clear for pin access, since a crowded Metal2 slows detailed routing most in this kit. Metal3 keeps
-# 60% of its tracks, since at 50% the vector sets' nets into the synthesis lanes' fence overflowed its west edge
-# by 12 (run b6).
+# 60% of its tracks, since at 50% the vector sets' nets into the synthesis lanes' fence overflow its west edge.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.4
@@ -27,7 +26,7 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_design.rpt
 # The rebuffer chains are left here: remove_buffers on a globally routed database crashed in the router's net
-# removal (signal 11 in grt::GlobalRouter::removeNet, run b2).
+# removal (signal 11 in grt::GlobalRouter::removeNet).
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_utilization 75
 slack_line "after setup repair"
