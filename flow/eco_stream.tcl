@@ -540,8 +540,8 @@ slack_line "output stream routed, extracted"
 # HOLD
 # The moved registers stand side by side at their ports, and their scan paths lose the wire that gave them hold
 # (m_axis_tdata[13]_reg/Q to m_axis_tdata[15]_reg/SCD), while the sizing after this stage keeps the hold that it is
-# given. Hold is
-# repaired here on the extraction of the move, as in the final ECO, and the changed nets are routed again.
+# given. Hold is repaired here on the extraction of the move, as in the final ECO, and the changed nets are routed
+# again.
 write_snapshot $build/${output}_hold_snapshot.txt
 lassign [read_snapshot $build/${output}_hold_snapshot.txt] snapshot_insts snapshot_nets
 set signatures [wire_signatures]

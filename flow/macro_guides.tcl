@@ -2,10 +2,9 @@
 # eco_route.tcl). local_guides gives a net the box of its pins on every routing layer. Over a macro, Metal1 to
 # Metal4 are the macro's obstruction and Metal5 carries the macro grid's straps, so a net whose box takes in part
 # of a macro must cross the straps. Such a net, routed upright on Metal5 across the straps in local guides, keeps
-# shorts with VDD and VSS through every router iteration. A net
-# whose box, widened as local_guides widens it, takes in part of a macro keeps the incremental global route's
-# guides instead, which go round the macro. A net that the global route left without guides takes local guides as
-# before.
+# shorts with VDD and VSS through every router iteration. A net whose box, widened as local_guides widens it, takes
+# in part of a macro keeps the incremental global route's guides instead, which go round the macro. A net that the
+# global route left without guides takes local guides as before.
 if {[info procs local_guides_everywhere] eq ""} {
     rename local_guides local_guides_everywhere
 }
