@@ -628,6 +628,10 @@ Records:
   bbc6773 changed the bench and the new twin; no result
 - ci8: ``.ci/run`` in a fresh clone at commit 39400e0 with an empty HOME, THREADS=7 on 7 cores of its own beside s24:
   18 of 18 steps passed in 2,066 s (sum of the step times), ``mbist-restart-fault`` in 77 s
+- c9: the layout of the RTL at commit b029281 from synthesis in a clean checkout, flow code of commit 779d212,
+  THREADS=14, with ``make signoff``: every stage through the output-stream ECO routed with 0 violations, setup
+  -0.691 ns after the move and -0.045 ns after the sizing's first round, hold +0.032 ns; in progress when recorded,
+  ``c9_layout.txt``
 - m1: the bench's MBIST run timed against the 5,120 port A accesses of March C-, table writes before its second
   run, and the fault twin of a start that leaves the element or the address as it was, ``m1_mbist_restart.rst``
 - RTL freeze, ``rtl_freeze.rst``
