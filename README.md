@@ -25,7 +25,7 @@ it holds all seven:
 6. A change of D written after slot 127 has started takes effect a frame late.
 7. The design's assertions stop a simulation of a documented scan shift.
 
-Run c9 lays out the RTL at b029281 from synthesis in a clean checkout, with the flow as it stands (every flow script's code as at commit 779d212) and THREADS=14, and runs `make signoff` on it. When these notes were written it had passed every stage up to the output-stream ECO, each routed with 0 violations, and was in the sizing ECO. It has no GDS and no sign-off result yet, so the faults are still open.
+Run c9 laid out the RTL at b029281 from synthesis in a clean checkout, with the flow as it stands (every flow script's code as at commit 779d212) and THREADS=14, to its GDS, and `make signoff` ended in **SIGNOFF FAIL** (record c9). Setup (+0.060 ns), hold (+0.032 ns) and every electrical item pass. Clock-pin slew at typical fails at 4 pins (414.69 ps at `m_axis_tdata[15]_reg/CLK`), and the own checks check-layout (clk insertion 4.908 ns at that register) and check-spares (a tie cell 49.9 um from its cluster's centre) fail. These stand in `signoff/pending`. So the layout of the mended RTL is not signed off, and the seven faults stay in the signed-off layout.
 
 The last layout of the mended RTL that reached its GDS and a sign-off run is that of commit cb81a0d (run q1). It
 ended in SIGNOFF FAIL with 22 failing items (setup, hold, slew, capacitance and clock-pin slew), which
@@ -35,25 +35,25 @@ at commit 7244555, SIGNOFF PASS with 29 items, and the release run r5 at commit 
 ## Targets and results
 
 Each figure names its run, and the run table in `runs/` gives each run's commit. The column of the mended RTL
-gives the layout of run c9 (flow code of commit 779d212, RTL of b029281), as far as that run came (record c9). The last signed-off
+gives the layout of run c9 (commit 779d212, RTL of b029281), as far as that run came. The last signed-off
 layout is release 1.4 (run s17 at commit 7244555, release run r5 at commit 81d994c). It is of the RTL before the
 mends and holds the seven faults.
 
 | Target | Specification | Mended RTL: c9 at 779d212 | Release 1.4: s17 at 7244555 |
 |---|---|---|---|
-| whole sign-off run, `make signoff` from a clean checkout | SIGNOFF PASS, 0 failed steps | not reached (run in progress) | SIGNOFF PASS, 29 items, 0 failed steps |
+| whole sign-off run, `make signoff` from a clean checkout | SIGNOFF PASS, 0 failed steps | SIGNOFF FAIL, 26 passed, clocks open on clock-pin slew, 3 failed steps (whole run, check-layout, check-spares) | SIGNOFF PASS, 29 items, 0 failed steps |
 | release run | SIGNOFF PASS with the record | not run | SIGNOFF PASS, 30 items, record 17 of 17 (r5 at 81d994c) |
-| clk setup, func and mbist at slow | 0 ns, OCV 5%, 0.25 ns uncertainty | flow, routed and extracted: -0.691 ns after `eco_stream` (`u_axis_out.entry[3][12]`), -0.045 ns after the sizing's first round (`syn_coef[16]`); no sign-off figure | +0.032 ns at sign-off |
-| hold, every mode and corner | 0 ns, 50 ps uncertainty | flow: +0.032 ns at fast in func after `eco_stream`, +0.022 ns in shift and +0.034 ns in capture after their passes | every hold item passes, +0.031 ns at fast |
-| slew, capacitance, fanout | Liberty limits | flow diagnostic: no violator at slow in func, shift and mbist after `eco_final`, none in capture after `eco_ports`; 5 memory outputs over 57.6 fF buffered | 37 of 37 electrical items pass |
-| clock-pin slew at typical, port-register skew | 150 ps, sign-off clocks item | diagnostic: no register clock pin over 150 ps at typical after `eco_ports` (worst 0.107 ns); not sign-off's figure | 32 of 32 clocks items pass |
+| clk setup, func and mbist at slow | 0 ns, OCV 5%, 0.25 ns uncertainty | +0.060 ns at sign-off | +0.032 ns at sign-off |
+| hold, every mode and corner | 0 ns, 50 ps uncertainty | +0.032 ns at sign-off, every hold item passes | every hold item passes, +0.031 ns at fast |
+| slew, capacitance, fanout | Liberty limits | every electrical item passes (the failed electrical item is only its stale pending rows, removed) | 37 of 37 electrical items pass |
+| clock-pin slew at typical, port-register skew | 150 ps, sign-off clocks item | fails: 414.69 ps at `m_axis_tdata[15]_reg/CLK`, 4 of 9,514 pins, in every mode | 32 of 32 clocks items pass |
 | clk register skew at slow | 0.60 ns | not reached | 0.588 ns (check-layout) |
-| clk insertion at slow | 4.5 ns, aim under 3 ns | not reached | latest 3.476 ns, mean 3.163 ns |
-| detailed routing | no violation | 0 violations in detailed routing and in each ECO stage through `eco_stream`, 0 antenna violations in the router's check | 0 violations, antenna item passes |
-| gate-level bench | every run on both netlists | not run | 20 of 20 |
-| comparison of the netlist with the RTL | pass | not run | 7 of 7 |
-| static IR at 1.25 times the power, functional and shift | block's 1.6% per rail | not run | 1.032% VDD and 1.025% VSS (79.5 mW); shift 0.098% and 0.100% (7.263 mW) |
-| DRC, LVS | clean | not run | LVS 14 of 14, DRC with the main rules; extra rules last passed on s15's GDS (s16) |
+| clk insertion at slow | 4.5 ns, aim under 3 ns | fails: 4.908 ns at `m_axis_tdata[15]_reg/CLK` (check-layout) | latest 3.476 ns, mean 3.163 ns |
+| detailed routing | no violation | 0 violations in every routing stage; sign-off's routing, antenna, DRC and LVS items pass | 0 violations, antenna item passes |
+| gate-level bench | every run on both netlists | 20 of 20 | 20 of 20 |
+| comparison of the netlist with the RTL | pass | 7 of 7 | 7 of 7 |
+| static IR at 1.25 times the power, functional and shift | block's 1.6% per rail | functional: sign-off ir item passes; shift run not read | 1.032% VDD and 1.025% VSS (79.5 mW); shift 0.098% and 0.100% (7.263 mW) |
+| DRC, LVS | clean | DRC with the main rules and LVS pass | LVS 14 of 14, DRC with the main rules; extra rules last passed on s15's GDS (s16) |
 | no datapath net past a macro | 100 worst paths | not run | passes, 3,407 hops |
 | hold buffers | under 8% of cell area | not run | 1.71% |
 | scan groups | at most 30% each | 23.8, 25.9, 22.7, 27.7% | 23.9, 25.9, 22.7, 27.5% (s13's stitch) |
